@@ -1,0 +1,461 @@
+Comb synthesizer specification
+==============================
+
+The card makes up to 128 tones in the 250 MS/s complex band of a dual 14-bit
+I/Q DAC. Every tone is computed once per frame of a 256-bin, twice-oversampled
+polyphase synthesis bank and written into its bin, or into two neighbouring
+bins while it crosses between them. An inverse FFT and a 1535-tap polyphase
+filter turn each frame of bins into 128 output samples. All arithmetic is
+defined frame by frame, so the output words do not depend on P, the number of
+samples the hardware handles per synthesis clock. Grade 8 runs P=2 at 125 MHz
+and grade 7 runs P=3 at 83.333 MHz, and both must give the same words.
+
+The integer model in ``model/`` implements this document and is the reference
+for every DAC word. Where this text and the model disagree, that is a defect
+in one of them and is fixed, never waived.
+
+Main figures
+------------
+
+=============================  ===============================================
+Quantity                       Value
+=============================  ===============================================
+Output rate fs                 250 MS/s complex, band -125 MHz to +125 MHz
+Bins M                         256, spaced fs/M = 976.5625 kHz
+Hop R                          128 samples, one frame every 512 ns
+Prototype filter               1535 taps at positions 1 to 1535, centred on 768
+Samples per synthesis clock P  2 at grade 8 (125 MHz), 3 at grade 7 (83.333 MHz)
+Superframe                     P frames in exactly 128 synthesis clocks
+Commit grain                   one frame at both grades
+Tone frequency word F          32-bit two's complement, LSB fs/2^32 = 0.0582 Hz
+Tone phase                     32 bits, LSB 2^-32 turn
+I/Q phase correction delta     16-bit signed, LSB 2^-16 turn (0.0055 degree)
+I/Q gain correction gamma      16-bit signed, LSB 2^-16
+Amplitude A                    16-bit unsigned
+Crossing threshold             0.5625 bin (1/16 bin past the bin edge)
+Crossfade and fade length      16 frames (8.192 us)
+Ordinary step limit            1/32 bin (2^19 LSB of F)
+DAC words                      14 bits, I and Q
+=============================  ===============================================
+
+One bin is 2^24 LSB of F. Bin b has its centre at F = b * 2^24, with b taken
+modulo 256, so bin 128 is also bin -128 and holds both band edges.
+
+Frames and sample numbering
+---------------------------
+
+Frames are numbered from 0, the first frame computed after the synthesis
+domain leaves reset. Frame m is the set of tone values taken at output sample
+m*R. Output sample n = p*R + r (0 <= r < R) belongs to output frame p and is
+built from the inverse transforms of frames p-11 to p.
+
+The P engines of each unit run in lockstep on one superframe, frames S to
+S+P-1 with S a multiple of P. Engine e always handles frame S+e. A superframe
+takes exactly 128 synthesis clocks at both grades, which is what keeps the
+tone stage at one tone per clock.
+
+The output stage is muted for output frames 0 to 10, because the filter
+memories still hold data from before the reset. Frame 11 is the first with a
+full history.
+
+Tone stage
+----------
+
+Each tone has a persistent state that the tone stage reads once per
+superframe and writes back once. For every frame f it applies, in this order,
+the host change rule, the crossing rule, the output arithmetic and the state
+advance below. The hardware evaluates the P frames of a superframe in its P
+engines, and the result must equal P applications of the frame rule.
+
+Tone state
+~~~~~~~~~~
+
+==========  ======  ===========================================================
+Field       Bits    Meaning
+==========  ======  ===========================================================
+en          1       tone is running
+phi         32      phase at the start of the frame
+freq        32      applied frequency F used for this frame
+home        8       home bin, modulo 256
+a, b        16, 16  applied amplitude terms, see below
+delta       16      applied I/Q phase correction
+cross       5       0 when not crossing, else crossfade frame 1 to 16
+dir         1       crossing direction, 0 up (home+1), 1 down (home-1)
+fade        2       0 none, 1 fading out, 2 fading in
+fcount      5       fade frame 1 to 16
+gen         8       generation of the host table last applied, or invalid
+==========  ======  ===========================================================
+
+After a reset of the synthesis domain every tone has ``en`` = 0 and ``gen``
+invalid, so every tone applies the active host table at frame 0 as a fresh
+start. This is how the comb restarts from its programmed initial phases.
+
+Host table and generation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The host writes a shadow table (see Tone control). A commit copies it into
+the host table that the tone stage reads and makes that copy active from a
+chosen frame on. Each commit increments an 8-bit generation G. For frame f,
+T(f) denotes the table active at f and G(f) its generation. An entry holds
+``en``, ``freq``, ``phase`` (the initial phase), ``a``, ``b`` and ``delta``.
+The amplitude terms are formed once per commit from the host's A and gamma:
+
+.. code-block:: text
+
+   a = (A * (65536 + gamma) + 65536) >> 17
+   b = (A * (65536 - gamma) + 65536) >> 17
+
+so gI = 1 + gamma/65536, gQ = 1 - gamma/65536, a = A*gI/2 and b = A*gQ/2,
+each rounded to nearest. All shifts in this document are arithmetic shifts
+right (floor division by the power of two).
+
+Host change rule
+~~~~~~~~~~~~~~~~
+
+A tone is *free* in frame f when ``cross`` = 0 and ``fade`` = 0 at the start
+of f. If the tone is free and ``gen`` differs from G(f), the change is applied
+in frame f. With D = T(f).freq - freq taken as a 32-bit signed difference:
+
+====================================  ========================================
+Case                                  Action in frame f
+====================================  ========================================
+T(f).en = 0                           en = 0, gen = G(f)
+en = 0 or gen invalid, T(f).en = 1    start: en = 1, phi = T(f).phase,
+                                      freq = T(f).freq, home = bin(freq),
+                                      a, b, delta from T(f), gen = G(f)
+\|D\| <= 2^19 (ordinary step)          freq, a, b, delta from T(f), gen = G(f)
+\|D\| > 2^19 (far retune)              fade = 1, fcount = 1, nothing else
+====================================  ========================================
+
+where bin(F) = ((F + 2^23) >> 24) mod 256. A tone that is not free keeps its
+pending change until the first frame in which it is free, and then applies
+the table that is active in that frame, so a later commit overrides an
+earlier one that never got applied. During a far retune nothing is applied
+until the fade-in has ended.
+
+Far retune
+~~~~~~~~~~
+
+Fade-out frames are fcount = 1 to 16 with fade = 1. The frame after fade-out
+frame 16 is the switch frame. At its start the tone takes T of that frame
+exactly as a start would, except that ``phi`` is carried over, and it becomes
+fade-in frame 1 (fade = 2, fcount = 1). If that table disables the tone, the
+tone stops (en = 0, fade = 0) instead. Fade-in frames run to fcount = 16, and
+the next frame is free. Neither crossings nor host changes start while
+fade is not 0.
+
+Crossing rule
+~~~~~~~~~~~~~
+
+After the host change rule, a running tone that is free starts a crossing in
+frame f when its offset from the home bin's centre exceeds 0.5625 bin:
+
+.. code-block:: text
+
+   offset = (freq - sext8(home) * 2^24) as 32-bit signed
+   offset >  9437184  ->  cross = 1, dir = up
+   offset < -9437184  ->  cross = 1, dir = down
+
+Frame f is then crossfade frame 1. The crossfade runs to frame 16 whatever the
+frequency does meanwhile, and in the frame after crossfade frame 16 the home
+bin is home+1 (up) or home-1 (down) and cross = 0. A reversal mid-crossing
+therefore completes the crossing and the tone stays in the new bin unless it
+is again more than 0.5625 bin from that bin's centre.
+
+Weight table
+~~~~~~~~~~~~
+
+Crossfades and fades use one 16-entry table of 16-bit unsigned weights,
+alpha(j) = floor(65536 * (1 - cos(pi*j/17)) / 2 + 0.5) for j = 1 to 16:
+
+.. code-block:: text
+
+   558 2213 4908 8552 13021 18162 23801 29745
+   35791 41735 47374 52515 56984 60628 63323 64978
+
+Sine lookup
+~~~~~~~~~~~
+
+Both lookups share a quarter-wave table of 2048 17-bit unsigned words,
+
+.. code-block:: text
+
+   Q[i] = min(131071, floor(131072 * sin(2*pi*(i + 0.5)/8192) + 0.5)),  i = 0..2047
+
+The half-step offset makes the table its own mirror, so Q[2047-i] is the
+cosine at the centre of entry i. A 32-bit phase theta is split into the
+quadrant qd = theta[31:30], the index i = theta[29:19] and the fraction
+fr = theta[18:0]. First-order interpolation about the entry centre gives
+
+.. code-block:: text
+
+   s0 = Q[i]                 c0 = Q[2047 - i]
+   d  = (fr >> 3) - 32768                            16-bit signed
+   t  = (d * 51472 + 2^17) >> 18                     angle, LSB 2^-24 rad
+   s1 = s0 + ((t * c0 + 2^23) >> 24)
+   c1 = c0 - ((t * s0 + 2^23) >> 24)
+
+   qd = 0: (C, S) = ( c1,  s1)      qd = 1: (C, S) = (-s1,  c1)
+   qd = 2: (C, S) = (-c1, -s1)      qd = 3: (C, S) = ( s1, -c1)
+
+with 51472 = round(2*pi*2^13). (C, S) approximates 131072 * e^(j*theta). The
+interpolation error is below 0.01 LSB and the table rounding below 0.5 LSB,
+which is 2.2e-4 degree of phase.
+
+Output arithmetic
+~~~~~~~~~~~~~~~~~
+
+A running tone in frame f looks up (C1, S1) at theta = phi and (C2, S2) at
+theta = phi + delta * 2^16 (modulo 2^32), then forms
+
+.. code-block:: text
+
+   p = ((a*C1 + 2^16) >> 17,  (a*S1 + 2^16) >> 17)
+   q = ((b*C2 + 2^16) >> 17,  (b*S2 + 2^16) >> 17)
+   u = p + q          v = p - q              (component-wise, 18-bit signed)
+
+A tone that is not running has u = v = 0. The corrected tone is
+I = A*gI*cos(phi) and Q = A*gQ*sin(phi + delta), which is exactly u at +f
+plus conj(v) at -f. The bin assembler places conj(v) in the mirror bin.
+
+Weighting. With c the weight for the frame and m = (c*w + 2^15) >> 16 for
+each component w of u and of v:
+
+=====================  ================  =========================  ==========
+Frame                  c                 bin home                   other bin
+=====================  ================  =========================  ==========
+ordinary               none              u, v                       none
+crossfade frame j      alpha(j)          u - m, v - m               m (u and v)
+fade-out frame j       alpha(17 - j)     m (u and v)                none
+fade-in frame j        alpha(j)          m (u and v)                none
+=====================  ================  =========================  ==========
+
+The other bin is home+1 for dir = up and home-1 for dir = down. Splitting by
+subtraction keeps the two parts of a crossing tone summing exactly to u.
+
+State advance
+~~~~~~~~~~~~~
+
+At the end of frame f: phi += freq * 128 (modulo 2^32), using the freq of
+frame f. The crossing and fade counters advance and finish as described
+above. A commit of a new frequency at frame c therefore leaves the phase of
+frame c unchanged and uses the new frequency from frame c to c+1 on, which is
+the rule phi_e = Phi + R*(min(e,c)*F_old + max(0,e-c)*F_new) of the
+superframe engines.
+
+Bin assembler
+-------------
+
+For each frame the bin assembler sums every tone's home-bin and other-bin
+parts into two accumulators per bin, U[k] for the u parts and V[k] for the v
+parts, exactly (25-bit signed, no rounding). Addition is exact, so the order
+in which tones arrive does not matter. The read-out forms
+
+.. code-block:: text
+
+   X[k]  = U[k] + conj(V[(256 - k) mod 256])
+   Xs[k] = ((Re X[k] + 64) >> 7,  (Im X[k] + 64) >> 7)      18-bit signed
+
+and delivers Xs to the inverse FFT. Bins 0 and 128 are their own mirrors.
+
+The hardware reads and writes the accumulators in block RAM with a registered
+output, so a write lands two or more clocks after its read. Every write still
+in flight is forwarded to a later read of the same bin, comparing both bins of
+each tone in flight with both bins of the new one.
+
+Inverse FFT
+-----------
+
+Each frame's 256 values Xs are transformed without scaling,
+x[d] = sum_k Xs[k] * e^(+j*2*pi*k*d/256). The rounding is defined by a radix-4
+decimation-in-frequency flow graph of four stages. At stage s (s = 1 to 4) the
+data form 4^(s-1) independent blocks of length L = 256/4^(s-1). In a block
+with inputs z[0..L-1], for n = 0..L/4-1 and k = 0..3:
+
+.. code-block:: text
+
+   y_k[n] = sum_{q=0..3} z[n + q*L/4] * j^(q*k)           exact
+   out_k[n] = rot(y_k[n], n*k*4^(s-1))                     stages 1 to 3
+   out_k[n] = y_k[n]                                        stage 4
+
+The four outputs out_k form the sub-block for output digit k. After stage 4
+the value for block digits (k1, k2, k3, k4), stage 1 first, is x[d] with
+d = k1 + 4*k2 + 16*k3 + 64*k4. The rotation by twiddle index m uses
+
+.. code-block:: text
+
+   Wr = floor(65536*cos(2*pi*m/256) + 0.5)    Wi = floor(65536*sin(2*pi*m/256) + 0.5)
+   rot(z, m) = ((Re z*Wr - Im z*Wi + 2^15) >> 16,  (Re z*Wi + Im z*Wr + 2^15) >> 16)
+
+Rotations by m = 0 and m = 64 are exact with this rounding, so the hardware
+may skip them. Any radix-2^2 or radix-4 pipeline gives the same words as long
+as it rotates at exactly these points by these values. All nodes are 18-bit
+signed (see Headroom).
+
+Polyphase filter
+----------------
+
+The prototype h[d], d = 0..1535, is a Kaiser-windowed sinc with its cutoff at
+one bin, which makes it a Nyquist filter for the hop of 128:
+
+.. code-block:: text
+
+   h[0] = 0
+   g[d] = sinc((d - 768)/128) * I0(beta*sqrt(1 - ((d - 768)/767)^2)) / I0(beta)
+   h[d] = floor(65536*g[d] + 0.5),  d = 1..1535,  beta = 8
+
+so h[768] = 65536 and every coefficient fits 18-bit signed. The group delay is
+768 = 3M samples, a whole number of FFT lengths, so the phase a tone gets
+does not depend on its bin. ``model/prototype.py`` generates the coefficients
+and the ROM file that the RTL reads. Output sample n = p*R + r is
+
+.. code-block:: text
+
+   acc = sum_{i=0..11} h[i*128 + r] * x_{p-i}[(i*128 + r) mod 256]      (I and Q)
+   y   = (acc + 2^13) >> 14                                             21-bit signed
+
+which is 24 real products per sample.
+
+Output stage
+------------
+
+The output stage works on the DAC slow clock, two samples per clock. For each
+of I and Q:
+
+.. code-block:: text
+
+   w = (y * G + 2^11) >> 12        G = 16-bit unsigned gain, 4096 is unity
+   word = min(8191, max(-8192, w))
+
+A sample in which I or Q was limited increments the clip counter once. The
+word is sent as two's complement, or as offset binary (MSB inverted) when the
+format bit is set. The mode register selects the comb, the single-tone
+generator, a test pattern or mute. Mute sends mid-scale (0 in two's
+complement, 0x2000 in offset binary). The comb is also muted for output
+frames 0 to 10 after a synthesis reset.
+
+Test patterns: a ramp (I counts up by one per sample, Q = ~I, both 14 bits),
+alternating words (I = 0x2AAA and 0x1555 on alternate samples, Q the
+complement of I) and a fixed pair of words from a register.
+
+With A = 65535, gamma = delta = 0 and a tone at a bin centre, y has an
+amplitude of about 2048, so a gain of 4 (G = 16384) brings one tone to full
+scale. A comb of 128 such tones in random phase peaks near 80,000 and wants a
+gain near 0.1 (G about 400).
+
+Headroom
+--------
+
+No node before the output stage can wrap for any register contents, which
+includes 128 tones at full amplitude and any corrections, all in phase.
+
+Tone stage. (C, S) has magnitude at most 131072 + 1, so |p| <= a + 1 and
+|q| <= b + 1. Because |u|^2 + |v|^2 = 2(|p|^2 + |q|^2), every tone gives
+|u| + |v| <= 2*sqrt(a^2 + b^2) + 3. With gamma at its limit a <= 0.75*A + 1 and
+b <= 0.25*A + 1, so |u| + |v| <= 1.581*A + 6 <= 103,620. Each component of u
+and v is below 2^16 + 2 and fits 18 bits. Splitting by a weight adds at most
+1.5 per tone.
+
+Bins. Sum over k of |X[k]| is at most the sum over tones of |u| + |v|, at
+most 128 * 103,622 = 13,263,616. U and V are at most 128 * (2^16 + 2) per
+component and fit 25 bits, X fits 26 bits. After the shift by 7 and rounding,
+sum_k |Xs[k]| <= 103,622 + 256*0.71 = 103,804.
+
+Inverse FFT. Every node is a sum of inputs times factors of magnitude at most
+1 + 2^-15, plus the rounding of at most three rotation stages (under 70 in
+all), so every node is below 103,900 and fits 18 bits signed (limit 131,071).
+
+Polyphase filter. The largest sum of |h[i*128 + r]| over i is 1.7621 * 65536
+(at the worst r), so |acc| < 1.7621 * 65536 * 103,900 < 2^34 and
+|y| < 732,400 < 2^20. The output product y * G is below 2^36.
+
+The model checks every one of these bounds on every node of every scenario it
+runs, and a script drives the worst case (all tones at A = 65535 and gamma at
+its limit, in phase) through it.
+
+Tone control
+------------
+
+The host writes tone settings into a shadow table in the control domain. A
+commit copies the whole shadow table into the inactive one of two host-table
+banks, computing a and b on the way, and asks the synthesis domain to make
+that bank active from a given frame. The synthesis domain switches banks at
+the start of that frame and increments the generation. Tones then pull the
+change at their first free frame, as the host change rule says. Only after
+the superframe that contained the switch has been read completely does the
+control domain receive the acknowledgement and may copy into the other bank.
+A new commit requested before that acknowledgement waits, and the last
+request wins.
+
+Commit timing:
+
+=================  =============================================================
+Kind               Lands at
+=================  =============================================================
+timed              the frame whose number has the given low 24 bits, if the
+                   request reaches the synthesis domain before the superframe
+                   holding that frame has begun, otherwise as immediate with
+                   the late flag set
+immediate          the first frame of the next superframe that has not begun
+=================  =============================================================
+
+Timed commits make a scenario land on the same frame at both grades. The
+tracking commit inside the sync window (see Tracking) is the third kind and
+is not built yet.
+
+Clock plan
+----------
+
+=========  ==========================  ==============================================
+Clock      Frequency                   Source and contents
+=========  ==========================  ==============================================
+ref        125 MHz                     LVDS oscillator on the left PLL input
+syn        125 MHz (P=2), 83.333 (P=3) PLL, tone stage, bin assembler, IFFT, filter
+dac_edge   250 MHz                     PLL through ECLKSYNCB in banks 6 and 7
+dac_slow   125 MHz                     CLKDIVF of dac_edge, output stage
+link_tx    125 MHz and 90 degree copy  PLL, link transmitter
+link_rx    125 MHz                     forwarded by the demodulator card
+eth        125 MHz                     PLL, MAC, UDP, RGMII transmit
+rgmii_rx   125 MHz                     PHY receive clock, MAC receive
+ctrl       62.5 MHz                    PLL, registers, tone control, loops
+osc        about 38 MHz                OSCG, reference monitor, reset sequencing
+=========  ==========================  ==============================================
+
+The router does not time paths between clocks, so every crossing is one of:
+a two-flop synchronizer on a single level, a gray-coded dual-clock FIFO, a
+request-acknowledge handshake on a held bus, or a dual-clock block RAM whose
+read side starts after a synchronized flag.
+
+Unit boundaries
+---------------
+
+Units pass frames as streams of beats on the synthesis clock. Each stream
+below exists once per engine e (0 to P-1), and engine e always carries frame
+S+e of superframe S. A unit must accept a new frame every 128 clocks without
+gaps.
+
+=====================  =======================================================
+Stream                 Beats per frame and contents
+=====================  =======================================================
+tone to bins           128 beats, tones 0 to 127 in order on consecutive
+                       clocks. ``first`` marks tone 0. Each beat has the home
+                       bin (8 bits), the other bin (8 bits) with its valid
+                       flag, and u and v for each bin (18-bit signed I and Q).
+                       A tone that is not running sends zeros and no other
+                       bin.
+bins to IFFT           128 beats on consecutive clocks, beat k (0 to 127)
+                       carries Xs[k] and Xs[k+128]. ``first`` marks beat 0.
+IFFT to filter         128 beats on consecutive clocks, each with two values
+                       x[d] and their indices d (8 bits), every d exactly once
+                       per frame in any order. ``first`` marks beat 0.
+filter to output       one beat per clock with P consecutive samples, lane 0
+                       first (21-bit signed I and Q), and ``live``, which is
+                       high from the first sample of output frame 11.
+=====================  =======================================================
+
+Not yet built
+-------------
+
+The demodulator link, tracking loops, sync window, snapshots, single-tone
+generator and reference-loss mute are specified in later sections as they
+are built. Their pins exist at the top level, driven to a safe idle state.

@@ -1,0 +1,1 @@
+"""Integer reference model of the comb synthesizer."""
