@@ -295,19 +295,30 @@ signed (see Headroom).
 Polyphase filter
 ----------------
 
-The prototype h[d], d = 0..1535, is a Kaiser-windowed sinc with its cutoff at
-one bin, which makes it a Nyquist filter for the hop of 128:
+The prototype h[d], d = 0..1535, is a linear-phase low-pass filter with
+h[0] = 0 and h[768 - i] = h[768 + i]. Its passband reaches 0.625 bin, where a
+tone still carries weight, and its stopband starts at 1.375 bin, where the
+image of a tone at 0.625 bin falls after the hop of two bins. The taps are
+designed by weighted least squares with Lawson reweighting (40 passes), which
+drives both bands close to equiripple, with the DC gain set to the hop, 128.
+They are then quantized as h = floor(65536*g + 0.5) to 18-bit signed.
+``model/prototype.py`` is the generator and writes ``rtl/pfb/prototype.hex``,
+which both the model and the RTL read.
 
-.. code-block:: text
+=======================================  =========================
+Property of the quantized prototype      Value
+=======================================  =========================
+passband deviation, 0 to 0.625 bin       below -70 dB (0.003 dB)
+stopband, 1.375 bin and beyond           below -83.7 dB
+centre tap h[768]                        64125
+largest sum of \|h[i*128 + r]\| over i    1.8136 * 65536
+=======================================  =========================
 
-   h[0] = 0
-   g[d] = sinc((d - 768)/128) * I0(beta*sqrt(1 - ((d - 768)/767)^2)) / I0(beta)
-   h[d] = floor(65536*g[d] + 0.5),  d = 1..1535,  beta = 8
-
-so h[768] = 65536 and every coefficient fits 18-bit signed. The group delay is
-768 = 3M samples, a whole number of FFT lengths, so the phase a tone gets
-does not depend on its bin. ``model/prototype.py`` generates the coefficients
-and the ROM file that the RTL reads. Output sample n = p*R + r is
+A Kaiser-windowed sinc of the same length (beta 8, cutoff at one bin) only
+reaches -53 dB at 1.375 bin, so it fails the spur bar for tones near the
+crossing threshold. The group delay is 768 = 3M samples, a whole number of
+FFT lengths, so the phase a tone gets does not depend on its bin. Output
+sample n = p*R + r is
 
 .. code-block:: text
 
@@ -365,9 +376,9 @@ Inverse FFT. Every node is a sum of inputs times factors of magnitude at most
 1 + 2^-15, plus the rounding of at most three rotation stages (under 70 in
 all), so every node is below 103,900 and fits 18 bits signed (limit 131,071).
 
-Polyphase filter. The largest sum of |h[i*128 + r]| over i is 1.7621 * 65536
-(at the worst r), so |acc| < 1.7621 * 65536 * 103,900 < 2^34 and
-|y| < 732,400 < 2^20. The output product y * G is below 2^36.
+Polyphase filter. The largest sum of |h[i*128 + r]| over i is 1.8136 * 65536
+(at the worst r), so |acc| < 1.8136 * 65536 * 103,900 < 2^34 and
+|y| < 753,800 < 2^20. The output product y * G is below 2^36.
 
 The model checks every one of these bounds on every node of every scenario it
 runs, and a script drives the worst case (all tones at A = 65535 and gamma at
