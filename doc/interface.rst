@@ -81,10 +81,40 @@ Address    Name             Access  Reset    Fields and effect
 =========  ===============  ======  =======  ========================================
 
 Tone registers t = 0 to 127 write the shadow table and read it back. They
-reach the tones only through a commit. Addresses 0x1005+8t to 0x1007+8t are
-reserved for the tracking loop settings and read as 0. Output settings take
-effect in the DAC slow clock domain within 1 us of the write, at a sample
-boundary, and both words of a sample always use one setting.
+reach the tones only through a commit. Output settings take effect in the DAC
+slow clock domain within 1 us of the write, at a sample boundary, and both
+words of a sample always use one setting.
+
+The registers below belong to units that are not built yet. Until they are,
+their addresses are unmapped and answer with status 3.
+
+=========  ===============  ======  =======  ========================================
+Address    Name             Access  Reset    Fields and effect
+=========  ===============  ======  =======  ========================================
+0x0010     SINGLE_FREQ      RW      0       single-tone F
+0x0011     SINGLE_AMP       RW      0       [15:0] A
+0x0012     SINGLE_IQ        RW      0       [31:16] delta, [15:0] gamma
+0x0020     SYNC_CONTROL     RW      0       [0] sync enable
+0x0021     SYNC_DELAY       RW      0       [15:0] control clocks
+0x0022     WINDOW_LENGTH    RW      min     [15:0] control clocks, raised to the
+                                            minimum of one frame plus 2G
+0x0030     LINK_STATUS      R       0       [0] aligned, [1] up
+0x0031     LINK_CRC_ERRORS  R, W    0       count; any write clears it
+0x0032     LINK_ALIGN_LOST  R, W    0       count; any write clears it
+0x0033     LINK_FRAMES      R       0       good inbound frames
+0x0040     SNAP_CONTROL     RW      0       [1:0] point: 0 tone, 1 bin, 2 DAC;
+                                            [5:4] trigger: 0 software, 1 sync,
+                                            2 CRC error, 3 clip; [8] arm
+0x0041     SNAP_SELECT      RW      0       [6:0] first tone, [14:8] tone count
+0x0042     SNAP_STATUS      R       0       [0] armed, [1] done, [29:16] entries
+0x1005+8t  TONE_LOOP(t)     RW      0       [15:0] Kp, [31:16] Ki
+0x1006+8t  TONE_LIMIT(t)    RW      0       [26:0] offset limit L
+0x10000+2e SNAP_DATA(e)     R       --      entry e: [31:0] low bits, next word
+                                            [3:0] high bits
+=========  ===============  ======  =======  ========================================
+
+Bit 1 of TONE_CONTROL will be the loop enable. Until the loops are built it
+reads back as 0.
 
 Where requests meet
 -------------------

@@ -464,9 +464,222 @@ filter to output       one beat per clock with P consecutive samples, lane 0
                        high from the first sample of output frame 11.
 =====================  =======================================================
 
+Tracking loops
+--------------
+
+Each tone has a proportional-integral loop on the control clock that steers
+its applied frequency from the error words of the demodulator link. The
+applied frequency is the host's centre plus the loop's offset o. Positive
+error words raise the frequency.
+
+.. code-block:: text
+
+   i' = clamp(i + ((Ki * e) >> 4), -L, L)
+   t  = clamp(i' + ((Kp * e) >> 4), -L, L)
+   o' = o + clamp(t - o, -2^19, 2^19)
+
+e is the tone's 16-bit signed error word, Kp and Ki are 16-bit signed gains
+and L is the tone's offset limit (27 bits, at most 8 bins). The slew limit of
+2^19 is 1/32 bin, so a loop update is always an ordinary step. A tone whose
+loop is disabled, whose tone is off, or whose loop is frozen keeps i and o.
+
+Staging. The words of an inbound frame are written into one of two word
+buffers as they arrive. Only when the frame's CRC has passed does its buffer
+become the validated one, and only then are the 128 loop updates computed,
+starting from the newest validated loop state (the staged table), in about
+130 control clocks. A bad CRC, lost alignment or a lost link drops the buffer
+that was filling and changes nothing else, so a corrupted word never reaches
+an integrator, and a frame that arrives while the previous one waits for its
+commit never overwrites validated words. The commit makes the staged offsets
+current. If two validated frames fall between commits, the second builds on
+the first.
+
+Far retune. From the first fade-out frame of a far retune until two complete
+flux-ramp periods after its fade-in has ended, the tone's loop is frozen and
+its error words are ignored, because they measure a faint or absent tone. At
+the switch frame i and o are cleared, so the tone appears at exactly the
+commanded centre and starts tracking there. The tone stage reports the fade
+state of every tone to the control domain with the applied frequencies (see
+Demodulator link).
+
+Sync window and commit events
+-----------------------------
+
+The flux-ramp sync input is synchronized into the control domain, and its
+rising edge starts a delay of SYNC_DELAY control clocks, after which the
+window is open for WINDOW_LENGTH control clocks (16 ns each). The demodulator
+discards its data in the window, and SYNC_DELAY is set so that the window
+seen at the DAC covers that stretch after the commit-to-DAC latency.
+
+Every window produces exactly one commit event, with or without a validated
+inbound frame. It lands at the first frame boundary b with b - G at or after
+the window's start and b + G at or before its end, where G is the settling
+guard. The event makes the staged loop offsets current (only those that a
+good CRC validated since the last event) and applies a pending host commit.
+With the sync running, host commits therefore land at the next window, and
+one outbound frame reports every change. With the sync off, host commits are
+timed or immediate as in Tone control.
+
+The settling guard comes from the prototype. The 1535-tap filter spreads a
+frequency step over twelve frames and is symmetric, so only half the step
+has happened at the nominal instant. G is the time from the nominal instant
+after which the instantaneous frequency of a 1/32-bin step stays within 0.1 %
+of its final value, and the same time before it. The measurement script
+``model/measure/settling.py`` derives G and checks the bar, and the shortest
+window is one frame plus 2G. A shorter WINDOW_LENGTH is raised to that
+minimum.
+
+Demodulator link
+----------------
+
+Each direction has three LVDS data pairs and a forwarded clock at 125 MHz,
+double data rate, which carries one 6-bit symbol per clock. Lane 2 carries
+bits 5 and 4 (rising edge first), lane 1 bits 3 and 2, lane 0 bits 1 and 0.
+Symbols form a bit stream, most significant bit first. The transmitter sends
+the clock from the 90 degree PLL output, so the edge sits in the middle of
+the data eye.
+
+Between frames the line carries the idle symbol 0x15. A frame is a 32-bit
+start marker 0x1ACFFC1D, a 32-bit header, the payload and a 32-bit CRC, then
+idle bits to the next symbol boundary.
+
+=========  ==================================================================
+Field      Contents
+=========  ==================================================================
+header     [31:16] frame count, [15:8] type (1 error words, 2 frequencies),
+           [7:0] number of words (128)
+payload    inbound: 128 error words of 16 bits (2,144 bits with framing,
+           2.86 us); outbound: 128 applied frequencies of 32 bits (4,192
+           bits, 5.59 us)
+CRC        CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
+           final inversion, not reflected, over header and payload
+=========  ==================================================================
+
+Alignment. After a reset or a loss, the receiver needs 64 consecutive idle
+symbols before it accepts a marker. It also finds the half-clock offset of
+the double-data-rate capture there, because 0x15 read one edge late is 0x2A.
+Any symbol between frames that is neither idle nor the start of a marker
+drops alignment, discards the frame in progress and is counted.
+
+Loss. The link is lost when the forwarded clock stops for 1 us, seen through a
+toggle synchronizer, or when no good frame arrives in four flux-ramp periods
+while the sync runs (64 us with the sync off). A lost link holds every tone at
+its applied frequency, and the hold is phase-continuous because the tones
+keep running.
+
+Outbound frames. Exactly one frame leaves per flux-ramp period, 32 control
+clocks after the window closes, also when the inbound frame was discarded. Its
+header carries the low 16 bits of the frame number of the latest commit and
+its payload every tone's applied frequency after that commit. With the sync
+off a frame leaves every 8 us.
+
+Single-tone mode
+----------------
+
+The single-tone generator replaces the comb at a DAC sample boundary. It runs
+on the DAC slow clock at two samples per clock with its own frequency F,
+amplitude A, delta and gamma. Its phase starts at 0 when the mode is selected
+and advances by F per sample. With a and b formed as for a tone and (C1, S1),
+(C2, S2) from the same interpolated lookup at phi and phi + delta * 2^16:
+
+.. code-block:: text
+
+   I = sat14((a * C1 + 2^18) >> 19)      Q = sat14((b * S2 + 2^18) >> 19)
+
+so A = 65535 with no correction is full scale. The output gain does not
+apply. The comb keeps running underneath, so switching back restores it with
+its phases intact.
+
+Reference loss
+--------------
+
+A divide-by-16 toggle on the reference clock itself is synchronized into the
+osc domain, which runs from OSCG (DIV 8, about 38 MHz) and so does not depend
+on the reference. When no toggle arrives for 64 osc clocks (under 2 us even
+at the oscillator's slow limit) the reference is declared lost. The output
+stage is muted through a two-flop synchronizer within three more DAC slow
+clocks, far inside the specification's 10 us, and the synthesis domain is
+held in reset. This assumes the PLL keeps clocking while it drifts, which
+holds for the first tens of microseconds after the reference stops. When the
+PLL has relocked, the synthesis reset is released at the first flux-ramp sync
+edge, so the comb restarts from its programmed initial phases at frame 0.
+The output stays muted until the filter is live at output frame 11.
+
+Snapshots
+---------
+
+One 16K x 36-bit capture buffer can record the tone point (u of a chosen range
+of tones, every frame), the bin point (Xs of every bin, every frame) or the
+DAC point (the output words). A capture starts on a software, sync,
+CRC-error or clip trigger after it has been armed, fills the buffer and
+stops. The buffer is a dual-clock block RAM written in the synthesis or DAC
+slow domain and read over Ethernet only after the synchronized done flag.
+Arming during a capture aborts it and starts over.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released
+synchronously, at least 16 clocks long. No crossing port accepts a transfer
+while the logic behind it is in reset.
+
+============  ================================================================
+Domain alone  Effect
+============  ================================================================
+syn           Frame counter to 0 and every tone restarts from the active host
+              table at frame 0 with its initial phase. Output muted until
+              output frame 11. A commit request that arrives during the reset
+              waits and is handled after it, a timed one that has become late
+              as immediate.
+dac_slow      FIFO emptied and refilled to half, output mid-scale meanwhile,
+              clip counter cleared. The comb continues underneath, so only
+              the latency of the DAC words changes.
+ctrl          Registers return to their reset values and are sent to the
+              output stage, so gain, mode and format return to theirs. The
+              shadow table is not cleared. The synthesis keeps the active
+              tables and runs on. Ethernet requests get status 4 meanwhile.
+eth           MAC, ARP and UDP state cleared. A register access already passed
+              to ctrl completes there, but its reply is lost.
+rgmii_rx      The frame being received is dropped.
+osc           The reference monitor restarts and holds the mute until it has
+              seen the reference for 64 osc clocks.
+============  ================================================================
+
+A register access in the first clock after a domain's reset ends is accepted
+normally.
+
+Clock crossings
+---------------
+
+======================  ===================================================
+Crossing                Structure
+======================  ===================================================
+rgmii_rx to eth         gray-coded dual-clock FIFO of received frames
+eth to ctrl             request-acknowledge handshake on a held bus, one
+                        register access at a time
+ctrl to syn, tables     dual-clock block RAM, two banks, read only after the
+                        commit handshake has switched banks
+ctrl to syn, commits    request-acknowledge handshake on a held bus
+syn to ctrl, frame      gray-coded counter
+ctrl to dac_slow        request-acknowledge handshake on a held bus
+dac_slow to ctrl, clips  gray-coded counter
+syn to dac_slow         gray-coded dual-clock FIFO of samples
+link_rx to ctrl         dual-clock block RAM word buffers, read after a
+                        synchronized validated flag (not built)
+ctrl to link_tx         dual-clock block RAM of frequencies, read after a
+                        synchronized start flag (not built)
+syn to ctrl, status     dual-clock block RAM, double-buffered per superframe
+                        (not built)
+syn, dac_slow to eth    snapshot buffer, read after a synchronized done flag
+                        (not built)
+osc to every domain     two-flop synchronizer on the mute and reset levels
+flux_sync to ctrl       two-flop synchronizer
+======================  ===================================================
+
 Not yet built
 -------------
 
 The demodulator link, tracking loops, sync window, snapshots, single-tone
-generator and reference-loss mute are specified in later sections as they
-are built. Their pins exist at the top level, driven to a safe idle state.
+generator and reference monitor are specified above but not built. Their pins
+exist at the top level, driven to a safe idle state, and the README lists
+them.
