@@ -107,14 +107,15 @@ Address    Name             Access  Reset    Fields and effect
                                             2 CRC error, 3 clip; [8] arm
 0x0041     SNAP_SELECT      RW      0       [6:0] first tone, [14:8] tone count
 0x0042     SNAP_STATUS      R       0       [0] armed, [1] done, [29:16] entries
-0x1005+8t  TONE_LOOP(t)     RW      0       [15:0] Kp, [31:16] Ki
-0x1006+8t  TONE_LIMIT(t)    RW      0       [26:0] offset limit L
 0x10000+2e SNAP_DATA(e)     R       --      entry e: [31:0] low bits, next word
                                             [3:0] high bits
 =========  ===============  ======  =======  ========================================
 
-Bit 1 of TONE_CONTROL will be the loop enable. Until the loops are built it
-reads back as 0.
+The tracking loop settings will be TONE_LOOP(t) at 0x1005+8t ([15:0] Kp,
+[31:16] Ki), TONE_LIMIT(t) at 0x1006+8t ([26:0] offset limit L) and bit 1 of
+TONE_CONTROL (loop enable). Until the loops are built these read as 0 and
+ignore writes, so that a block transfer can cover the whole tone table, and
+0x1007+8t stays reserved the same way.
 
 Where requests meet
 -------------------
