@@ -136,5 +136,64 @@ register access while ctrl is in reset     status 4, nothing done
 Pins
 ----
 
-The pin and bank plan is given in the top-level constraint file and repeated
-here once it is fixed.
+Every port of the top level has exactly one pin on the LFE5U-85F in CABGA554.
+An LVDS port is placed on the true pin (A) of a pair, and its complement is
+the B pin of the same pair. Banks 1, 2, 3, 6 and 7 run at 2.5 V and bank 0 at
+3.3 V. The 15 DAC pairs span two banks: data bits 0 to 6 are in bank 7, and
+the DAC clock and bits 7 to 13 are in bank 6, each bank with its own edge
+clock. The reference clock enters on the upper-left PLL input, the link
+receive clock on PCLKT3_1 and the RGMII receive clock on PCLKT1_0.
+
+The inbound link pairs and the flux-ramp sync input are pinned but not read
+yet, and the outbound link data pairs idle low while the link clock runs.
+``flow/pinplan.py`` checks the plan against the device database and writes
+the constraint file from it.
+
+===============  ===  ====  ============  =========
+Port             Pin  Bank  I/O standard  Direction
+===============  ===  ====  ============  =========
+ref_clk          C2   7     LVDS          input
+dac_data[0]      D4   7     LVDS          output
+dac_data[1]      D2   7     LVDS          output
+dac_data[2]      F2   7     LVDS          output
+dac_data[3]      F5   7     LVDS          output
+dac_data[4]      J6   7     LVDS          output
+dac_data[5]      K5   7     LVDS          output
+dac_data[6]      K4   7     LVDS          output
+dac_clock        H3   6     LVDS          output
+dac_data[7]      K2   6     LVDS          output
+dac_data[8]      L2   6     LVDS          output
+dac_data[9]      N1   6     LVDS          output
+dac_data[10]     P4   6     LVDS          output
+dac_data[11]     R4   6     LVDS          output
+dac_data[12]     V4   6     LVDS          output
+dac_data[13]     W4   6     LVDS          output
+link_tx_data[0]  D23  2     LVDS          output
+link_tx_clk      D25  2     LVDS          output
+link_tx_data[1]  F25  2     LVDS          output
+link_tx_data[2]  F22  2     LVDS          output
+link_rx_clk      H24  3     LVDS          input
+link_rx_data[0]  K25  3     LVDS          input
+link_rx_data[1]  L25  3     LVDS          input
+link_rx_data[2]  N26  3     LVDS          input
+flux_sync        P21  3     LVCMOS25      input
+rgmii_rx_clk     D13  1     LVCMOS25      input
+rgmii_rxd[0]     C13  1     LVCMOS25      input
+rgmii_rxd[1]     C14  1     LVCMOS25      input
+rgmii_rxd[2]     B13  1     LVCMOS25      input
+rgmii_rxd[3]     B14  1     LVCMOS25      input
+rgmii_rx_ctl     A14  1     LVCMOS25      input
+rgmii_tx_clk     A15  1     LVCMOS25      output
+rgmii_txd[0]     D16  1     LVCMOS25      output
+rgmii_txd[1]     E16  1     LVCMOS25      output
+rgmii_txd[2]     B16  1     LVCMOS25      output
+rgmii_txd[3]     C16  1     LVCMOS25      output
+rgmii_tx_ctl     A16  1     LVCMOS25      output
+phy_reset_n      A17  1     LVCMOS25      output
+mdc              B17  1     LVCMOS25      output
+mdio             C17  1     LVCMOS25      inout
+led[0]           E8   0     LVCMOS33      output
+led[1]           D8   0     LVCMOS33      output
+led[2]           D9   0     LVCMOS33      output
+led[3]           C9   0     LVCMOS33      output
+===============  ===  ====  ============  =========

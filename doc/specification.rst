@@ -198,9 +198,11 @@ fr = theta[18:0]. First-order interpolation about the entry centre gives
    qd = 0: (C, S) = ( c1,  s1)      qd = 1: (C, S) = (-s1,  c1)
    qd = 2: (C, S) = (-c1, -s1)      qd = 3: (C, S) = ( s1, -c1)
 
-with 51472 = round(2*pi*2^13). (C, S) approximates 131072 * e^(j*theta). The
-interpolation error is below 0.01 LSB and the table rounding below 0.5 LSB,
-which is 2.2e-4 degree of phase.
+with 51472 = round(2*pi*2^13). (C, S) approximates 131072 * e^(j*theta)
+within 1.01 LSB. The Taylor error is below 0.01 LSB, the table rounding and
+the rounding of the interpolation product are below 0.5 LSB each, and the
+four entries clipped to 131071 are up to 0.99 LSB low. 1 LSB is 4.4e-4
+degree of phase.
 
 Output arithmetic
 ~~~~~~~~~~~~~~~~~
@@ -249,14 +251,37 @@ Bin assembler
 For each frame the bin assembler sums every tone's home-bin and other-bin
 parts into two accumulators per bin, U[k] for the u parts and V[k] for the v
 parts, exactly (25-bit signed, no rounding). Addition is exact, so the order
-in which tones arrive does not matter. The read-out forms
+in which tones arrive does not matter.
+
+The inverse FFT and the filter carry 18-bit data, which is what one
+MULT18X18D takes. A fixed scale that leaves room for 128 tones at full
+amplitude in phase would leave a lone tone about 9 bits, and its rounding
+would then show as a fixed phase error of 0.07 degree, seven times the
+phase bar. Each frame therefore gets its own exponent e (block floating
+point). While a frame's beats arrive, the bin assembler sums the magnitudes
+of all their parts,
+
+.. code-block:: text
+
+   S = sum over beats of |Re| + |Im| of u and v, home and other bin     25-bit unsigned
+   e = the smallest integer in -8..8 with S <= 130048 * 2^e
+
+S bounds the sum of |Re X| + |Im X| over the frame's bins, so e keeps every
+node of the inverse FFT inside 18 bits. The read-out forms
 
 .. code-block:: text
 
    X[k]  = U[k] + conj(V[(256 - k) mod 256])
-   Xs[k] = ((Re X[k] + 64) >> 7,  (Im X[k] + 64) >> 7)      18-bit signed
+   Xs[k] = rs(Re X[k], e) + j*rs(Im X[k], e)                18-bit signed
 
-and delivers Xs to the inverse FFT. Bins 0 and 128 are their own mirrors.
+   rs(v, s) = (v + 2^(s-1)) >> s   for s > 0
+   rs(v, 0) = v
+   rs(v, s) = v * 2^(-s)           for s < 0
+
+and delivers Xs with e to the inverse FFT. Bins 0 and 128 are their own
+mirrors. A lone tone at full amplitude gets e = 0 and keeps 17 bits, and a
+quiet frame is shifted up, so the rounding that follows is always relative to
+the frame's own size.
 
 The hardware reads and writes the accumulators in block RAM with a registered
 output, so a write lands two or more clocks after its read. Every write still
@@ -290,7 +315,7 @@ d = k1 + 4*k2 + 16*k3 + 64*k4. The rotation by twiddle index m uses
 Rotations by m = 0 and m = 64 are exact with this rounding, so the hardware
 may skip them. Any radix-2^2 or radix-4 pipeline gives the same words as long
 as it rotates at exactly these points by these values. All nodes are 18-bit
-signed (see Headroom).
+signed (see Headroom). The frame's exponent e passes through unchanged.
 
 Polyphase filter
 ----------------
@@ -322,8 +347,16 @@ sample n = p*R + r is
 
 .. code-block:: text
 
-   acc = sum_{i=0..11} h[i*128 + r] * x_{p-i}[(i*128 + r) mod 256]      (I and Q)
-   y   = (acc + 2^13) >> 14                                             21-bit signed
+   E   = max of e_{p-i} over i = 0..11
+   x'  = rs(x_{p-i}[(i*128 + r) mod 256], E - e_{p-i})          I and Q
+   acc = sum_{i=0..11} h[i*128 + r] * x'                         35-bit signed
+   y   = rs(acc, 17 - E)                                         26-bit signed
+
+Frames before frame 0 count as zero with e = -8. The 12 frames under the
+filter are brought to the largest exponent among them before the multiply,
+so each product stays 18 by 18 bits. Only a frame next to a much louder one
+loses bits this way, and it is small beside that neighbour. y has a fixed
+scale, about A/2 for a lone tone of amplitude A at a bin centre.
 
 which is 24 real products per sample.
 
@@ -335,7 +368,7 @@ of I and Q:
 
 .. code-block:: text
 
-   w = (y * G + 2^11) >> 12        G = 16-bit unsigned gain, 4096 is unity
+   w = (y * G + 2^15) >> 16        G = 16-bit unsigned gain, 4096 is unity
    word = min(8191, max(-8192, w))
 
 A sample in which I or Q was limited increments the clip counter once. The
@@ -345,14 +378,16 @@ generator, a test pattern or mute. Mute sends mid-scale (0 in two's
 complement, 0x2000 in offset binary). The comb is also muted for output
 frames 0 to 10 after a synthesis reset.
 
-Test patterns: a ramp (I counts up by one per sample, Q = ~I, both 14 bits),
-alternating words (I = 0x2AAA and 0x1555 on alternate samples, Q the
-complement of I) and a fixed pair of words from a register.
+Test patterns: a ramp (I counts up by one per sample from 0 at the first
+sample in pattern mode, Q = ~I, both 14 bits), alternating words (I = 0x2AAA
+and 0x1555 on alternate samples starting with 0x2AAA, Q the complement of I)
+and a fixed pair of words from a register. The format bit applies to every
+mode.
 
 With A = 65535, gamma = delta = 0 and a tone at a bin centre, y has an
-amplitude of about 2048, so a gain of 4 (G = 16384) brings one tone to full
-scale. A comb of 128 such tones in random phase peaks near 80,000 and wants a
-gain near 0.1 (G about 400).
+amplitude of about 32768 and w of about 2048, so a gain of 4 (G = 16384)
+brings one tone to full scale. A comb of 128 such tones in random phase peaks
+near 1.3 million in y and wants a gain near 0.1 (G about 400).
 
 Headroom
 --------
@@ -367,18 +402,21 @@ b <= 0.25*A + 1, so |u| + |v| <= 1.581*A + 6 <= 103,620. Each component of u
 and v is below 2^16 + 2 and fits 18 bits. Splitting by a weight adds at most
 1.5 per tone.
 
-Bins. Sum over k of |X[k]| is at most the sum over tones of |u| + |v|, at
-most 128 * 103,622 = 13,263,616. U and V are at most 128 * (2^16 + 2) per
-component and fit 25 bits, X fits 26 bits. After the shift by 7 and rounding,
-sum_k |Xs[k]| <= 103,622 + 256*0.71 = 103,804.
+Bins. U and V are at most 128 * (2^16 + 2) per component and fit 25 bits, X
+fits 26 bits. Per tone, the parts sum to at most sqrt(2)*(|u| + |v|) + 4 <=
+146,550 in |Re| + |Im|, so S <= 128 * 146,550 = 18,758,400 < 130048 * 2^8,
+and e = 8 always suffices. The sum over k of |Re Xs[k]| + |Im Xs[k]| is at
+most S / 2^e plus the rounding of 256 bins, so at most 130,048 + 256 =
+130,304.
 
 Inverse FFT. Every node is a sum of inputs times factors of magnitude at most
 1 + 2^-15, plus the rounding of at most three rotation stages (under 70 in
-all), so every node is below 103,900 and fits 18 bits signed (limit 131,071).
+all), so every node is below 130,400 and fits 18 bits signed (limit 131,071).
 
-Polyphase filter. The largest sum of |h[i*128 + r]| over i is 1.8136 * 65536
-(at the worst r), so |acc| < 1.8136 * 65536 * 103,900 < 2^34 and
-|y| < 753,800 < 2^20. The output product y * G is below 2^36.
+Polyphase filter. x' is never larger than x. The largest sum of
+|h[i*128 + r]| over i is 1.8136 * 65536 (at the worst r), so
+|acc| < 1.8136 * 65536 * 130,400 < 1.55e10 < 2^34 and, with E at most 8,
+|y| < 1.55e10 / 2^9 < 3.03e7 < 2^25. The output product y * G is below 2^41.
 
 The model checks every one of these bounds on every node of every scenario it
 runs, and a script drives the worst case (all tones at A = 65535 and gamma at
@@ -452,15 +490,18 @@ tone to bins           128 beats, tones 0 to 127 in order on consecutive
                        clocks. ``first`` marks tone 0. Each beat has the home
                        bin (8 bits), the other bin (8 bits) with its valid
                        flag, and u and v for each bin (18-bit signed I and Q).
-                       A tone that is not running sends zeros and no other
-                       bin.
+                       A tone that is not running sends zeros, home bin 0 and
+                       no other bin.
 bins to IFFT           128 beats on consecutive clocks, beat k (0 to 127)
-                       carries Xs[k] and Xs[k+128]. ``first`` marks beat 0.
+                       carries Xs[k] and Xs[k+128]. ``first`` marks beat 0
+                       and carries the frame exponent e (5-bit signed), which
+                       holds for the whole frame.
 IFFT to filter         128 beats on consecutive clocks, each with two values
                        x[d] and their indices d (8 bits), every d exactly once
-                       per frame in any order. ``first`` marks beat 0.
+                       per frame in any order. ``first`` marks beat 0 and
+                       carries e.
 filter to output       one beat per clock with P consecutive samples, lane 0
-                       first (21-bit signed I and Q), and ``live``, which is
+                       first (26-bit signed I and Q), and ``live``, which is
                        high from the first sample of output frame 11.
 =====================  =======================================================
 

@@ -8,7 +8,8 @@ package comb_pkg;
 
   localparam int SAMPLE_WIDTH = 18;   // tone, bin and IFFT data
   localparam int ACCUM_WIDTH = 25;    // bin accumulators
-  localparam int FILTER_WIDTH = 21;   // polyphase filter output
+  localparam int FILTER_WIDTH = 26;   // polyphase filter output
+  localparam int EXPONENT_WIDTH = 5;  // frame exponent, -8..8
   localparam int DAC_WIDTH = 14;
 
   // one host-table entry, as copied at a commit
