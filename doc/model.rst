@@ -12,8 +12,8 @@ The tone stage (``model/comb.py``) is stepped one frame at a time over all
 one left: host change rule, far retune, crossing rule, sine lookups, u and v,
 and the weights. Everything after it has no state that feeds back, so the bin
 assembler, the inverse FFT, the polyphase filter and the output stage each run
-over all frames in one vectorized pass. A 128-tone run of 400 frames takes
-well under a second.
+over all frames in one vectorized pass. A 128-tone run of 600 frames takes
+under a second, and writing its vectors about two more.
 
 The inverse FFT follows the specification's radix-4 decimation-in-frequency
 flow graph node by node, with the rotations and roundings where the
@@ -22,9 +22,21 @@ tables come from ``model/tables.py``, and the prototype from the ROM file that
 ``model/prototype.py`` writes, so the model and the RTL read the same
 coefficients.
 
-Frames before frame 0 are taken as zero in the filter. The hardware holds
-stale data there, which is why the comb is muted for output frames 0 to 10 and
-why a testbench compares filter output only where ``live`` is 1.
+Block floating point is carried as one exponent per frame. The bin assembler
+sums \|Re\| + \|Im\| of every part of the frame's beats into S, picks e from S,
+and shifts X by e into Xs. The exponent rides with the frame through the
+inverse FFT untouched (``Result.exponent`` holds it). The filter takes the
+largest e of its 12 frames as E, brings the other frames down to E before the
+products and shifts the sum by 17 - E, so y is on a fixed scale of about A/2
+for a lone tone at a bin centre. For example, a lone tone at A = 8192 has S
+near 8192 to 11,585, so e = -3, and its bin holds about 65,536 rather than the
+64 that a fixed shift by 7 would leave. The rounding ``rs`` of the
+specification is ``comb.round_shift``.
+
+Frames before frame 0 are taken as zero with e = -8 in the filter. The
+hardware holds stale data there, which is why the comb is muted for output
+frames 0 to 10 and why a testbench compares filter output only where ``live``
+is 1.
 
 Headroom checks
 ---------------
@@ -36,27 +48,41 @@ the worst value. The names below are the ones the exception carries.
 ======================  =======================================================
 Node                    Check
 ======================  =======================================================
-tone u, tone v          each component of every tone
-tone \|u\|+\|v\|        per tone, before weighting
-tone parts              per tone, magnitudes of all its home and other parts
-U, V                    each component of every accumulator
-X                       sum over bins of \|X[k]\|, per frame
-Xs                      sum over bins of \|Xs[k]\|, per frame
-IFFT stage s sum        magnitude of every node y_k[n] of stage s
-IFFT stage s rotation   magnitude of every rotated node of stages 1 to 3
-IFFT output             each component fits 18 bits
-filter accumulator      each component of acc
-y                       each component of the filter output
-output product          each component of y * G
+tone u, tone v          each component of every tone, at most 2^16 + 1
+tone \|u\|+\|v\|        per tone before weighting, at most 103,620
+tone parts              per tone, magnitudes of all its home and other parts,
+                        at most 103,622
+U, V                    each component of every accumulator, at most
+                        128 * (2^16 + 2)
+S                       per frame, at most 18,758,400
+e                       S at most 130048 * 2^8, so that e exists, and e within
+                        -8 to 8 at the filter input
+Xs                      per frame, sum over bins of \|Re\| + \|Im\|, at most
+                        130,304
+IFFT stage s sum        magnitude of every node y_k[n] of stage s, below
+                        130,400
+IFFT stage s rotation   magnitude of every rotated node of stages 1 to 3,
+                        below 130,400
+filter x'               no aligned value larger than its input
+filter accumulator      each component of acc, below 1.55e10
+y                       each component of the filter output, below 3.03e7
+output product          each component of y * G, below 2^41
 ======================  =======================================================
 
-The accumulator bound is taken as the exact largest sum of \|h[i*128 + r]\|
-from the ROM times 103,900, which is a little tighter than the rounded figure
-of 1.8136 * 65536 in the specification.
+The bounds that are implied by an earlier one (X within 26 bits, the IFFT
+output within 18 bits, a tone's parts within 146,550 in \|Re\| + \|Im\|) are
+not checked separately. The y check is implied too, by the accumulator
+bound and E at most 8, and stays because the specification lists it.
 
-``tests/cases/headroom.scn`` drives the worst case through the whole path.
-It reaches 103,619.6 of the 103,622 allowed per tone and 103,621.5 at the
-largest IFFT node, so the bounds are tight and the check is live.
+``tests/cases/headroom.scn`` drives two worst cases through the whole path.
+The first table puts 128 tones at A = 65535 with gamma at its limit, in phase,
+and reaches 103,619.6 of the 103,622 allowed per tone (with e = 8). The second
+puts S exactly on the threshold of e = 6 with every part on the real axis, so
+Xs sums to 130,048 and the largest IFFT node is 130,049.2 of the 130,400
+allowed. Note that full amplitude is not the worst case for the inverse FFT
+any more, because the exponent rescales every frame. The worst case is a frame
+whose S lands just on a threshold, with its parts on the axes (so that S is
+the sum of their magnitudes) and adding in phase at one output index.
 
 Scenarios
 ---------
@@ -95,20 +121,32 @@ For example, a tone at the centre of bin 3 that steps up by 1/32 bin:
 
 .. code-block:: text
 
-   frames 60
+   frames 75
    tone 0 freq 0x03000000 amp 20000 enable 1
    commit 30
    tone 0 freq 0x03080000
-   commit 50
+   commit 61
 
 Note that a tone always starts in its nearest bin, and one ordinary step is at
 most 1/32 bin, so a crossing needs three steps from 0.49 bin. The bin and comb
 cases are built that way.
 
-Commit spacing. The top-level testbench loads the shadow table over Ethernet
-between commits, so ``model.vectors`` rejects a scenario whose first commit
-lands before frame 30 or whose commits are less than 20 frames apart. The
-model itself has no such limit, and the unit tests commit at any frame.
+Commit spacing. The top-level testbench writes a commit's shadow words over
+Ethernet only after the previous commit has landed, and then writes COMMIT.
+``model.vectors`` therefore rejects a scenario unless its first commit lands
+at frame 30 or later and every later commit lands at least 30 + ceil(W/2)
+frames after the previous one, where W is the number of shadow words written
+between the two. For example, a commit that follows a whole-table rewrite of
+640 words needs 350 frames. The model itself has no such limit, and the unit
+tests commit at any frame.
+
+The testbench may shift every commit frame by one common offset B, because it
+reads FRAME_COUNT before the first commit and cannot know in advance how long
+the first table takes to load. The comb output is exactly zero before the
+first commit (no tone runs, every frame has e = -8), so the shift only delays
+the DAC stream by 128 * B samples, and the alignment at the first non-zero
+word removes it. ``model.vectors`` checks that every DAC word before the first
+commit is zero in comb mode and fails otherwise.
 
 Golden vectors
 --------------
@@ -119,8 +157,8 @@ Golden vectors
 
 writes the files below. Each starts with ``#`` and the column names, then has
 one beat per line as signed decimal integers separated by spaces. The
-command fails with a message on a scenario error, a headroom violation or a
-spacing violation.
+command fails with a message on a scenario error, a headroom violation, a
+spacing violation or a non-zero word before the first commit.
 
 ============  ======================  ==============================================
 File          One line per            Columns
@@ -130,9 +168,9 @@ table.txt     commit and tone         frame t en freq phase a b delta
 tone.txt      frame and tone          f t home other other_valid, then u and v of
                                       the home bin and u and v of the other bin
                                       (re, im each)
-bins.txt      frame and beat k        f k, Xs[k] re im, Xs[k+128] re im
-ifft.txt      frame and index d       f d re im, in natural order of d
-filter.txt    output sample n         n re im live
+bins.txt      frame and beat k        f k e, Xs[k] re im, Xs[k+128] re im
+ifft.txt      frame and index d       f d e re im, in natural order of d
+filter.txt    output sample n         n re im live, y as 26-bit values
 dac.txt       output sample n         n I Q clip
 ============  ======================  ==============================================
 
@@ -142,6 +180,10 @@ writes and commits in scenario order. DATA is the 32-bit register word, with
 words of 2^31 and above written as negative numbers. A ``commit FRAME`` line
 stands for a write of ``FRAME | 1 << 31`` to COMMIT, which the testbench
 issues once the previous commit is no longer busy.
+
+The column ``e`` of ``bins.txt`` and ``ifft.txt`` is the frame exponent,
+repeated on every row of the frame. It is what the ``first`` beat of the
+bins-to-IFFT and IFFT-to-filter streams carries.
 
 ``table.txt`` holds what the tone stage reads from the host-table bank, with a
 and b already formed from A and gamma, and the frame at which the commit
@@ -168,9 +210,9 @@ Ideal synthesis
 compare against. Every running tone is a continuous-phase complex
 exponential with its corrections, I = A*gI*cos(phi) and
 Q = A*gQ*sin(phi + delta), delayed by the filter's 768 samples and scaled by
-Hr/32. Hr is the prototype's gain at the tone's offset from the nearest bin
+Hr/2. Hr is the prototype's gain at the tone's offset from the nearest bin
 centre, computed from the quantized taps, so one tone at A = 65535 gives y of
-about 2048. ``dac_scale`` applies the output gain.
+about 32768. ``dac_scale`` applies the output gain, y * G / 65536.
 
 The ideal changes a tone at its commit frame, with the phase carried on. The
 model applies a change only when the tone is free, so after a far retune, or a
@@ -183,7 +225,7 @@ Tests
 -----
 
 ``python3 -m unittest discover -s model/tests -t .`` runs the model's own
-tests in about 4 s.
+tests in about 6 s.
 
 =====================  ========================================================
 Test file              Checks
@@ -193,30 +235,48 @@ test_fft               IFFT against numpy.fft within 70 plus the twiddle error
 test_sine              lookup within 1.01 LSB of 131072*e^(j*theta), phase
                        error below 0.001 degree
 test_lone_tone         1000 frames of one corrected tone at A = 65535 against
-                       the ideal: the part along the ideal is within -80 dB of
-                       it (measured -91.9 dB), the rest below -50 dB
-                       (measured -53.9 dB)
+                       the ideal: the part along the ideal is within -95 dB of
+                       it (measured -104.6 dB), the rest below -60 dB
+                       (measured -65.6 dB). Bin-centre phase within 0.005
+                       degree at A = 65535 and 8192, and the same measurement
+                       with e forced to 7 beyond 0.01 degree
+test_exponent          rs rounding, e at S = 130048 * 2^e and one above for
+                       every e, Xs = rs(X, e), invalid other bins left out of S
+test_filter            12-frame alignment to E against the exact sum within
+                       the rounding bound, on random frames with mixed
+                       exponents and on a loud tone that stops beside a quiet
+                       one
 test_tone_stage        crossing split sums exactly to u and v, engine phase
                        formula for P = 2 and 3 and every c, far retune, waiting
                        changes, stop and restart
-test_headroom          worst case passes close to the bounds, overflowing
-                       tone, bins, IFFT and filter inputs raise at the named node
+test_headroom          both worst cases close to the bounds, the chain of
+                       bounds, and an overflow at each checked node raises
+                       there
 test_output            gain, rounding, saturation, clip flag, mute of frames 0
                        to 10, patterns and format
 test_scenario          grammar, ranges, unknown command with its line, register
                        writes
-test_vectors           file layout, line counts, DAC alignment header, spacing
-                       rule, failing command
+test_vectors           file layout, line counts, exponent columns, 26-bit
+                       filter values, DAC alignment header, spacing rule, zero
+                       output before the first commit, failing command
 =====================  ========================================================
 
-The lone-tone residual is the rounding noise of the specified arithmetic, not
-a model error. The shift by 7 after the bin assembler leaves a lone tone at
-A = 65535 with 512 in its bin, and the IFFT rotations add white noise of a
-similar size, which together sit near -54 dB in total power. Spread over a
-long record this is far below the spur bar, but it is coherent for a tone
-whose phase repeats every frame (an even bin centre), where it appears as a
-fixed phase error. Over 24 random initial phases we saw up to 0.07 degree at
-A = 65535 and 0.6 degree at A = 8192.
+An even bin centre repeats its phase every frame, so any rounding that
+depends only on the phase turns into a fixed phase error there. With the
+fixed shift by 7 a lone tone kept about 9 bits in its bin, and the test
+measures up to 0.061 degree at A = 65535 and 0.37 degree at A = 8192 with e
+forced to 7. With the frame exponent the same six tones (bins 2 and 100,
+three initial phases) stay within 0.0011 degree at A = 65535 and 0.0027
+degree at A = 8192. What is left is mostly the rounding of y and of the
+inverse FFT rotations.
+
+The alignment test compares y with the exact filter sum of x * 2^e. Its
+bound per sample is 0.5 for the final rounding plus 0.5 * 2^E / 2^17 times
+the sum of \|h\| over the taps whose frame was shifted. On the random frames
+the largest error reaches 99.7% of that bound. When a loud tone stops, the
+quiet tone beside it loses up to 8 bits for the 11 output frames in which a
+loud frame is still under the filter, and from then on its output is
+identical to a run without the loud tone.
 
 The sine bound is 1.01 LSB rather than 1 because the rounding of the
 interpolation product (up to 0.5 LSB) adds to the table rounding (up to
@@ -228,22 +288,38 @@ Test cases
 =============  ======  ========================================================
 Scenario       Frames  Contents
 =============  ======  ========================================================
-basic.scn      60      four tones with and without corrections, two ordinary
+basic.scn      75      four tones with and without corrections, two ordinary
                        steps
-bins.scn       120     all 128 tones running, with two tones 1, 2 and 3 apart
+bins.scn       160     all 128 tones running, with two tones 1, 2 and 3 apart
                        in one bin, the patterns k, j, k and k, j, j', k, six
                        crossings up and down into bins that already hold a
                        tone, tones 127 and 0 in one bin, mirror bins, and
                        bins 0 and 128
-comb.scn       150     128-tone comb with corrections, steps of at most 1/32
+comb.scn       635     128-tone comb with corrections, steps of at most 1/32
                        bin, eight crossings, a whole-table commit, two far
-                       retunes, a change held until a fade-in ends, stops and
+                       retunes, changes held until a fade-in ends, stops and
                        restarts
-headroom.scn   100     128 tones at A = 65535, gamma 32767, delta a quarter
-                       turn, in phase in one bin, then spread over every even
-                       bin by a far retune
+headroom.scn   215     128 tones at A = 65535, gamma 32767, delta a quarter
+                       turn, in phase in one bin, then the same tones on the
+                       e = 6 threshold with every part real
 =============  ======  ========================================================
 
-With commits 20 frames apart and a crossing that starts at a commit, no
-scenario can land a host change during a crossing or switch a far retune to a
-disabled table. Those cases are covered by the model's own unit tests only.
+Vectors of every case, written by ``python3 -m model.vectors``:
+
+=============  ==========  ============  ========================  =========
+Scenario       Exponents   First non-    Clipped samples           Run time
+                           zero sample
+=============  ==========  ============  ========================  =========
+basic.scn      -8, -1      3841          0                         0.9 s
+bins.scn       -8, 2       3841          0                         1.5 s
+comb.scn       -8, 2, 3    3841          0                         3.1 s
+headroom.scn   -8, 8, 6    3841          22,868 (at G = 4096)      1.3 s
+=============  ==========  ============  ========================  =========
+
+A held change can only be arranged with a commit of at most two shadow words,
+because such a commit may land 31 frames after the previous one, which is the
+last fade-in frame of a far retune that the previous commit started. comb.scn
+does this twice. With commits at least 30 frames apart and a crossing that
+starts at a commit, no scenario can land a host change during a crossing or
+switch a far retune to a disabled table. Those cases are covered by the
+model's own unit tests only.

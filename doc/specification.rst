@@ -263,7 +263,8 @@ of all their parts,
 
 .. code-block:: text
 
-   S = sum over beats of |Re| + |Im| of u and v, home and other bin     25-bit unsigned
+   S = sum over beats of |Re| + |Im| of u and v in the home bin,
+       and in the other bin where it is valid                         25-bit unsigned
    e = the smallest integer in -8..8 with S <= 130048 * 2^e
 
 S bounds the sum of |Re X| + |Im X| over the frame's bins, so e keeps every
@@ -352,13 +353,12 @@ sample n = p*R + r is
    acc = sum_{i=0..11} h[i*128 + r] * x'                         35-bit signed
    y   = rs(acc, 17 - E)                                         26-bit signed
 
-Frames before frame 0 count as zero with e = -8. The 12 frames under the
-filter are brought to the largest exponent among them before the multiply,
+This is 24 real products per sample. Frames before frame 0 count as zero
+with e = -8. The 12 frames under the filter are brought to the largest exponent among them before the multiply,
 so each product stays 18 by 18 bits. Only a frame next to a much louder one
 loses bits this way, and it is small beside that neighbour. y has a fixed
 scale, about A/2 for a lone tone of amplitude A at a bin centre.
 
-which is 24 real products per sample.
 
 Output stage
 ------------
@@ -368,7 +368,7 @@ of I and Q:
 
 .. code-block:: text
 
-   w = (y * G + 2^15) >> 16        G = 16-bit unsigned gain, 4096 is unity
+   w = (y * G + 2^15) >> 16        G = 16-bit unsigned gain, reset value 4096
    word = min(8191, max(-8192, w))
 
 A sample in which I or Q was limited increments the clip counter once. The
@@ -419,8 +419,11 @@ Polyphase filter. x' is never larger than x. The largest sum of
 |y| < 1.55e10 / 2^9 < 3.03e7 < 2^25. The output product y * G is below 2^41.
 
 The model checks every one of these bounds on every node of every scenario it
-runs, and a script drives the worst case (all tones at A = 65535 and gamma at
-its limit, in phase) through it.
+runs. Under block floating point the loudest comb (all tones at A = 65535,
+gamma at its limit, in phase) is no longer the worst case for the inverse
+FFT, because it takes e = 8 and leaves nodes near 52,000. The worst case is S
+exactly on an exponent threshold with the parts adding in phase, and the
+headroom scenario drives both.
 
 Tone control
 ------------
@@ -650,7 +653,8 @@ Snapshots
 ---------
 
 One 16K x 36-bit capture buffer can record the tone point (u of a chosen range
-of tones, every frame), the bin point (Xs of every bin, every frame) or the
+of tones, every frame), the bin point (Xs of every bin with the frame's
+exponent e, every frame) or the
 DAC point (the output words). A capture starts on a software, sync,
 CRC-error or clip trigger after it has been armed, fills the buffer and
 stops. The buffer is a dual-clock block RAM written in the synthesis or DAC

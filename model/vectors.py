@@ -1,0 +1,157 @@
+"""Golden vectors of a scenario for the unit and top-level testbenches."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+from model import comb, scenario
+
+FIRST_COMMIT = 30
+COMMIT_SETTLE = 30
+
+
+def shadow_words(case):
+    """Shadow words written ahead of each commit, since the previous one."""
+    counts = []
+    written = 0
+    for operation in case.operations:
+        if operation[0] == "commit":
+            counts.append(written)
+            written = 0
+        elif operation[1] >= scenario.TONE_BASE:
+            written += 1
+    return counts
+
+
+def check_commit_spacing(case):
+    """The testbench writes a commit's shadow words only after the previous commit has landed."""
+    frames = [frame for frame, _ in case.commits]
+    if frames and frames[0] < FIRST_COMMIT:
+        raise scenario.ScenarioError(
+            f"{case.name}: first commit at frame {frames[0]}, the testbench needs {FIRST_COMMIT} or later")
+    words = shadow_words(case)
+    for index in range(1, len(frames)):
+        gap = COMMIT_SETTLE + (words[index] + 1) // 2
+        if frames[index] - frames[index - 1] < gap:
+            raise scenario.ScenarioError(
+                f"{case.name}: commit at frame {frames[index]} follows frame {frames[index - 1]} with "
+                f"{words[index]} shadow words, the testbench needs {gap} frames")
+
+
+def check_silent_start(case, result):
+    """The comb must be exactly zero before the first commit, so that the testbench may shift every commit."""
+    if case.mode != comb.MODE_COMB:
+        return
+    end = case.commits[0][0] * comb.HOP if case.commits else result.i_word.size
+    early = np.flatnonzero((result.i_word[:end] != 0) | (result.q_word[:end] != 0))
+    if early.size:
+        raise scenario.ScenarioError(
+            f"{case.name}: sample {early[0]} is not zero although the first commit lands at sample {end}")
+
+
+def _write(path, columns, rows, extra_header=None):
+    header = " ".join(columns)
+    if extra_header:
+        header += "\n" + extra_header
+    np.savetxt(path, rows, fmt="%d", delimiter=" ", header=header, comments="# ")
+
+
+def _frame_tone_index(frames, count):
+    return (np.repeat(np.arange(frames), count), np.tile(np.arange(count), frames))
+
+
+def write_host(path, case):
+    with open(path, "w") as handle:
+        handle.write("# operation address data\n")
+        for operation in case.host_operations():
+            handle.write(" ".join(str(field) for field in operation) + "\n")
+
+
+def write_table(path, case):
+    rows = []
+    for frame, shadow in case.commits:
+        table = comb.HostTable.from_shadow(shadow)
+        tone = np.arange(comb.TONES)
+        rows.append(np.column_stack([np.full(comb.TONES, frame), tone, table.en, table.freq,
+                                     comb.signed(table.phase, 32), table.a, table.b, table.delta]))
+    rows = np.vstack(rows) if rows else np.zeros((0, 8), dtype=np.int64)
+    _write(path, ["frame", "t", "en", "freq", "phase", "a", "b", "delta"], rows)
+
+
+def write_tone(path, result):
+    frame, tone = _frame_tone_index(result.frames, comb.TONES)
+    columns = [frame, tone, result.home.ravel(), result.other.ravel(), result.other_valid.ravel()]
+    for name in ("home_u", "home_v", "other_u", "other_v"):
+        columns.extend(part.ravel() for part in result.parts[name])
+    _write(path, ["f", "t", "home", "other", "other_valid", "home_u_re", "home_u_im", "home_v_re",
+                  "home_v_im", "other_u_re", "other_u_im", "other_v_re", "other_v_im"],
+           np.column_stack(columns))
+
+
+def write_bins(path, result):
+    half = comb.BINS // 2
+    frame, beat = _frame_tone_index(result.frames, half)
+    re, im = result.xs
+    _write(path, ["f", "k", "e", "low_re", "low_im", "high_re", "high_im"],
+           np.column_stack([frame, beat, result.exponent[frame], re[:, :half].ravel(), im[:, :half].ravel(),
+                            re[:, half:].ravel(), im[:, half:].ravel()]))
+
+
+def write_ifft(path, result):
+    frame, index = _frame_tone_index(result.frames, comb.BINS)
+    re, im = result.x
+    _write(path, ["f", "d", "e", "re", "im"],
+           np.column_stack([frame, index, result.exponent[frame], re.ravel(), im.ravel()]))
+
+
+def write_filter(path, result):
+    n = np.arange(result.y[0].size)
+    _write(path, ["n", "re", "im", "live"], np.column_stack([n, result.y[0], result.y[1], result.live]))
+
+
+def first_nonzero(result):
+    nonzero = np.flatnonzero((result.i_word != 0) | (result.q_word != 0))
+    return int(nonzero[0]) if nonzero.size else -1
+
+
+def write_dac(path, result):
+    n = np.arange(result.i_word.size)
+    _write(path, ["n", "I", "Q", "clip"], np.column_stack([n, result.i_word, result.q_word, result.clip]),
+           f"samples {n.size} first_nonzero {first_nonzero(result)}")
+
+
+def write_all(case, outdir):
+    check_commit_spacing(case)
+    result = case.run()
+    check_silent_start(case, result)
+    os.makedirs(outdir, exist_ok=True)
+    write_host(os.path.join(outdir, "host.txt"), case)
+    write_table(os.path.join(outdir, "table.txt"), case)
+    write_tone(os.path.join(outdir, "tone.txt"), result)
+    write_bins(os.path.join(outdir, "bins.txt"), result)
+    write_ifft(os.path.join(outdir, "ifft.txt"), result)
+    write_filter(os.path.join(outdir, "filter.txt"), result)
+    write_dac(os.path.join(outdir, "dac.txt"), result)
+    return result
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("case", help="scenario file (.scn)")
+    parser.add_argument("outdir", help="folder for the vector files")
+    args = parser.parse_args(argv)
+    try:
+        case = scenario.load(args.case)
+        result = write_all(case, args.outdir)
+    except (OSError, scenario.ScenarioError, comb.HeadroomError) as error:
+        print(f"vectors: {error}", file=sys.stderr)
+        return 1
+    print(f"{args.case}: {case.frames} frames, {len(case.commits)} commits, "
+          f"{int(result.clip.sum())} clipped samples, first nonzero sample {first_nonzero(result)}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
