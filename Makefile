@@ -1,0 +1,182 @@
+# Build and check flow of the comb synthesizer
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SUFFIXES:
+MAKEFLAGS += --no-builtin-rules
+
+BUILD := build/top
+SEED := 1
+RELEASE_SEEDS := 1 2 3 4
+DEVICE := --85k --package CABGA554 --speed 8
+LPF := constraints/comb_top.lpf
+
+# Sources
+UNIT_FILES := rtl/tone/tone_path.sv rtl/bins/bin_assembler.sv rtl/fft/ifft256.sv \
+              rtl/pfb/polyphase_filter.sv rtl/out/dac_output.sv rtl/ctrl/control_plane.sv
+PACKAGES := rtl/comb_pkg.sv $(sort $(filter-out rtl/comb_pkg.sv,$(wildcard rtl/*_pkg.sv rtl/*/*_pkg.sv)))
+RTL := $(PACKAGES) $(sort $(filter-out $(PACKAGES),$(wildcard rtl/*/*.sv rtl/*/*/*.sv)))
+ROMS := $(sort $(wildcard rtl/*/*.hex))
+SIM_MODELS := $(sort $(wildcard sim/ecp5/*.sv))
+
+# STUB_DIR=dir stands in dir/<unit>.sv for every unit file that does not
+# exist yet. Without it a missing unit stops the build.
+MISSING_UNITS := $(filter-out $(wildcard $(UNIT_FILES)),$(UNIT_FILES))
+ifneq ($(STUB_DIR),)
+RTL += $(foreach file,$(MISSING_UNITS),$(STUB_DIR)/$(notdir $(file)))
+STUB_WAIVERS := $(wildcard $(STUB_DIR)/*.vlt)
+MISSING_UNITS :=
+endif
+
+TOOL_VERSIONS := $(shell yosys -V 2>/dev/null; nextpnr-ecp5 --version 2>&1 | head -1; verilator --version 2>/dev/null)
+
+.PHONY: all lint synth synth-p3 pack pnr ooc release ci units pinplan tb-ecp5 tb-clocks \
+        model-test tb-units tb-top-ci FORCE
+all: ci
+FORCE:
+
+units:
+	@if [[ -n "$(MISSING_UNITS)" ]]; then \
+	  echo "missing unit sources: $(MISSING_UNITS)" >&2; exit 1; fi
+
+# Lint
+VERILATOR_LINT := verilator --lint-only -Wall --timing --timescale 1ns/1ps flow/lint.vlt $(STUB_WAIVERS)
+
+lint: $(BUILD)/lint/p2.ok $(BUILD)/lint/p3.ok
+
+$(BUILD)/lint/%.inputs: FORCE | units
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(VERILATOR_LINT)" flow/lint.vlt $(RTL) $(SIM_MODELS) $(STUB_WAIVERS)
+
+$(BUILD)/lint/p%.ok: $(BUILD)/lint/p%.inputs
+	$(VERILATOR_LINT) -GP=$* --top-module comb_top $(SIM_MODELS) $(RTL) 2>&1 | tee $(BUILD)/lint/p$*.log
+	cp $(BUILD)/lint/p$*.log $@
+
+# Synthesis
+synth: $(BUILD)/synth-p2/stat.txt
+synth-p3: $(BUILD)/synth-p3/stat.txt
+
+$(BUILD)/synth-p%/inputs: FORCE | units
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS)" flow/synth.tcl $(RTL) $(ROMS)
+
+$(BUILD)/synth-p%/comb_top.json $(BUILD)/synth-p%/stat.txt: $(BUILD)/synth-p%/inputs
+	printf '%s\n' --top comb_top -GP=$* $(RTL) > $(BUILD)/synth-p$*/sources.f
+	STAGE=$(BUILD)/synth-p$* TOP=comb_top yosys -q -l $(BUILD)/synth-p$*/yosys.log -c flow/synth.tcl
+	grep -qE "^ +[0-9]+ +TRELLIS_FF$$" $(BUILD)/synth-p$*/stat.txt
+
+# Pack and place and route at P=2
+pack: $(BUILD)/pack/summary.txt
+
+$(BUILD)/pack/inputs: $(BUILD)/synth-p2/comb_top.json FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE)" $< $(LPF)
+
+$(BUILD)/pack/summary.txt: $(BUILD)/pack/inputs
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/synth-p2/comb_top.json --pack-only \
+	  --report $(BUILD)/pack/report.json --log $(BUILD)/pack/nextpnr.log > /dev/null
+	flow/check_report.py --stage pack --log $(BUILD)/pack/nextpnr.log \
+	  --report $(BUILD)/pack/report.json --summary $@
+
+pnr: $(BUILD)/pnr-seed$(SEED)/summary.txt
+
+ROUTED_CLOCKS := --clock clk_125 --clock clk_62m5 --clock dac_slow_clk --clock osc_clk
+
+$(BUILD)/pnr-seed%/inputs: $(BUILD)/synth-p2/comb_top.json FORCE
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE) seed $*" $< $(LPF)
+
+$(BUILD)/pnr-seed%/summary.txt: $(BUILD)/pnr-seed%/inputs
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/synth-p2/comb_top.json \
+	  --placer static --seed $* --report $(BUILD)/pnr-seed$*/report.json \
+	  --textcfg $(BUILD)/pnr-seed$*/comb_top.config --log $(BUILD)/pnr-seed$*/nextpnr.log > /dev/null
+	flow/check_report.py --stage route $(ROUTED_CLOCKS) --log $(BUILD)/pnr-seed$*/nextpnr.log \
+	  --report $(BUILD)/pnr-seed$*/report.json --summary $@
+
+$(BUILD)/bitstream/comb_top.bit: $(BUILD)/pnr-seed$(SEED)/summary.txt
+	mkdir -p $(@D)
+	ecppack --compress $(BUILD)/pnr-seed$(SEED)/comb_top.config $@
+
+# Out-of-context runs of the synthesis units at one third above 125 MHz
+OOC_UNITS := tone_path bin_assembler ifft256 polyphase_filter
+OOC_FREQUENCY := 166
+
+ooc: $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit)/summary.txt)
+
+$(BUILD)/ooc/%/inputs: FORCE | units
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE) $(OOC_FREQUENCY) seed $(SEED)" flow/synth.tcl $(RTL) $(ROMS)
+
+$(BUILD)/ooc/%/summary.txt: $(BUILD)/ooc/%/inputs
+	printf '%s\n' --top $* $(if $(filter tone_path polyphase_filter,$*),-GP=2) $(RTL) \
+	  > $(BUILD)/ooc/$*/sources.f
+	STAGE=$(BUILD)/ooc/$* TOP=$* yosys -q -l $(BUILD)/ooc/$*/yosys.log -c flow/synth.tcl
+	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_FREQUENCY) --json $(BUILD)/ooc/$*/$*.json \
+	  --placer static --seed $(SEED) --report $(BUILD)/ooc/$*/report.json \
+	  --log $(BUILD)/ooc/$*/nextpnr.log > /dev/null
+	flow/check_report.py --stage route --log $(BUILD)/ooc/$*/nextpnr.log \
+	  --report $(BUILD)/ooc/$*/report.json --summary $@
+
+# Full-size runs. The committed seed must meet timing and at least one of
+# the others too, and all four are reported.
+release: lint synth synth-p3 pack ooc $(BUILD)/bitstream/comb_top.bit
+	passed=0; \
+	for seed in $(filter-out $(SEED),$(RELEASE_SEEDS)); do \
+	  if $(MAKE) --no-print-directory $(BUILD)/pnr-seed$$seed/summary.txt; then \
+	    passed=$$((passed + 1)); fi; \
+	done; \
+	for seed in $(RELEASE_SEEDS); do \
+	  echo "seed $$seed"; grep "Max frequency" $(BUILD)/pnr-seed$$seed/nextpnr.log; \
+	done; \
+	if (( passed == 0 )); then echo "release: no seed besides $(SEED) meets timing" >&2; exit 1; fi
+
+# Checks of the top level's own files
+pinplan:
+	flow/pinplan.py
+
+ECP5_MODEL_TB := tb/ecp5/ecp5_models_tb.sv
+
+tb-ecp5: $(ECP5_MODEL_TB) $(SIM_MODELS)
+	rm -rf $(BUILD)/tb-ecp5 && mkdir -p $(BUILD)/tb-ecp5
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module ecp5_models_tb \
+	  -Mdir $(BUILD)/tb-ecp5/verilator $(SIM_MODELS) $(ECP5_MODEL_TB) > $(BUILD)/tb-ecp5/build.log
+	$(BUILD)/tb-ecp5/verilator/Vecp5_models_tb | tee $(BUILD)/tb-ecp5/verilator.log
+	grep -q "^PASS" $(BUILD)/tb-ecp5/verilator.log
+	iverilog -g2012 -s ecp5_models_tb -o $(BUILD)/tb-ecp5/icarus.vvp $(SIM_MODELS) $(ECP5_MODEL_TB)
+	vvp -n $(BUILD)/tb-ecp5/icarus.vvp | tee $(BUILD)/tb-ecp5/icarus.log
+	grep -q "^PASS" $(BUILD)/tb-ecp5/icarus.log
+
+CLOCKS_TB := tb/clocks/comb_clocks_tb.sv
+
+tb-clocks: $(CLOCKS_TB) | units
+	rm -rf $(BUILD)/tb-clocks && mkdir -p $(BUILD)/tb-clocks
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module comb_clocks_tb \
+	  -Mdir $(BUILD)/tb-clocks/verilator $(SIM_MODELS) $(RTL) $(CLOCKS_TB) > $(BUILD)/tb-clocks/build.log
+	$(BUILD)/tb-clocks/verilator/Vcomb_clocks_tb | tee $(BUILD)/tb-clocks/run.log
+	grep -q "^PASS" $(BUILD)/tb-clocks/run.log
+
+# Test hooks. The model and every testbench add their targets in their own
+# Makefile.inc; a hook that nobody has filled stops CI.
+UNIT_TESTBENCHES :=
+-include model/Makefile.inc $(sort $(wildcard tb/*/Makefile.inc))
+
+model-test:
+	python3 -m unittest discover -s model/tests -t .
+
+tb-units: $(UNIT_TESTBENCHES)
+	@if [[ -z "$(UNIT_TESTBENCHES)" ]]; then echo "no unit testbench is registered" >&2; exit 1; fi
+
+CI_CASE := tests/cases/basic.scn
+
+tb-top-ci:
+	@test -f $(CI_CASE) || { echo "missing $(CI_CASE)" >&2; exit 1; }
+	$(MAKE) --no-print-directory tb-top-scenario CASE=$(CI_CASE)
+
+# CI runs every check, records each result and fails if any failed
+CI_CHECKS := pinplan tb-ecp5 lint model-test tb-units tb-clocks tb-top-regs tb-top-ci synth pack
+
+ci:
+	mkdir -p $(BUILD)/ci
+	: > $(BUILD)/ci/results.txt
+	for check in $(CI_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
+	  echo "CHECK $$check $$result" | tee -a $(BUILD)/ci/results.txt; \
+	done
+	! grep -q " FAIL$$" $(BUILD)/ci/results.txt

@@ -1,0 +1,239 @@
+// Self-check of the ECP5 primitive models
+`timescale 1ns / 1ps
+
+module ecp5_models_tb;
+  int checks = 0;
+  int errors = 0;
+
+  task automatic expect_near(string what, real value, real target, real tolerance);
+    checks++;
+    if (value < target - tolerance || value > target + tolerance) begin
+      errors++;
+      $display("FAIL %s: %0.4f, expected %0.4f", what, value, target);
+    end
+  endtask
+
+  task automatic expect_bit(string what, logic value, logic target);
+    checks++;
+    if (value !== target) begin
+      errors++;
+      $display("FAIL %s: %b, expected %b", what, value, target);
+    end
+  endtask
+
+  // Reference at 125 MHz that can be stopped
+  logic ref_clk = 1'b0;
+  logic ref_running = 1'b1;
+
+  always begin
+    #4.0;
+    if (ref_running)
+      ref_clk = !ref_clk;
+    else
+      ref_clk = 1'b0;
+  end
+
+  // Main PLL as comb_top sets it up
+  logic clk_250, clk_125, clk_125_shifted, clk_62m5, main_locked;
+
+  EHXPLLL #(
+    .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
+    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(3), .CLKOS_FPHASE(0),
+    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(4), .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(0),
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(8), .CLKOS3_CPHASE(7), .CLKOS3_FPHASE(0)
+  ) main_pll (
+    .CLKI(ref_clk), .CLKFB(clk_250),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_250), .CLKOS(clk_125), .CLKOS2(clk_125_shifted), .CLKOS3(clk_62m5),
+    .LOCK(main_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // Second PLL of the P=3 build
+  logic clk_83m3, second_locked;
+
+  EHXPLLL #(
+    .CLKI_DIV(3), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
+    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
+  ) syn_pll (
+    .CLKI(ref_clk), .CLKFB(clk_83m3),
+    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
+    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
+    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
+    .CLKOP(clk_83m3), .CLKOS(), .CLKOS2(), .CLKOS3(),
+    .LOCK(second_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
+  );
+
+  // Edge clock, divider and serializers
+  logic edge_stop = 1'b1;
+  logic divider_reset = 1'b1;
+  logic edge_clk, slow_clk;
+
+  ECLKSYNCB edge_sync (.ECLKI(clk_250), .STOP(edge_stop), .ECLKO(edge_clk));
+  CLKDIVF #(.DIV("2.0")) divider (.CLKI(edge_clk), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(slow_clk));
+
+  logic [3:0] slot_word = 4'b0000;
+  logic [7:0] word_count = '0;
+  logic serial_data, serial_clock;
+
+  // A new 4-bit word every slow clock: count, so each slot is traceable
+  always @(posedge slow_clk) begin
+    word_count <= word_count + 1'b1;
+    slot_word <= word_count[3:0];
+  end
+
+  ODDRX2F data_serializer (
+    .SCLK(slow_clk), .ECLK(edge_clk), .RST(divider_reset),
+    .D0(slot_word[0]), .D1(slot_word[1]), .D2(slot_word[2]), .D3(slot_word[3]), .Q(serial_data)
+  );
+  ODDRX2F clock_serializer (
+    .SCLK(slow_clk), .ECLK(edge_clk), .RST(divider_reset),
+    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(serial_clock)
+  );
+
+  // Single-rate DDR cells
+  logic ddr_out;
+  logic ddr_q0, ddr_q1;
+  logic ddr_in = 1'b0;
+
+  ODDRX1F ddr_output (.SCLK(clk_125), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(ddr_out));
+  IDDRX1F ddr_input (.D(ddr_in), .SCLK(clk_125), .RST(1'b0), .Q0(ddr_q0), .Q1(ddr_q1));
+
+  // Oscillator
+  logic osc_clk;
+
+  OSCG #(.DIV(8)) oscillator (.OSC(osc_clk));
+
+  // Clocks by number for measure_period
+  localparam int CLOCK_250 = 0, CLOCK_125 = 1, CLOCK_125_SHIFTED = 2, CLOCK_62M5 = 3,
+                 CLOCK_83M3 = 4, CLOCK_EDGE = 5, CLOCK_SLOW = 6, CLOCK_OSC = 7;
+
+  wire [7:0] clocks = {osc_clk, slow_clk, edge_clk, clk_83m3, clk_62m5, clk_125_shifted,
+                       clk_125, clk_250};
+
+  task automatic measure_period(input int which, output real period);
+    realtime first;
+    @(posedge clocks[which]);
+    first = $realtime;
+    repeat (16) @(posedge clocks[which]);
+    period = ($realtime - first) / 16.0;
+  endtask
+
+  real period;
+  realtime rise_125, rise_shifted;
+  logic [3:0] received;
+
+  initial begin
+    // Lock
+    #100;
+    expect_bit("LOCK low after 12 input periods", main_locked, 1'b0);
+    wait (main_locked);
+    expect_near("lock time (ns)", $realtime, 64 * 8.0 + 8.0, 24.0);
+    wait (second_locked);
+
+    // Output frequencies and the 90 degree copy
+    measure_period(CLOCK_250, period);
+    expect_near("CLKOP period", period, 4.0, 0.01);
+    measure_period(CLOCK_125, period);
+    expect_near("CLKOS period", period, 8.0, 0.01);
+    measure_period(CLOCK_125_SHIFTED, period);
+    expect_near("CLKOS2 period", period, 8.0, 0.01);
+    measure_period(CLOCK_62M5, period);
+    expect_near("CLKOS3 period", period, 16.0, 0.01);
+    measure_period(CLOCK_83M3, period);
+    expect_near("second PLL period", period, 12.0, 0.01);
+    @(posedge clk_125);
+    rise_125 = $realtime;
+    @(posedge clk_125_shifted);
+    rise_shifted = $realtime;
+    expect_near("CLKOS2 delay (ns)", rise_shifted - rise_125, 2.0, 0.01);
+    measure_period(CLOCK_OSC, period);
+    expect_near("OSCG period", period, 1000.0 * 8 / 310.0, 0.01);
+
+    // Edge clock held by STOP
+    repeat (4) @(posedge clk_125);
+    expect_bit("ECLKO while stopped", edge_clk, 1'b0);
+    checks++;
+    if (slow_clk !== 1'b0) begin
+      errors++;
+      $display("FAIL CDIVX runs while its ECLK is stopped");
+    end
+
+    // Start-up order of comb_top
+    divider_reset = 1'b0;
+    repeat (4) @(posedge clk_125);
+    edge_stop = 1'b0;
+    measure_period(CLOCK_EDGE, period);
+    expect_near("ECLKO period", period, 4.0, 0.01);
+    measure_period(CLOCK_SLOW, period);
+    expect_near("CDIVX period", period, 8.0, 0.01);
+
+    // ODDRX2F: the clock cell gives 1 with each rising ECLK edge, and the
+    // data slots that follow a rising clock edge carry D0, D1, D2, D3 of one
+    // word, with consecutive words one slow clock apart.
+    repeat (8) begin
+      @(posedge slow_clk);
+      #0.5 received[0] = serial_data;
+      expect_bit("clock cell slot 0", serial_clock, 1'b1);
+      @(negedge edge_clk);
+      #0.5 received[1] = serial_data;
+      expect_bit("clock cell slot 1", serial_clock, 1'b0);
+      @(posedge edge_clk);
+      #0.5 received[2] = serial_data;
+      expect_bit("clock cell slot 2", serial_clock, 1'b1);
+      @(negedge edge_clk);
+      #0.5 received[3] = serial_data;
+      expect_bit("clock cell slot 3", serial_clock, 1'b0);
+      checks++;
+      // One slow clock in slot_word, one in the serializer's word register
+      // and one to the next ECLK edge put the word three counts back
+      if (received != 4'(word_count - 8'd3)) begin
+        errors++;
+        $display("FAIL ODDRX2F word %b, expected %b", received, 4'(word_count - 8'd3));
+      end
+    end
+
+    // ODDRX1F
+    @(posedge clk_125);
+    #1 expect_bit("ODDRX1F high half", ddr_out, 1'b1);
+    @(negedge clk_125);
+    #1 expect_bit("ODDRX1F low half", ddr_out, 1'b0);
+
+    // IDDRX1F: 1 before the rising edge, 0 before the falling edge
+    repeat (2) begin
+      @(negedge clk_125);
+      #2 ddr_in = 1'b1;
+      @(posedge clk_125);
+      #2 ddr_in = 1'b0;
+    end
+    @(posedge clk_125);
+    #1;
+    expect_bit("IDDRX1F Q0", ddr_q0, 1'b1);
+    expect_bit("IDDRX1F Q1", ddr_q1, 1'b0);
+
+    // Lost reference drops LOCK, and it comes back after relock
+    ref_running = 1'b0;
+    #100;
+    expect_bit("LOCK after the reference stops", main_locked, 1'b0);
+    ref_running = 1'b1;
+    #200;
+    expect_bit("LOCK right after the reference returns", main_locked, 1'b0);
+    wait (main_locked);
+    measure_period(CLOCK_62M5, period);
+    expect_near("CLKOS3 period after relock", period, 16.0, 0.01);
+
+    if (errors == 0 && checks > 0)
+      $display("PASS ecp5 models: %0d checks", checks);
+    else
+      $display("FAIL ecp5 models: %0d of %0d checks failed", errors, checks);
+    $finish;
+  end
+
+  initial begin
+    #100us;
+    $display("FAIL ecp5 models: time-out");
+    $finish;
+  end
+endmodule
