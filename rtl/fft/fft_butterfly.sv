@@ -1,0 +1,46 @@
+// Radix-2 butterfly on the two lanes, optionally turning the lower input by +j
+module fft_butterfly #(
+  parameter int TURN_BIT = -1   // phase bit that selects j*lower, -1 for none
+) (
+  input  logic        clk, rst,
+  input  logic        in_valid, in_first,
+  input  logic [71:0] in_data,            // upper re, upper im, lower re, lower im
+  output logic        out_valid, out_first,
+  output logic [71:0] out_data
+);
+
+  logic [17:0] in_upper_re, in_upper_im, in_lower_re, in_lower_im;
+  assign {in_upper_re, in_upper_im, in_lower_re, in_lower_im} = in_data;
+  logic [17:0] out_upper_re, out_upper_im, out_lower_re, out_lower_im;
+  assign out_data = {out_upper_re, out_upper_im, out_lower_re, out_lower_im};
+
+  logic turn;
+
+  if (TURN_BIT >= 0) begin : phase_count
+    logic [6:0] phase;
+
+    fft_phase position (.clk, .rst, .in_valid, .in_first, .phase);
+    assign turn = phase[TURN_BIT];
+  end else begin : no_turn
+    assign turn = 1'b0;
+  end
+
+  fft_markers #(.LATENCY(1)) markers (
+    .clk, .rst, .in_valid, .in_first, .out_valid, .out_first);
+
+  always_ff @(posedge clk) begin
+    // j*(re, im) = (-im, re) folded into the adders
+    if (turn) begin
+      out_upper_re <= in_upper_re - in_lower_im;
+      out_upper_im <= in_upper_im + in_lower_re;
+      out_lower_re <= in_upper_re + in_lower_im;
+      out_lower_im <= in_upper_im - in_lower_re;
+    end else begin
+      out_upper_re <= in_upper_re + in_lower_re;
+      out_upper_im <= in_upper_im + in_lower_im;
+      out_lower_re <= in_upper_re - in_lower_re;
+      out_lower_im <= in_upper_im - in_lower_im;
+    end
+  end
+
+endmodule

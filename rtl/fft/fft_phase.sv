@@ -1,0 +1,19 @@
+// Position of the current beat within its frame
+module fft_phase #(
+  parameter int WIDTH = 7
+) (
+  input  logic             clk, rst,
+  input  logic             in_valid, in_first,
+  output logic [WIDTH-1:0] phase
+);
+
+  logic [WIDTH-1:0] count;
+
+  assign phase = (in_valid && in_first) ? '0 : count;
+
+  always_ff @(posedge clk) begin
+    if (rst) count <= '0;
+    else count <= phase + 1'b1;
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+// Twiddle rotation of both lanes after radix-4 stage STAGE
+//
+// At this point the upper lane carries output digit k = hi and the lower lane
+// k = hi + 2, where hi is phase bit 8-2*STAGE and the low phase bits are n.
+// Both lanes go through a rotator by m = n*k*4^(STAGE-1) on every beat, and
+// m = 0 and m = 64 need no bypass because the rotator gives them exactly.
+module fft_rotation_stage #(
+  parameter int STAGE = 1
+) (
+  input  logic        clk, rst,
+  input  logic        in_valid, in_first,
+  input  logic [71:0] in_data,            // upper re, upper im, lower re, lower im
+  output logic        out_valid, out_first,
+  output logic [71:0] out_data
+);
+
+  localparam int STRIDE = 4 ** (STAGE - 1);
+  localparam int INDEX_WIDTH = 10 - 2 * STAGE;
+  localparam int N_WIDTH = 8 - 2 * STAGE;
+  localparam int LATENCY = 8;
+
+  logic [6:0] phase;
+  fft_phase position (.clk, .rst, .in_valid, .in_first, .phase);
+
+  // twiddle indices in units of STRIDE
+  logic                   hi;
+  logic [N_WIDTH-1:0]     n;
+  logic [INDEX_WIDTH-1:0] upper_index, lower_index;
+
+  assign hi = phase[N_WIDTH];
+  assign n = phase[N_WIDTH-1:0];
+  assign upper_index = hi ? INDEX_WIDTH'(n) : '0;
+  assign lower_index = INDEX_WIDTH'({n, 1'b0}) + upper_index;
+
+  logic [17:0] upper_wr, upper_wi, lower_wr, lower_wi;
+
+  fft_twiddle_rom #(.STRIDE(STRIDE)) upper_rom (
+    .clk, .index(upper_index), .wr(upper_wr), .wi(upper_wi));
+  fft_twiddle_rom #(.STRIDE(STRIDE)) lower_rom (
+    .clk, .index(lower_index), .wr(lower_wr), .wi(lower_wi));
+
+  // data waits three clocks for the ROMs
+  logic [71:0] aligned;
+
+  fft_delay #(.WIDTH(72), .DEPTH(3)) align (.clk, .rst, .in_data, .out_data(aligned));
+
+  fft_rotator upper_rotator (
+    .clk, .in_re(aligned[71:54]), .in_im(aligned[53:36]), .wr(upper_wr), .wi(upper_wi),
+    .out_re(out_data[71:54]), .out_im(out_data[53:36]));
+  fft_rotator lower_rotator (
+    .clk, .in_re(aligned[35:18]), .in_im(aligned[17:0]), .wr(lower_wr), .wi(lower_wi),
+    .out_re(out_data[35:18]), .out_im(out_data[17:0]));
+
+  fft_markers #(.LATENCY(LATENCY)) markers (
+    .clk, .rst, .in_valid, .in_first, .out_valid, .out_first);
+
+endmodule

@@ -1,0 +1,78 @@
+// Complex rotation by a twiddle, rounded per component, three multipliers
+//
+// We form Re = c(a+b) - b(c+d) and Im = c(a+b) + a(d-c) for z = a + jb and
+// W = c + jd. The sum a+b takes 19 bits, so the multiplier gets (a+b)>>>1 and
+// its dropped bit adds c once more. The result keeps bits 33 to 16 of the
+// rounded sums, which is the 18-bit wrap of (sum + 2^15) >> 16.
+module fft_rotator (
+  input  logic        clk,
+  input  logic [17:0] in_re, in_im,
+  input  logic [17:0] wr, wi,
+  output logic [17:0] out_re, out_im       // five clocks after the inputs
+);
+
+  // operand sums
+  // The rounding term takes the parity of a+b from the input bits, so the
+  // multiplier operand registers drive nothing but the multipliers.
+  logic signed [17:0] half_sum, twiddle_difference, twiddle_sum, re_1, im_1, wr_1;
+  logic signed [18:0] rounding;
+
+  always_ff @(posedge clk) begin
+    half_sum <= 18'((19'($signed(in_re)) + 19'($signed(in_im))) >>> 1);
+    twiddle_difference <= $signed(wi) - $signed(wr);
+    twiddle_sum <= $signed(wr) + $signed(wi);
+    re_1 <= in_re;
+    im_1 <= in_im;
+    wr_1 <= wr;
+    rounding <= ((in_re[0] ^ in_im[0]) ? 19'($signed(wr)) : 19'sd0) + 19'sd32768;
+  end
+
+  // products
+  // The top product bits lie above the 18-bit result and drop out in the wrap.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] shared_product, im_product, re_product;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [18:0] rounding_2;
+
+  always_ff @(posedge clk) begin
+    shared_product <= wr_1 * half_sum;
+    im_product <= re_1 * twiddle_difference;
+    re_product <= im_1 * twiddle_sum;
+    rounding_2 <= rounding;
+  end
+
+  // low and high halves modulo 2^34
+  logic [33:0] shared_twice;
+  logic signed [17:0] re_low_partial;
+  logic [17:0] im_low_partial;
+  logic [16:0] re_high, im_high;
+  logic signed [18:0] rounding_3;
+
+  assign shared_twice = {shared_product[32:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    re_low_partial <= $signed({1'b0, shared_twice[16:0]}) - $signed({1'b0, re_product[16:0]});
+    im_low_partial <= {1'b0, shared_twice[16:0]} + {1'b0, im_product[16:0]};
+    re_high <= shared_twice[33:17] - re_product[33:17];
+    im_high <= shared_twice[33:17] + im_product[33:17];
+    rounding_3 <= rounding_2;
+  end
+
+  // add the rounding, keep floor(low / 2^16)
+  logic signed [3:0] re_carry, im_carry;
+  logic [16:0] re_high_2, im_high_2;
+
+  always_ff @(posedge clk) begin
+    re_carry <= 4'((20'(re_low_partial) + 20'(rounding_3)) >>> 16);
+    im_carry <= 4'(($signed(20'(im_low_partial)) + 20'(rounding_3)) >>> 16);
+    re_high_2 <= re_high;
+    im_high_2 <= im_high;
+  end
+
+  // bits 33..16 of the rounded sums
+  always_ff @(posedge clk) begin
+    out_re <= {re_high_2, 1'b0} + 18'(re_carry);
+    out_im <= {im_high_2, 1'b0} + 18'(im_carry);
+  end
+
+endmodule
