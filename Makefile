@@ -155,7 +155,7 @@ tb-clocks: $(CLOCKS_TB) | units
 # Test hooks. The model and every testbench add their targets in their own
 # Makefile.inc; a hook that nobody has filled stops CI.
 UNIT_TESTBENCHES :=
--include model/Makefile.inc $(sort $(wildcard tb/*/Makefile.inc))
+-include model/Makefile.inc $(sort $(wildcard tb/*/Makefile.inc tb/unit/*/Makefile.inc mk/*.mk))
 
 model-test:
 	python3 -m unittest discover -s model/tests -t .

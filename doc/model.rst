@@ -134,7 +134,7 @@ cases are built that way.
 Commit spacing. The top-level testbench writes a commit's shadow words over
 Ethernet only after the previous commit has landed, and then writes COMMIT.
 ``model.vectors`` therefore rejects a scenario unless its first commit lands
-at frame 30 or later and every later commit lands at least 30 + ceil(W/2)
+at frame 30 or later and every later commit lands at least 25 + 4R + ceil(W/2)
 frames after the previous one, where W is the number of shadow words written
 between the two. For example, a commit that follows a whole-table rewrite of
 640 words needs 350 frames. The model itself has no such limit, and the unit

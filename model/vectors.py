@@ -9,19 +9,32 @@ import numpy as np
 from model import comb, scenario
 
 FIRST_COMMIT = 30
-COMMIT_SETTLE = 30
+COMMIT_SETTLE = 25
+FRAMES_PER_REQUEST = 4
+BLOCK_WORDS = 256
 
 
-def shadow_words(case):
-    """Shadow words written ahead of each commit, since the previous one."""
+def shadow_writes(case):
+    """Shadow words and write requests ahead of each commit, since the previous one.
+
+    Consecutive addresses travel in one block request of up to 256 words, as the
+    top-level testbench sends them.
+    """
     counts = []
-    written = 0
+    words = requests = run = 0
+    last = None
     for operation in case.operations:
         if operation[0] == "commit":
-            counts.append(written)
-            written = 0
+            counts.append((words, requests))
+            words = requests = run = 0
+            last = None
         elif operation[1] >= scenario.TONE_BASE:
-            written += 1
+            words += 1
+            if last is None or operation[1] != last + 1 or run == BLOCK_WORDS:
+                requests += 1
+                run = 0
+            run += 1
+            last = operation[1]
     return counts
 
 
@@ -31,13 +44,14 @@ def check_commit_spacing(case):
     if frames and frames[0] < FIRST_COMMIT:
         raise scenario.ScenarioError(
             f"{case.name}: first commit at frame {frames[0]}, the testbench needs {FIRST_COMMIT} or later")
-    words = shadow_words(case)
+    writes = shadow_writes(case)
     for index in range(1, len(frames)):
-        gap = COMMIT_SETTLE + (words[index] + 1) // 2
+        words, requests = writes[index]
+        gap = COMMIT_SETTLE + FRAMES_PER_REQUEST * requests + (words + 1) // 2
         if frames[index] - frames[index - 1] < gap:
             raise scenario.ScenarioError(
                 f"{case.name}: commit at frame {frames[index]} follows frame {frames[index - 1]} with "
-                f"{words[index]} shadow words, the testbench needs {gap} frames")
+                f"{words} shadow words in {requests} requests, the testbench needs {gap} frames")
 
 
 def check_silent_start(case, result):

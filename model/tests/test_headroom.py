@@ -27,9 +27,9 @@ class HeadroomTest(unittest.TestCase):
 
     def test_worst_case_exponents(self):
         # Full amplitude at the gamma limit needs e = 8, the second table sits on the e = 6 threshold
-        self.assertTrue((self.result.exponent[30:188] == 8).all())
-        self.assertTrue((self.result.exponent[188:] == 6).all())
-        u = self.result.parts["home_u"][0][200]
+        self.assertTrue((self.result.exponent[30:695] == 8).all())
+        self.assertTrue((self.result.exponent[695:] == 6).all())
+        u = self.result.parts["home_u"][0][700]
         self.assertEqual(int(np.abs(u).sum()), comb.EXPONENT_THRESHOLD << 6)
 
     def test_bounds_chain(self):

@@ -82,17 +82,18 @@ class VectorsTest(unittest.TestCase):
         with open(os.path.join(self.folder.name, "host.txt")) as handle:
             lines = [line.split() for line in handle if not line.startswith("#")]
         self.assertEqual(lines[0], ["write", "2", "0"])
-        self.assertEqual([line for line in lines if line[0] == "commit"], [["commit", "30"], ["commit", "61"]])
+        self.assertEqual([line for line in lines if line[0] == "commit"], [["commit", "30"], ["commit", "64"]])
 
     def test_commit_spacing_rule(self):
         five_words = "tone 1 freq 5 phase 6 amp 7 delta 1\ntone 2 enable 1\n"
-        for text in ("frames 99\ncommit 29\n", "frames 99\ncommit 30\ncommit 59\n",
-                     "frames 99\ncommit 30\n" + five_words + "commit 62\n",
-                     "frames 99\ncommit 30\ncommit 60\ntone 1 amp 3\ncommit 90\n"):
+        # five words in two requests need 25 + 2*4 + 3 = 36 frames, one word 30
+        for text in ("frames 99\ncommit 29\n", "frames 99\ncommit 30\ncommit 54\n",
+                     "frames 99\ncommit 30\n" + five_words + "commit 65\n",
+                     "frames 99\ncommit 30\ncommit 55\ntone 1 amp 3\ncommit 84\n"):
             with self.subTest(text=text), self.assertRaises(scenario.ScenarioError):
                 vectors.check_commit_spacing(scenario.parse(text))
-        for text in ("frames 99\n" + five_words + "commit 30\ncommit 60\n",
-                     "frames 99\ncommit 31\n" + five_words + "commit 64\ntone 1 amp 3\ncommit 95\n"):
+        for text in ("frames 99\n" + five_words + "commit 30\ncommit 55\n",
+                     "frames 99\ncommit 31\n" + five_words + "commit 67\ntone 1 amp 3\ncommit 97\n"):
             with self.subTest(text=text):
                 vectors.check_commit_spacing(scenario.parse(text))
 
