@@ -236,6 +236,7 @@ module comb_top #(
   // Bin assembler and IFFT, one engine per frame of the superframe
   logic [P-1:0]       bins_valid, bins_first;
   logic [P-1:0][17:0] bins_a_re, bins_a_im, bins_b_re, bins_b_im;
+  logic [P-1:0][4:0]  bins_exponent, ifft_exponent;
   logic [P-1:0]       ifft_valid, ifft_first;
   logic [P-1:0][7:0]  ifft_index_a, ifft_index_b;
   logic [P-1:0][17:0] ifft_a_re, ifft_a_im, ifft_b_re, ifft_b_im;
@@ -250,6 +251,7 @@ module comb_top #(
       .in_u_other_re(u_other_re[e]), .in_u_other_im(u_other_im[e]),
       .in_v_other_re(v_other_re[e]), .in_v_other_im(v_other_im[e]),
       .out_valid(bins_valid[e]), .out_first(bins_first[e]), .out_index(),
+      .out_exponent(bins_exponent[e]),
       .out_a_re(bins_a_re[e]), .out_a_im(bins_a_im[e]),
       .out_b_re(bins_b_re[e]), .out_b_im(bins_b_im[e])
     );
@@ -259,7 +261,9 @@ module comb_top #(
       .in_valid(bins_valid[e]), .in_first(bins_first[e]),
       .in_a_re(bins_a_re[e]), .in_a_im(bins_a_im[e]),
       .in_b_re(bins_b_re[e]), .in_b_im(bins_b_im[e]),
+      .in_exponent(bins_exponent[e]),
       .out_valid(ifft_valid[e]), .out_first(ifft_first[e]),
+      .out_exponent(ifft_exponent[e]),
       .out_index_a(ifft_index_a[e]), .out_index_b(ifft_index_b[e]),
       .out_a_re(ifft_a_re[e]), .out_a_im(ifft_a_im[e]),
       .out_b_re(ifft_b_re[e]), .out_b_im(ifft_b_im[e])
