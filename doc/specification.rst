@@ -284,10 +284,26 @@ mirrors. A lone tone at full amplitude gets e = 0 and keeps 17 bits, and a
 quiet frame is shifted up, so the rounding that follows is always relative to
 the frame's own size.
 
-The hardware reads and writes the accumulators in block RAM with a registered
-output, so a write lands two or more clocks after its read. Every write still
-in flight is forwarded to a later read of the same bin, comparing both bins of
-each tone in flight with both bins of the new one.
+The hardware accumulates X directly, which is the same exact sum: a beat adds
+u to X[b] and conj(v) to X[-b] for its home bin and, where valid, for its
+other bin, and bins 0 and 128 take u + conj(v) in one slot. Word w (0 to 127)
+holds X[w] and X[-w], with word 0 holding X[0] and X[128], in 26-bit slots.
+Two sets of banks alternate by frame, and each set has an even and an odd
+bank, so the two bins of a crossing tone (always of opposite parity) never
+meet in one bank. That is four banks of 64 words by 104 bits.
+
+A word is read at stage 0 and the sum is written back from stage 2, so a
+write lands two clocks after its read. The two operations ahead in the same
+bank are forwarded from stages 3 and 4 to a new read of the same word, which
+covers any two tones in one bin, a crossing tone followed by a tone in its
+second bin, and the patterns k, j, k and k, j, j', k. A touched flag per word,
+cleared by the first operation of a frame, replaces a clearing sweep and also
+keeps stale contents out after a reset. The read-out of a frame reads both
+banks of its set every clock and ends exactly when the next-but-one frame
+reaches that set. A frame is the 128 clocks from its first beat, frames come
+at least 128 clocks apart, and out_first follows in_first by 137 clocks.
+S cannot exceed 130048 * 2^8 for any register contents (see Headroom), and
+the hardware would take e = 8 if it did.
 
 Inverse FFT
 -----------
@@ -317,6 +333,17 @@ Rotations by m = 0 and m = 64 are exact with this rounding, so the hardware
 may skip them. Any radix-2^2 or radix-4 pipeline gives the same words as long
 as it rotates at exactly these points by these values. All nodes are 18-bit
 signed (see Headroom). The frame's exponent e passes through unchanged.
+
+The hardware is a radix-2^2 pipeline of eight radix-2 butterflies on two
+lanes with delay commutators of 64, 32, 16, 8, 4, 2 and 1 between them. Each
+rotation uses three multipliers on the 18-bit operands, with (a+b)/2 and the
+dropped bit added back, which keeps the product exactly (sum + 2^15) >> 16.
+Stage 3 needs one real rotation per clock on average and shares one rotator
+between the lanes. Beat t of the output carries x[d] on lane a and x[d+128]
+on lane b, with d the 7-bit reversal of t, and out_first follows in_first by
+174 clocks. Frames back to back, or separated by 5 clocks or more, are
+handled; a gap of 1 to 4 clocks is not allowed, because the shared rotator
+would still be working on the previous frame.
 
 Polyphase filter
 ----------------

@@ -36,11 +36,15 @@ class Report:
         if options.fault:
             print(f"fault: {options.fault}, {faults.FAULTS[options.fault][0]}")
 
-    def figure(self, name, value, bar, unit, below=True):
-        """A measured figure that must stay below (or above) its bar."""
-        met = bool(np.isfinite(value)) and (value < bar if below else value > bar)
-        self.rows.append((name, value, bar, unit, below, met))
-        relation = "<" if below else ">"
+    def figure(self, name, value, bar, unit, below=True, inclusive=False):
+        """A measured figure that must stay below (or above) its bar, or reach it when inclusive."""
+        if below:
+            met = value <= bar if inclusive else value < bar
+        else:
+            met = value >= bar if inclusive else value > bar
+        met = bool(np.isfinite(value)) and bool(met)
+        self.rows.append((name, met))
+        relation = ("<" if below else ">") + ("=" if inclusive else "")
         print(f"  {'ok  ' if met else 'MISS'} {name}: {value:.7g} {unit} (bar {relation} {bar:.7g})")
         return met
 
@@ -48,7 +52,7 @@ class Report:
         print(f"       {text}")
 
     def finish(self):
-        misses = [row[0] for row in self.rows if not row[5]]
+        misses = [name for name, met in self.rows if not met]
         if not self.rows:
             print(f"FAIL {self.title}: nothing was measured")
             sys.exit(1)

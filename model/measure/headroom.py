@@ -147,8 +147,7 @@ def main():
         if value is None:
             report.figure(f"{node}: never checked", np.inf, bound, "")
             continue
-        bar = np.nextafter(bound, np.inf) if inclusive else bound
-        report.figure(f"{node}", value, bar, "")
+        report.figure(node, value, bound, "", inclusive=inclusive)
         share = f"{100 * value / bound:8.2f}%" if bound else "       --"
         room = f"{register}, {100 * value / limit:.1f}% of {limit}" if limit else ""
         report.note(f"{node:24} {value:16.1f} {bound:16} {share}  {room}")

@@ -226,7 +226,7 @@ def main():
     # The crossing rule never leaves full weight at 0.625 bin, so we move the
     # threshold in this copy to see the bank alone at its usable offset.
     held = faults.model(options.fault)
-    held.CROSSING_OFFSET = 10 * (1 << 20)
+    held.CROSSING_OFFSET = int(0.625 * common.BIN)
     long_record(held, held_at_limit(rng, frames), start, length, report)
     report.finish()
 
