@@ -273,16 +273,38 @@ node of the inverse FFT inside 18 bits. The read-out forms
 .. code-block:: text
 
    X[k]  = U[k] + conj(V[(256 - k) mod 256])
-   Xs[k] = rs(Re X[k], e) + j*rs(Im X[k], e)                18-bit signed
+   Xs[k] = ds(Re X[k], e, d) + j*ds(Im X[k], e, d')         18-bit signed
 
-   rs(v, s) = (v + 2^(s-1)) >> s   for s > 0
-   rs(v, 0) = v
-   rs(v, s) = v * 2^(-s)           for s < 0
+   ds(v, s, d) = (v + (d mod 2^s)) >> s   for s > 0
+   ds(v, s, d) = v * 2^(-s)               for s <= 0
 
 and delivers Xs with e to the inverse FFT. Bins 0 and 128 are their own
 mirrors. A lone tone at full amplitude gets e = 0 and keeps 17 bits, and a
 quiet frame is shifted up, so the rounding that follows is always relative to
 the frame's own size.
+
+A loud comb takes e = 7 or 8 and leaves each tone about 9 bits in Xs. When the
+comb repeats from frame to frame (tones on bin centres, for example) a plain
+rounding would give every tone a fixed error on its own frequency, up to
+0.08 degree of phase. The rounding is therefore dithered, which makes its
+error unbiased and spreads it as noise. The dither of read-out beat k
+(carrying bins k and k+128) of frame f is a function of f and k alone, so it
+does not depend on P:
+
+.. code-block:: text
+
+   z = (((f mod 2^25) << 7) | k) xor 0x9E3779B9
+   three times:  z ^= (z << 13) mod 2^32;  z ^= z >> 17;  z ^= (z << 5) mod 2^32
+
+   bin k:      d = z[7:0] for Re,    d' = z[15:8] for Im
+   bin k+128:  d = z[23:16] for Re,  d' = z[31:24] for Im
+
+The polyphase filter below uses the plain rounding
+
+.. code-block:: text
+
+   rs(v, s) = (v + 2^(s-1)) >> s   for s > 0
+   rs(v, 0) = v
 
 The hardware accumulates X directly, which is the same exact sum: a beat adds
 u to X[b] and conj(v) to X[-b] for its home bin and, where valid, for its
@@ -424,26 +446,28 @@ includes 128 tones at full amplitude and any corrections, all in phase.
 
 Tone stage. (C, S) has magnitude at most 131072 + 1, so |p| <= a + 1 and
 |q| <= b + 1. Because |u|^2 + |v|^2 = 2(|p|^2 + |q|^2), every tone gives
-|u| + |v| <= 2*sqrt(a^2 + b^2) + 3. With gamma at its limit a <= 0.75*A + 1 and
-b <= 0.25*A + 1, so |u| + |v| <= 1.581*A + 6 <= 103,620. Each component of u
-and v is below 2^16 + 2 and fits 18 bits. Splitting by a weight adds at most
-1.5 per tone.
+|u| + |v| <= 2*sqrt((a + 1)^2 + (b + 1)^2). With gamma at its limit the larger
+of a and b is 49,151 and the smaller 16,384 (A = 65535), so |u| + |v| <=
+103,623. Each component of u and v is below 2^16 + 2 and fits 18 bits.
+Splitting by a weight adds at most 1.42 for u and as much for v, so the parts
+of one tone sum to at most 103,626.
 
 Bins. U and V are at most 128 * (2^16 + 2) per component and fit 25 bits, X
-fits 26 bits. Per tone, the parts sum to at most sqrt(2)*(|u| + |v|) + 4 <=
-146,550 in |Re| + |Im|, so S <= 128 * 146,550 = 18,758,400 < 130048 * 2^8,
-and e = 8 always suffices. The sum over k of |Re Xs[k]| + |Im Xs[k]| is at
-most S / 2^e plus the rounding of 256 bins, so at most 130,048 + 256 =
-130,304.
+fits 26 bits. Per tone, the parts sum to at most sqrt(2) * 103,626 < 146,560
+in |Re| + |Im|, so S <= 128 * 146,560 = 18,759,680 < 130048 * 2^8, and e = 8
+always suffices. The dithered rounding adds less than one LSB per component,
+so the sum over k of |Re Xs[k]| + |Im Xs[k]| is at most 130,048 + 512 =
+130,560.
 
 Inverse FFT. Every node is a sum of inputs times factors of magnitude at most
 1 + 2^-15, plus the rounding of at most three rotation stages (under 70 in
-all), so every node is below 130,400 and fits 18 bits signed (limit 131,071).
+all), so every node is below 130,700 and fits 18 bits signed (limit 131,071).
 
 Polyphase filter. x' is never larger than x. The largest sum of
-|h[i*128 + r]| over i is 1.8136 * 65536 (at the worst r), so
-|acc| < 1.8136 * 65536 * 130,400 < 1.55e10 < 2^34 and, with E at most 8,
-|y| < 1.55e10 / 2^9 < 3.03e7 < 2^25. The output product y * G is below 2^41.
+|h[i*128 + r]| over i is 118,856 = 1.8136 * 65536 (at the worst r), so
+|acc| < 118,856 * 130,700 < 1.5535e10 < 2^34 and, with E at most 8,
+|y| < 1.5535e10 / 2^9 < 3.035e7 < 2^25. The output product y * G is below
+2^41.
 
 The model checks every one of these bounds on every node of every scenario it
 runs. Under block floating point the loudest comb (all tones at A = 65535,

@@ -26,15 +26,15 @@ PATTERN_RAMP, PATTERN_ALTERNATING, PATTERN_FIXED = 0, 1, 2
 
 # Headroom bounds of the specification
 TONE_COMPONENT_MAX = (1 << 16) + 1
-TONE_SUM_MAX = 103_620
-TONE_PARTS_SUM_MAX = 103_622
-TONE_PARTS_ABS_MAX = 146_550
+TONE_SUM_MAX = 103_623
+TONE_PARTS_SUM_MAX = 103_626
+TONE_PARTS_ABS_MAX = 146_560
 ACCUMULATOR_MAX = TONES * ((1 << 16) + 2)
 FRAME_SUM_MAX = TONES * TONE_PARTS_ABS_MAX
-XS_SUM_MAX = 130_304
-IFFT_NODE_LIMIT = 130_400
-FILTER_ACC_LIMIT = 15_500_000_000
-Y_LIMIT = 30_300_000
+XS_SUM_MAX = 130_560
+IFFT_NODE_LIMIT = 130_700
+FILTER_ACC_LIMIT = 15_535_000_000
+Y_LIMIT = 30_350_000
 PRODUCT_LIMIT = 1 << 41
 
 # Frame exponent
@@ -321,7 +321,27 @@ def frame_exponent(frame_sum):
     return EXPONENT_MIN + above
 
 
-def assemble_bins(home, other, other_valid, home_u, home_v, other_u, other_v):
+def dither_word(frame, beat):
+    """32 pseudo-random bits for read-out beat k of a frame, a function of both alone."""
+    word = (((np.asarray(frame, dtype=np.int64) & 0x1FFFFFF) << 7) | beat) ^ 0x9E3779B9
+    for _ in range(3):
+        word ^= (word << 13) & 0xFFFFFFFF
+        word ^= word >> 17
+        word ^= (word << 5) & 0xFFFFFFFF
+    return word
+
+
+def dithered_shift(value, shift, dither):
+    """Xs = (X + d) >> e with d the low e bits of the dither, exact left shift for e <= 0."""
+    value = np.asarray(value, dtype=np.int64)
+    shift = np.asarray(shift, dtype=np.int64)
+    right = np.maximum(shift, 0)
+    left = np.maximum(-shift, 0)
+    offset = dither & ((np.int64(1) << right) - 1)
+    return np.where(shift > 0, (value + offset) >> right, value << left)
+
+
+def assemble_bins(home, other, other_valid, home_u, home_v, other_u, other_v, first_frame=0):
     """Xs and the frame exponent e from tone beats of shape (frames, tones)."""
     frames = home.shape[0]
     rows = np.repeat(np.arange(frames), home.shape[1])
@@ -353,9 +373,13 @@ def assemble_bins(home, other, other_valid, home_u, home_v, other_u, other_v):
     x_re = u_re + v_re[:, mirror]
     x_im = u_im - v_im[:, mirror]
 
+    # Dithered rounding: beat k carries bins k and k+128, and its dither word
+    # gives 8 bits to each of their four components.
     shift = exponent[:, np.newaxis]
-    xs_re = round_shift(x_re, shift)
-    xs_im = round_shift(x_im, shift)
+    word = dither_word(first_frame + np.arange(frames)[:, np.newaxis], np.arange(BINS // 2))
+    dither = np.concatenate([word, word >> 16], axis=1)
+    xs_re = dithered_shift(x_re, shift, dither & 0xFF)
+    xs_im = dithered_shift(x_im, shift, (dither >> 8) & 0xFF)
     _check("Xs", (np.abs(xs_re) + np.abs(xs_im)).sum(axis=1), XS_SUM_MAX, "frame")
     return xs_re, xs_im, exponent
 

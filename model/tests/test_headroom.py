@@ -23,7 +23,7 @@ class HeadroomTest(unittest.TestCase):
     def test_worst_case_passes_close_to_the_bounds(self):
         parts = sum(np.hypot(*self.result.parts[name]) for name in self.result.parts)
         self.assertGreater(parts.max(), 0.999 * comb.TONE_PARTS_SUM_MAX)
-        self.assertGreater(np.hypot(*self.result.x).max(), 0.997 * comb.IFFT_NODE_LIMIT)
+        self.assertGreater(np.hypot(*self.result.x).max(), 0.995 * comb.IFFT_NODE_LIMIT)
 
     def test_worst_case_exponents(self):
         # Full amplitude at the gamma limit needs e = 8, the second table sits on the e = 6 threshold
@@ -60,7 +60,7 @@ class HeadroomTest(unittest.TestCase):
         home[:] = np.arange(comb.TONES)
         home_u[0][:] = 65537
         home_u[1][:] = 65537
-        home_v[0][:] = 15477
+        home_v[0][:] = 15490
         with self.assertRaises(comb.HeadroomError) as caught:
             comb.assemble_bins(home, other, valid, home_u, home_v, other_u, other_v)
         self.assertEqual(caught.exception.node, "S")

@@ -4,17 +4,19 @@
 // other bins always fall in different parity banks, and two sets of banks
 // alternate by frame, so the read-out of one frame runs while the next one
 // accumulates. The magnitude sum S of the frame sets the exponent e by which
-// the read-out shifts X into Xs.
+// the read-out shifts X into Xs, with a dither that depends only on the frame
+// number and the beat.
 //
 // Word w (0 to 127) holds X[w] in its low slots and X[-w] in its high slots,
 // except word 0, which holds X[0] and X[128]. Bank (set, w[0]) keeps word w at
 // address w[6:1]. Read-out beat r reads word -r for Xs[r+128] and, one clock
 // earlier, word r for Xs[r], while the other parity bank serves the beats
 // either side, so both banks are read every clock. First beat in to first
-// beat out is 137 clocks.
+// beat out is 138 clocks.
 module bin_assembler (
   input  logic clk, rst,
   input  logic        in_valid, in_first,
+  input  logic [24:0] in_frame,             // frame number modulo 2^25, held with in_first
   input  logic [7:0]  in_bin_home, in_bin_other,
   input  logic        in_other_valid,
   input  logic [17:0] in_u_home_re, in_u_home_im, in_v_home_re, in_v_home_im,
@@ -31,6 +33,8 @@ module bin_assembler (
   logic [1:0][7:0]  beat_bin;
   logic [1:0][17:0] beat_u_re, beat_u_im, beat_v_re, beat_v_im;
 
+  logic [24:0] beat_frame, part_frame, current_frame, readout_frame;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       beat_valid <= 1'b0;
@@ -39,6 +43,7 @@ module bin_assembler (
       beat_valid <= in_valid;
       beat_first <= in_valid && in_first;
     end
+    beat_frame <= in_frame;
     beat_other_valid <= in_other_valid;
     beat_bin <= {in_bin_other, in_bin_home};
     beat_self_mirror <= {in_bin_other[6:0] == 7'd0, in_bin_home[6:0] == 7'd0};
@@ -63,6 +68,7 @@ module bin_assembler (
     end
     part_other_valid <= beat_other_valid;
     part_home_odd <= beat_bin[0][0];
+    part_frame <= beat_frame;
   end
 
   // Magnitude terms of S. We take |x| as x ^ sign plus the sign bit, and the
@@ -144,12 +150,16 @@ module bin_assembler (
         readout_open <= 1'b1;
         readout_set <= set_now;
         readout_beat <= '0;
+        readout_frame <= current_frame;
       end else if (readout_open) begin
         readout_open <= readout_beat != 7'd127;
         readout_beat <= readout_beat + 1'b1;
       end
     end
   end
+
+  always_ff @(posedge clk)
+    if (part_first) current_frame <= part_frame;
 
   // Frame sum S
   logic             sum_first, sum_last, quad_first, quad_last;
@@ -246,8 +256,25 @@ module bin_assembler (
   end
 
   // Read-out control delayed to S3
-  logic [3:0]      stage_open, stage_first, stage_set;
-  logic [3:0][6:0] stage_beat;
+  logic [3:0]       stage_open, stage_first, stage_set;
+  logic [3:0][6:0]  stage_beat;
+  logic [3:0][31:0] stage_dither;
+
+  // One round of the dither hash per stage, three in all by S3
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] word;
+
+    word = value ^ (value << 13);
+    word = word ^ (word >> 17);
+    return word ^ (word << 5);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    stage_dither[0] <= {readout_frame, readout_beat} ^ 32'h9E3779B9;
+    stage_dither[1] <= xorshift(stage_dither[0]);
+    stage_dither[2] <= xorshift(stage_dither[1]);
+    stage_dither[3] <= xorshift(stage_dither[2]);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) stage_open <= '0;
@@ -262,6 +289,7 @@ module bin_assembler (
   logic [51:0]       high_b, low_a, held_a, picked_a, picked_b;
   logic              picked_open, picked_first;
   logic [6:0]        picked_beat;
+  logic [31:0]       picked_dither;
 
   assign readout_result = stage_set[3] ? bank_result[1] : bank_result[0];
   assign high_b = stage_beat[3][0] ? readout_result[1][103:52] : readout_result[0][103:52];
@@ -273,60 +301,74 @@ module bin_assembler (
     picked_b <= high_b;
     picked_first <= stage_first[3];
     picked_beat <= stage_beat[3];
+    picked_dither <= stage_dither[3];
     if (rst) picked_open <= 1'b0;
     else picked_open <= stage_open[3];
   end
 
-  // Shift by the exponent of the frame. A right shift by e + 8 of X * 2^9
-  // gives V = X * 2^(1 - e), and the last step rounds half up. Only the 19
-  // bits of V that are used are built, and a shift of 16 means e = 8, which
-  // needs no finer stage.
-  function automatic logic [18:0] scaled(input logic [25:0] value, input logic [4:0] shift);
-    logic [34:0] wide;
-    logic [25:0] by8;
-    logic [21:0] by4;
-    logic [19:0] by2;
-    logic [18:0] by1;
+  // Shift by the exponent of the frame. A right shift by e + 8 of X * 2^8
+  // gives floor(X * 2^-e). Only the 18 bits that are used are built, and a
+  // shift of 16 means e = 8, which needs no finer stage.
+  function automatic logic [17:0] scaled(input logic [25:0] value, input logic [4:0] shift);
+    logic [33:0] wide;
+    logic [24:0] by8;
+    logic [20:0] by4;
+    logic [18:0] by2;
+    logic [17:0] by1;
 
-    wide = {value, 9'd0};
-    by8 = shift[3] ? wide[33:8] : wide[25:0];
-    by4 = shift[2] ? by8[25:4] : by8[21:0];
-    by2 = shift[1] ? by4[21:2] : by4[19:0];
-    by1 = shift[0] ? by2[19:1] : by2[18:0];
-    return shift[4] ? wide[34:16] : by1;
+    wide = {value, 8'd0};
+    by8 = shift[3] ? wide[32:8] : wide[24:0];
+    by4 = shift[2] ? by8[24:4] : by8[20:0];
+    by2 = shift[1] ? by4[20:2] : by4[18:0];
+    by1 = shift[0] ? by2[18:1] : by2[17:0];
+    return shift[4] ? wide[33:16] : by1;
   endfunction
 
-  logic [4:0]       shift_used, out_shift;
-  logic [3:0][18:0] shifted;
+  logic [4:0]       shift_used, dithered_shift, out_shift;
+  logic [7:0]       dither_mask;
+  logic [3:0][25:0] dithered;
+  logic             dithered_open, dithered_first;
+  logic [6:0]       dithered_beat;
+  logic [3:0][17:0] shifted;
   logic             shifted_open, shifted_first;
   logic [6:0]       shifted_beat;
 
+  // Dither of e low bits for e = 1..8 (shift 9..16), none at or below e = 0.
+  // X plus the dither cannot leave 26 bits, because S bounds |X| by
+  // 130048 * 2^e.
+  always_comb begin
+    dither_mask = '0;
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      dither_mask[bit_index] = shift_used > 5'(8 + bit_index);
+  end
+
   // The exponent of a frame is ready in the very clock its first read-out beat
   // sits in S3, so the sum pipeline must not get longer than the bank pipeline.
+  // From there on the shift travels with the data.
   always_ff @(posedge clk) begin
     if (stage_open[3] && stage_first[3]) shift_used <= frame_shift;
 
-    shifted[0] <= scaled(picked_a[25:0], shift_used);
-    shifted[1] <= scaled(picked_a[51:26], shift_used);
-    shifted[2] <= scaled(picked_b[25:0], shift_used);
-    shifted[3] <= scaled(picked_b[51:26], shift_used);
-    out_shift <= shift_used;
-    shifted_first <= picked_first;
-    shifted_beat <= picked_beat;
-    if (rst) shifted_open <= 1'b0;
-    else shifted_open <= picked_open;
-  end
+    dithered[0] <= picked_a[25:0] + 26'(picked_dither[7:0] & dither_mask);
+    dithered[1] <= picked_a[51:26] + 26'(picked_dither[15:8] & dither_mask);
+    dithered[2] <= picked_b[25:0] + 26'(picked_dither[23:16] & dither_mask);
+    dithered[3] <= picked_b[51:26] + 26'(picked_dither[31:24] & dither_mask);
+    dithered_shift <= shift_used;
+    dithered_first <= picked_first;
+    dithered_beat <= picked_beat;
+    if (rst) dithered_open <= 1'b0;
+    else dithered_open <= picked_open;
 
-  function automatic logic [17:0] rounded(input logic [18:0] value);
-    return 18'((20'($signed(value)) + 20'd1) >>> 1);
-  endfunction
+    for (int slot = 0; slot < 4; slot++) shifted[slot] <= scaled(dithered[slot], dithered_shift);
+    out_shift <= dithered_shift;
+    shifted_first <= dithered_first;
+    shifted_beat <= dithered_beat;
+    if (rst) shifted_open <= 1'b0;
+    else shifted_open <= dithered_open;
+  end
 
   always_ff @(posedge clk) begin
     out_index <= shifted_beat;
-    out_a_re <= rounded(shifted[0]);
-    out_a_im <= rounded(shifted[1]);
-    out_b_re <= rounded(shifted[2]);
-    out_b_im <= rounded(shifted[3]);
+    {out_b_im, out_b_re, out_a_im, out_a_re} <= shifted;
     out_exponent <= out_shift - 5'd8;
     if (rst) begin
       out_valid <= 1'b0;

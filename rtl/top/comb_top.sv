@@ -241,10 +241,19 @@ module comb_top #(
   logic [P-1:0][7:0]  ifft_index_a, ifft_index_b;
   logic [P-1:0][17:0] ifft_a_re, ifft_a_im, ifft_b_re, ifft_b_im;
 
+  // Frame numbers for the read-out dither. Engine e carries frame S + e of
+  // superframe S, and frame 0 is the first after the synthesis reset.
+  logic [24:0] superframe_base;
+
+  always_ff @(posedge syn_clk)
+    if (syn_rst) superframe_base <= '0;
+    else if (tone_valid[0] && tone_first[0]) superframe_base <= superframe_base + 25'(P);
+
   for (genvar e = 0; e < P; e++) begin : engine
     bin_assembler assembler (
       .clk(syn_clk), .rst(syn_rst),
       .in_valid(tone_valid[e]), .in_first(tone_first[e]),
+      .in_frame(superframe_base + 25'(e)),
       .in_bin_home(bin_home[e]), .in_bin_other(bin_other[e]), .in_other_valid(other_valid[e]),
       .in_u_home_re(u_home_re[e]), .in_u_home_im(u_home_im[e]),
       .in_v_home_re(v_home_re[e]), .in_v_home_im(v_home_im[e]),
