@@ -288,18 +288,18 @@ Test cases
 =============  ======  ========================================================
 Scenario       Frames  Contents
 =============  ======  ========================================================
-basic.scn      75      four tones with and without corrections, two ordinary
+basic.scn      78      four tones with and without corrections, two ordinary
                        steps
-bins.scn       160     all 128 tones running, with two tones 1, 2 and 3 apart
+bins.scn       217     all 128 tones running, with two tones 1, 2 and 3 apart
                        in one bin, the patterns k, j, k and k, j, j', k, six
                        crossings up and down into bins that already hold a
                        tone, tones 127 and 0 in one bin, mirror bins, and
                        bins 0 and 128
-comb.scn       635     128-tone comb with corrections, steps of at most 1/32
+comb.scn       1674    128-tone comb with corrections, steps of at most 1/32
                        bin, eight crossings, a whole-table commit, two far
-                       retunes, changes held until a fade-in ends, stops and
+                       retunes, stops and
                        restarts
-headroom.scn   215     128 tones at A = 65535, gamma 32767, delta a quarter
+headroom.scn   722     128 tones at A = 65535, gamma 32767, delta a quarter
                        turn, in phase in one bin, then the same tones on the
                        e = 6 threshold with every part real
 =============  ======  ========================================================

@@ -323,7 +323,7 @@ cleared by the first operation of a frame, replaces a clearing sweep and also
 keeps stale contents out after a reset. The read-out of a frame reads both
 banks of its set every clock and ends exactly when the next-but-one frame
 reaches that set. A frame is the 128 clocks from its first beat, frames come
-at least 128 clocks apart, and out_first follows in_first by 137 clocks.
+at least 128 clocks apart, and out_first follows in_first by 138 clocks.
 S cannot exceed 130048 * 2^8 for any register contents (see Headroom), and
 the hardware would take e = 8 if it did.
 
@@ -541,7 +541,9 @@ gaps.
 Stream                 Beats per frame and contents
 =====================  =======================================================
 tone to bins           128 beats, tones 0 to 127 in order on consecutive
-                       clocks. ``first`` marks tone 0. Each beat has the home
+                       clocks. ``first`` marks tone 0 and carries the frame
+                       number modulo 2^25 for the read-out dither. Each beat
+                       has the home
                        bin (8 bits), the other bin (8 bits) with its valid
                        flag, and u and v for each bin (18-bit signed I and Q).
                        A tone that is not running sends zeros, home bin 0 and
