@@ -535,7 +535,10 @@ Unit boundaries
 Units pass frames as streams of beats on the synthesis clock. Each stream
 below exists once per engine e (0 to P-1), and engine e always carries frame
 S+e of superframe S. A unit must accept a new frame every 128 clocks without
-gaps.
+gaps. The tone stage always sends its frames back to back after the first,
+and every unit keeps that spacing with a fixed latency, so the gaps of 1 to 4
+clocks that the inverse FFT cannot take never occur. A unit's valid outputs
+are low from the second clock of its reset.
 
 =====================  =======================================================
 Stream                 Beats per frame and contents
