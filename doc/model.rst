@@ -38,6 +38,124 @@ hardware holds stale data there, which is why the comb is muted for output
 frames 0 to 10 and why a testbench compares filter output only where ``live``
 is 1.
 
+Control domain
+--------------
+
+``model/control.py`` adds the control domain around the comb path: the
+flux-ramp sync window, the tracking loops, commit events, the demodulator
+link and reference loss. Time is counted in control clocks (16 ns) from the
+start of frame 0, and a frame is exactly 32 of them. The model handles events
+in time order and steps the tone stage one frame at a time between them. Every
+event at or before a frame's start is handled before that frame is computed,
+so nothing depends on P. ``model/link.py`` holds the framing and the CRC-32.
+
+Tracking commits go to the tone stage as a table of current offsets o, apart
+from the host table. The tone stage keeps each tone's centre (the host
+frequency it last applied) and the offset it applied, and its frequency is
+always centre + o while it runs and does not fade.
+
+Rules
+~~~~~
+
+The specification leaves the rules below open, and the model fixes them.
+
+================================  =============================================
+Case                              Rule in the model
+================================  =============================================
+sync edge                         seen 2 control clocks after the pin edge
+                                  (two-flop synchronizer). The window opens
+                                  SYNC_DELAY clocks after that and lasts
+                                  WINDOW_LENGTH clocks
+window registers                  SYNC_CONTROL, SYNC_DELAY and WINDOW_LENGTH
+                                  are sampled at the synchronized edge, so a
+                                  write changes the next window
+edge during a window              an edge that arrives while the delay runs or
+                                  the window is open is ignored
+minimum window                    G = 6 frames (192 clocks), so the minimum is
+                                  416 clocks (13 frames). Shorter values are
+                                  raised to it
+commit frame                      the first frame b with 32b - 192 at or after
+                                  the window start and 32b + 192 at or before
+                                  its end, counting from the current run's
+                                  frame 0
+event cutoff                      an event at frame b takes the staged offsets
+                                  and the host request as they stand at clock
+                                  32b - 192. Later ones wait for the next
+                                  window
+loop update time                  the 128 updates of a validated frame are in
+                                  the staged table 130 clocks after its CRC
+                                  completes
+loop settings                     Kp, Ki, L and the loop enable come from the
+                                  host table that is active when the CRC
+                                  completes, so they change with a commit
+update of a crossing tone         applies at once, as an ordinary step, also
+                                  during a crossfade. The crossfade runs on
+update of a fading tone           ignored by the tone stage. The loop is frozen
+                                  then anyway, and the switch clears o
+host step by an ordinary step     i and o are kept, and the tone moves to the
+                                  new centre + o. A tone that is off keeps them
+                                  too and restarts at centre + o
+far retune                        decided on the new centre against the
+                                  current applied frequency. At the switch
+                                  frame i and o are cleared in the staged and
+                                  current tables and in any pending event
+freeze                            a frame's words are ignored for a tone that
+                                  fades in the frame that contains its CRC
+                                  time (a CRC on a frame boundary belongs to
+                                  the frame before), or until the third
+                                  synchronized sync edge after the end of its
+                                  fade-in
+host commit, sync enabled         a COMMIT write only requests. It lands at the
+                                  first event whose cutoff is at or after the
+                                  request, with or without link frames, and a
+                                  later request replaces a waiting one
+sync disabled                     no windows and no tracking commits. Loop
+                                  updates stay staged, host commits are timed
+link loss                         frames whose CRC completes from linkloss
+                                  until 256 clocks after linkup are dropped
+outbound frame                    leaves 32 clocks after the window closes. Its
+                                  count is the latest commit frame (host or
+                                  event) of the current run, or 0 before any,
+                                  and its payload is every tone's freq field
+                                  in that frame. A tone that has not started
+                                  reports 0
+outbound, sync disabled           every 500 clocks, from clock 0 or from the
+                                  write that disables the sync
+reference loss                    the synthesis stops at the loss clock and
+                                  every mode is muted from there. The model
+                                  mutes at once, and the hardware must mute by
+                                  625 clocks (10 us) after the loss
+restart                           frame 0 of the new run starts 64 clocks after
+                                  the first synchronized sync edge at or after
+                                  relock, with or without SYNC_CONTROL. Every
+                                  tone starts from the active host table, and
+                                  every i and o is cleared. The mute holds
+                                  until output frame 11 of the new run
+single-tone mode                  switches take effect at sample 4t of the
+                                  write at clock t. The phase is 0 at the
+                                  first sample of every single-tone stretch.
+                                  A limited word counts as a clip
+================================  =============================================
+
+A window that opens while the synthesis is in reset, or whose cutoff falls in
+the reset, gives no event. A waiting host request then stays for the next
+window.
+
+Note that two validated frames can fall between two events when a frame
+misses a cutoff, and then the event moves o by up to 2^20 (1/16 bin). The
+specification calls a loop update an ordinary step, and the model applies
+this larger step the same way.
+
+With 125 kHz syncs (500 clocks), the delay plus the 416-clock minimum
+window must stay below 500 clocks. Otherwise every other edge falls inside
+a window and is ignored, so SYNC_DELAY must be below 84 clocks.
+
+For example, tracking.scn syncs at clock 100 and every 500 after it, with
+SYNC_DELAY 20. The first window opens at 122, ends at 538 and commits at frame
+10, with its cutoff at 128, and its outbound frame leaves at 570. An error word
+of 1000 with Kp = 256 and Ki = 64 first gives i = 4000 and o = 20000, and
+each later update adds 4000.
+
 Headroom checks
 ---------------
 
@@ -98,24 +216,45 @@ Command                                   Effect
 ``frames N``                              run length in output frames
 ``gain G``                                OUT_GAIN, 0 to 65535 (default 4096)
 ``format twos|offset``                    output format bit (default twos)
-``mode comb|mute``                        output mode (default comb)
+``mode comb|single|mute``                 starting output mode (default comb)
+``mode comb|single|mute at TIME``         mode switch at control clock TIME
 ``mode pattern ramp|alternating``         test pattern
 ``mode pattern fixed I Q``                fixed words, -8192 to 16383 each
 ``tone T [FIELD VALUE ...]``              writes fields of shadow entry T
-``commit FRAME``                          timed commit of the whole shadow
-                                          table, landing at frame FRAME
+``commit FRAME``                          with the sync disabled, a timed
+                                          commit landing at frame FRAME. With
+                                          it enabled, a request written at
+                                          clock 32 * FRAME
+``set NAME VALUE [at TIME]``              register write, at clock 0 without
+                                          ``at``
+``sync TIME``                             flux-ramp sync rising edge at the pin
+``link TIME KIND WORDS``                  inbound frame whose CRC completes at
+                                          TIME. KIND is ``good``, ``badcrc`` or
+                                          ``misaligned``
+``linkloss TIME``, ``linkup TIME``        link clock stops, starts again
+``refloss TIME``, ``relock TIME``         reference lost, PLL relocked
 ========================================  =====================================
 
+``sync`` and ``link`` take ``every PERIOD count N`` after the first TIME
+for N events PERIOD clocks apart. WORDS is either 128 error words or any
+mix of ``all W`` and ``tone T W``, applied left to right on words that start
+at 0. The registers of ``set`` are SYNC_CONTROL, SYNC_DELAY, WINDOW_LENGTH,
+SINGLE_FREQ, SINGLE_AMP and SINGLE_IQ. Link frames must complete at least
+211 clocks apart (a frame and 64 idle symbols). A timed commit after a
+reference loss is refused, because frame numbers restart there, and so is
+clearing SYNC_CONTROL while a request waits.
+
 The tone fields are ``freq`` (32-bit, signed or unsigned), ``phase``,
-``amp`` (0 to 65535), ``delta`` and ``gamma`` (-32768 to 32767) and
-``enable`` (0 or 1). Fields that a line leaves out keep their shadow value,
+``amp`` (0 to 65535), ``delta`` and ``gamma`` (-32768 to 32767),
+``enable`` (0 or 1), and the loop fields ``kp`` and ``ki`` (-32768 to 32767),
+``limit`` (0 to 2^27 - 1) and ``loop`` (0 or 1). The loop fields are written
+to TONE_LOOP, TONE_LIMIT and bit 1 of TONE_CONTROL. Fields that a line leaves out keep their shadow value,
 and the shadow starts at zero.
 
-``gain``, ``format`` and ``mode`` must come before the first commit and hold
-for the whole run. Commit frames must rise and lie inside the run. An unknown
+``gain``, ``format`` and the starting ``mode`` must come before the first
+commit. A test pattern holds for the whole run. Commit frames must rise and lie inside the run. An unknown
 command, a missing or extra argument or a value out of range stops the parser
-with the file name and line number. Later commands (sync edges, link frames,
-reference loss) will be added to the same table of commands.
+with the file name and line number.
 
 For example, a tone at the centre of bin 3 that steps up by 1/32 bin:
 
@@ -172,6 +311,11 @@ bins.txt      frame and beat k        f k e, Xs[k] re im, Xs[k+128] re im
 ifft.txt      frame and index d       f d e re im, in natural order of d
 filter.txt    output sample n         n re im live, y as 26-bit values
 dac.txt       output sample n         n I Q clip
+link_out.txt  outbound frame          time header crc, then the 128 applied
+                                      frequencies
+link_in.txt   inbound frame           time kind accepted header crc, then the
+                                      128 error words
+events.txt    event                   time, a name and its arguments
 ============  ======================  ==============================================
 
 ``host.txt`` starts with the output settings as register writes (OUT_CONTROL,
@@ -184,6 +328,22 @@ issues once the previous commit is no longer busy.
 The column ``e`` of ``bins.txt`` and ``ifft.txt`` is the frame exponent,
 repeated on every row of the frame. It is what the ``first`` beat of the
 bins-to-IFFT and IFFT-to-filter streams carries.
+
+In ``link_out.txt`` and ``link_in.txt`` the header and the CRC are the 32-bit
+words taken as signed, and time is the control clock at which the frame
+leaves or its CRC completes. ``kind`` is 0 good, 1 bad CRC, 2 misaligned. A
+bad-CRC frame carries its true CRC with bit 0 inverted, and a misaligned one
+its true CRC, for the testbench to send after a symbol that breaks alignment.
+Inbound headers count the scenario's frames from 0. ``events.txt`` lists the
+timed register writes (``write ADDR DATA``), sync edges, link and reference
+events, and what the model derived from them: every window with its start,
+end and commit frame (-1 if it had none), ``muted_by`` for each loss and
+``restart`` with the clock of the new frame 0.
+
+After a reference loss the frame files hold each synthesis run in turn, each
+numbered from frame 0, and the samples of ``filter.txt`` simply continue. The
+DAC words stay on one time axis, on which sample 4t belongs to control
+clock t.
 
 ``table.txt`` holds what the tone stage reads from the host-table bank, with a
 and b already formed from A and gamma, and the frame at which the commit
@@ -225,7 +385,7 @@ Tests
 -----
 
 ``python3 -m unittest discover -s model/tests -t .`` runs the model's own
-tests in about 6 s.
+tests in about 15 s.
 
 =====================  ========================================================
 Test file              Checks
@@ -256,6 +416,13 @@ test_output            gain, rounding, saturation, clip flag, mute of frames 0
                        to 10, patterns and format
 test_scenario          grammar, ranges, unknown command with its line, register
                        writes
+test_control           CRC check value, loop equations and clamps, window
+                       start, minimum and commit frame at all 32 phases,
+                       bad CRC hold, a boundary inside the next frame, the
+                       cutoff, host commits with the link down, link loss,
+                       updates during a crossing, host steps, far-retune
+                       clearing and freeze, mute and restart, single tone,
+                       outbound frames without sync
 test_vectors           file layout, line counts, exponent columns, 26-bit
                        filter values, DAC alignment header, spacing rule, zero
                        output before the first commit, failing command
@@ -302,6 +469,21 @@ comb.scn       1674    128-tone comb with corrections, steps of at most 1/32
 headroom.scn   722     128 tones at A = 65535, gamma 32767, delta a quarter
                        turn, in phase in one bin, then the same tones on the
                        e = 6 threshold with every part real
+far_retune     230     two tracked tones, a far retune of one while it carries
+                       an offset (it lands on exactly 0x0A000000) and an
+                       ordinary step of the other, which keeps its offset
+link_down      200     host commits landing at windows while the link is down,
+                       a frame dropped during the loss and one after linkup
+link_errors    190     a bad CRC with -32768 on tone 0 that changes nothing,
+                       and two commit boundaries inside the next inbound
+                       frame, one good and one with a bad CRC
+refloss        300     tracking, a reference loss at clock 3000, relock at
+                       4000 and the restart at 4166
+single_tone    150     single-tone mode in and out over a running comb, a
+                       frequency change inside it, then mute
+tracking       200     three tracked tones at 125 kHz syncs with good CRCs,
+                       one of them slew-limited
+window_phase   560     minimum windows at all 32 clock phases of a frame
 =============  ======  ========================================================
 
 Vectors of every case, written by ``python3 -m model.vectors``:

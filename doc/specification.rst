@@ -576,12 +576,22 @@ error words raise the frequency.
 
    i' = clamp(i + ((Ki * e) >> 4), -L, L)
    t  = clamp(i' + ((Kp * e) >> 4), -L, L)
-   o' = o + clamp(t - o, -2^19, 2^19)
+   o' = oc + clamp(t - oc, -2^19, 2^19)
 
 e is the tone's 16-bit signed error word, Kp and Ki are 16-bit signed gains
-and L is the tone's offset limit (27 bits, at most 8 bins). The slew limit of
-2^19 is 1/32 bin, so a loop update is always an ordinary step. A tone whose
-loop is disabled, whose tone is off, or whose loop is frozen keeps i and o.
+and L is the tone's offset limit (27 bits, at most 8 bins). oc is the offset
+that the latest commit event took. The slew limit of 2^19 is 1/32 bin and
+counts from oc rather than from the last update, so every commit is an
+ordinary step even when two validated frames fall between commit events. A
+tone whose loop is disabled, whose tone is off, or whose loop is frozen keeps
+i and o. Kp, Ki, L and the loop enable are those of the host table active
+when the CRC passes.
+
+A loop update reaches a crossing tone at its commit frame as an ordinary
+step, and the crossfade goes on. A fading tone ignores offset changes. An
+ordinary host step of the centre keeps i and o, so the tone moves to the new
+centre plus o. Whether a host change is a far retune is decided on the new
+centre against the applied frequency.
 
 Staging. The words of an inbound frame are written into one of two word
 buffers as they arrive. Only when the frame's CRC has passed does its buffer
@@ -596,9 +606,13 @@ the first.
 
 Far retune. From the first fade-out frame of a far retune until two complete
 flux-ramp periods after its fade-in has ended, the tone's loop is frozen and
-its error words are ignored, because they measure a faint or absent tone. At
-the switch frame i and o are cleared, so the tone appears at exactly the
-commanded centre and starts tracking there. The tone stage reports the fade
+its error words are ignored, because they measure a faint or absent tone.
+Exactly, a frame whose CRC passes while the tone fades (a CRC on a frame
+boundary belongs to the frame before) is ignored for that tone, and so is
+every frame until the third synchronized sync edge after the fade-in has
+ended. At the switch frame i and o are cleared, also in a commit event that
+is still pending, so the tone appears at exactly the commanded centre and
+starts tracking there. The tone stage reports the fade
 state of every tone to the control domain with the applied frequencies (see
 Demodulator link).
 
@@ -620,14 +634,32 @@ With the sync running, host commits therefore land at the next window, and
 one outbound frame reports every change. With the sync off, host commits are
 timed or immediate as in Tone control.
 
+Timing in control clocks. The sync edge counts two clocks after the pin,
+when it leaves the synchronizer, and SYNC_DELAY and WINDOW_LENGTH are sampled
+then. The window is [edge + 2 + SYNC_DELAY, edge + 2 + SYNC_DELAY +
+max(WINDOW_LENGTH, 416)). A sync edge that arrives during the delay or an open
+window is ignored. Frame b starts at control clock 32b after the synthesis
+start. A commit event at frame b takes the staged offsets and any host
+request as they stand at clock 32b - 192, its cutoff. A loop update is in the
+staged table 130 clocks after its CRC has passed. The outbound frame leaves
+32 clocks after the window closes. With the sync enabled, a COMMIT write only
+requests, and the request lands at the first event whose cutoff is at or
+after it. A later request replaces a waiting one. With the sync disabled
+there are no commit events, loop updates stay staged, and outbound frames
+leave every 500 clocks (8 us).
+
 The settling guard comes from the prototype. The 1535-tap filter spreads a
 frequency step over twelve frames and is symmetric, so only half the step
 has happened at the nominal instant. G is the time from the nominal instant
 after which the instantaneous frequency of a 1/32-bin step stays within 0.1 %
 of its final value, and the same time before it. The measurement script
-``model/measure/settling.py`` derives G and checks the bar, and the shortest
-window is one frame plus 2G. A shorter WINDOW_LENGTH is raised to that
-minimum.
+``model/measure/settling.py`` derives it as 641 samples (5.01 frames), and the
+rule uses G = 6 frames (192 control clocks), which keeps the commit boundary
+on the frame grid with margin. The shortest window is one frame plus 2G, 416
+control clocks (6.66 us), and a shorter WINDOW_LENGTH is raised to it. At
+125 kHz flux-ramp frames (500 control clocks) SYNC_DELAY must therefore stay
+below 84 clocks, or every other sync edge falls into an open window and is
+ignored.
 
 Demodulator link
 ----------------
@@ -663,7 +695,8 @@ drops alignment, discards the frame in progress and is counted.
 
 Loss. The link is lost when the forwarded clock stops for 1 us, seen through a
 toggle synchronizer, or when no good frame arrives in four flux-ramp periods
-while the sync runs (64 us with the sync off). A lost link holds every tone at
+while the sync runs (64 us with the sync off). Frames are dropped from the
+loss until 256 control clocks after the link is back. A lost link holds every tone at
 its applied frequency, and the hold is phase-continuous because the tones
 keep running.
 
@@ -702,7 +735,9 @@ clocks, far inside the specification's 10 us, and the synthesis domain is
 held in reset. This assumes the PLL keeps clocking while it drifts, which
 holds for the first tens of microseconds after the reference stops. When the
 PLL has relocked, the synthesis reset is released at the first flux-ramp sync
-edge, so the comb restarts from its programmed initial phases at frame 0.
+edge, and frame 0 starts 64 control clocks after that edge leaves the
+synchronizer, whatever SYNC_CONTROL says. The comb restarts from its
+programmed initial phases, and every loop is cleared.
 The output stays muted until the filter is live at output frame 11.
 
 Snapshots

@@ -201,22 +201,44 @@ class ToneStage:
         self.fade = zeros()
         self.fcount = zeros()
         self.gen = np.full(TONES, GEN_INVALID, dtype=np.int64)
+        self.centre = zeros()
+        self.offset = zeros()
         self.frame_phi = zeros()
+        self.frame_freq = zeros()
+        self.frame_fade = zeros()
+        self.frame_fcount = zeros()
+        self.switched = np.zeros(TONES, dtype=bool)
 
     def _take(self, mask, table, generation, rehome=True):
         self.en[mask] = 1
-        self.freq[mask] = table.freq[mask]
+        self.centre[mask] = table.freq[mask]
+        self.freq[mask] = signed(table.freq[mask] + self.offset[mask], 32)
         if rehome:
-            self.home[mask] = bin_of(table.freq[mask])
+            self.home[mask] = bin_of(self.freq[mask])
         self.a[mask] = table.a[mask]
         self.b[mask] = table.b[mask]
         self.delta[mask] = table.delta[mask]
         self.gen[mask] = generation
 
-    def step(self, table, generation, frame=0):
-        """Run one frame and return its tone-to-bins beats."""
-        # Far-retune switch
+    def step(self, table, generation, frame=0, offset=None):
+        """Run one frame and return its tone-to-bins beats.
+
+        offset holds the current loop offsets. A change reaches a running tone
+        at once as an ordinary step, also while it crosses, but never while it
+        fades, and a tone that is not running takes it at its next start.
+        """
+        # Loop offsets
+        if offset is not None:
+            offset = signed(offset, 32)
+            follow = (self.en == 1) & (self.fade == FADE_NONE)
+            self.freq[follow] = signed(self.freq[follow] + offset[follow] - self.offset[follow], 32)
+            idle = follow | (self.en == 0)
+            self.offset[idle] = offset[idle]
+
+        # Far-retune switch, which also clears the loop offset
         switch = (self.fade == FADE_OUT) & (self.fcount == SWITCH_PENDING)
+        self.switched = switch.copy()
+        self.offset[switch] = 0
         stop = switch & (table.en == 0)
         self.en[stop] = 0
         self.fade[stop] = FADE_NONE
@@ -238,7 +260,7 @@ class ToneStage:
         self._take(start, table, generation)
         self.phi[start] = table.phase[start]
         change = pending & (table.en == 1) & ~fresh
-        distance = np.abs(signed(table.freq - self.freq, 32))
+        distance = np.abs(signed(table.freq + self.offset - self.freq, 32))
         ordinary = change & (distance <= ORDINARY_STEP)
         self._take(ordinary, table, generation, rehome=False)
         far = change & (distance > ORDINARY_STEP)
@@ -257,6 +279,9 @@ class ToneStage:
 
         # Output arithmetic
         self.frame_phi = self.phi.copy()
+        self.frame_freq = self.freq.copy()
+        self.frame_fade = self.fade.copy()
+        self.frame_fcount = self.fcount.copy()
         (u_re, u_im), (v_re, v_im) = tone_output(self.phi, self.a, self.b, self.delta)
         u_re, u_im, v_re, v_im = (np.where(running, w, 0) for w in (u_re, u_im, v_re, v_im))
         _check_components("tone u", u_re, u_im, TONE_COMPONENT_MAX, f"frame {frame} tone")
@@ -556,47 +581,92 @@ def pin_word(word, offset_binary):
     return (np.asarray(word, dtype=np.int64) & 0x3FFF) ^ (0x2000 if offset_binary else 0)
 
 
+# Single-tone generator
+
+def single_tone(freq, amp, gamma, delta):
+    """I and Q words and clip flags of the single-tone generator, one entry per DAC sample.
+
+    Every argument holds the setting in force at each sample. The phase is 0 at
+    the first sample and advances by that sample's F.
+    """
+    freq = unsigned32(freq)
+    phase = unsigned32(np.concatenate(([0], np.cumsum(freq)[:-1])))
+    a, b = amplitude_terms(amp, gamma)
+    c1, _ = sine_lookup(phase)
+    _, s2 = sine_lookup(phase + (signed(delta, 16) << 16))
+    w_re = (a * c1 + (1 << 18)) >> 19
+    w_im = (b * s2 + (1 << 18)) >> 19
+    i_word = np.clip(w_re, -8192, 8191)
+    q_word = np.clip(w_im, -8192, 8191)
+    clip = ((i_word != w_re) | (q_word != w_im)).astype(np.int64)
+    return i_word, q_word, clip
+
+
 # Whole path
 
 class Result:
     pass
 
 
+class BeatRecord:
+    """Tone-to-bins beats of consecutive frames, and the applied state of each."""
+
+    def __init__(self, frames, trace_phase=False):
+        shape = (frames, TONES)
+        self.frames = frames
+        self.home = np.zeros(shape, dtype=np.int64)
+        self.other = np.zeros(shape, dtype=np.int64)
+        self.other_valid = np.zeros(shape, dtype=np.int64)
+        self.parts = {name: (np.zeros(shape, dtype=np.int64), np.zeros(shape, dtype=np.int64))
+                      for name in ("home_u", "home_v", "other_u", "other_v")}
+        self.phases = np.zeros(shape, dtype=np.int64) if trace_phase else None
+        self.freq = np.zeros(shape, dtype=np.int64)
+
+    def truncate(self, frames):
+        """Keep the first frames only, for a run that a reference loss ended."""
+        self.frames = frames
+        for name in ("home", "other", "other_valid", "freq", "phases"):
+            if getattr(self, name) is not None:
+                setattr(self, name, getattr(self, name)[:frames])
+        self.parts = {name: (re[:frames], im[:frames]) for name, (re, im) in self.parts.items()}
+
+    def record(self, frame, stage, beats):
+        if self.phases is not None:
+            self.phases[frame] = stage.frame_phi
+        self.freq[frame] = stage.frame_freq
+        self.home[frame] = beats["home"]
+        self.other[frame] = beats["other"]
+        self.other_valid[frame] = beats["other_valid"]
+        for name in self.parts:
+            self.parts[name][0][frame] = beats[name][0]
+            self.parts[name][1][frame] = beats[name][1]
+
+    def finish(self, gain=4096, mode=MODE_COMB, pattern=PATTERN_RAMP, test_word=(0, 0)):
+        """Run the stages after the tone stage over every recorded frame."""
+        result = Result()
+        result.frames = self.frames
+        result.home, result.other, result.other_valid = self.home, self.other, self.other_valid
+        result.parts = self.parts
+        result.phase = self.phases
+        result.freq = self.freq
+        parts = self.parts
+        xs_re, xs_im, result.exponent = assemble_bins(self.home, self.other, self.other_valid, parts["home_u"],
+                                                      parts["home_v"], parts["other_u"], parts["other_v"])
+        result.xs = (xs_re, xs_im)
+        result.x = inverse_fft(*result.xs)
+        result.y = polyphase(*result.x, result.exponent)
+        result.live = (np.arange(self.frames * HOP) >= MUTED_FRAMES * HOP).astype(np.int64)
+        result.i_word, result.q_word, result.clip = output_stage(
+            result.y[0], result.y[1], gain, mode, pattern, test_word)
+        return result
+
+
 def run(schedule, frames, gain=4096, mode=MODE_COMB, pattern=PATTERN_RAMP, test_word=(0, 0),
         trace_phase=False):
     """Run the comb path for frames 0 to frames-1."""
     stage = ToneStage()
-    shape = (frames, TONES)
-    home = np.zeros(shape, dtype=np.int64)
-    other = np.zeros(shape, dtype=np.int64)
-    other_valid = np.zeros(shape, dtype=np.int64)
-    parts = {name: (np.zeros(shape, dtype=np.int64), np.zeros(shape, dtype=np.int64))
-             for name in ("home_u", "home_v", "other_u", "other_v")}
-    phases = np.zeros(shape, dtype=np.int64) if trace_phase else None
-
+    record = BeatRecord(frames, trace_phase)
     for frame in range(frames):
         table, generation = schedule.active(frame)
-        beats = stage.step(table, generation, frame)
-        if trace_phase:
-            phases[frame] = stage.frame_phi
-        home[frame] = beats["home"]
-        other[frame] = beats["other"]
-        other_valid[frame] = beats["other_valid"]
-        for name in parts:
-            parts[name][0][frame] = beats[name][0]
-            parts[name][1][frame] = beats[name][1]
-
-    result = Result()
-    result.frames = frames
-    result.home, result.other, result.other_valid = home, other, other_valid
-    result.parts = parts
-    result.phase = phases
-    xs_re, xs_im, result.exponent = assemble_bins(home, other, other_valid, parts["home_u"],
-                                                  parts["home_v"], parts["other_u"], parts["other_v"])
-    result.xs = (xs_re, xs_im)
-    result.x = inverse_fft(*result.xs)
-    result.y = polyphase(*result.x, result.exponent)
-    result.live = (np.arange(frames * HOP) >= MUTED_FRAMES * HOP).astype(np.int64)
-    result.i_word, result.q_word, result.clip = output_stage(
-        result.y[0], result.y[1], gain, mode, pattern, test_word)
-    return result
+        record.record(frame, stage, stage.step(table, generation, frame))
+    return record.finish(gain, mode, pattern, test_word)

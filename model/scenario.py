@@ -1,17 +1,17 @@
-"""Plain-text scenarios: output settings, shadow-table writes and timed commits."""
+"""Plain-text scenarios: register writes, commits, sync edges, link frames and reference loss."""
 
 import copy
 
 import numpy as np
 
-from model import comb
+from model import comb, control
 
 OUT_CONTROL = 0x0002
 OUT_GAIN = 0x0003
 TEST_WORD = 0x0004
 TONE_BASE = 0x1000
 TONE_STRIDE = 8
-TONE_FREQ, TONE_PHASE, TONE_AMP, TONE_IQ, TONE_CONTROL = range(5)
+TONE_FREQ, TONE_PHASE, TONE_AMP, TONE_IQ, TONE_CONTROL, TONE_LOOP, TONE_LIMIT = range(7)
 
 TIMED_FRAME_LIMIT = 1 << 24
 
@@ -22,8 +22,16 @@ TONE_FIELDS = {
     "delta": (-32768, 32767),
     "gamma": (-32768, 32767),
     "enable": (0, 1),
+    "kp": (-32768, 32767),
+    "ki": (-32768, 32767),
+    "limit": (0, (1 << 27) - 1),
+    "loop": (0, 1),
 }
-SHADOW_FIELDS = ("enable", "freq", "phase", "amp", "gamma", "delta")
+SHADOW_FIELDS = ("enable", "freq", "phase", "amp", "gamma", "delta", "kp", "ki", "limit", "loop")
+LINK_KINDS = ("good", "badcrc", "misaligned")
+TIME_LIMIT = 1 << 40
+# A frame on the line plus the 64 idle symbols that alignment needs
+LINK_SPACING = control.link.INBOUND_CLOCKS + 32
 
 
 class ScenarioError(ValueError):
@@ -56,6 +64,13 @@ class Scenario:
         self.shadow = {field: np.zeros(comb.TONES, dtype=np.int64) for field in SHADOW_FIELDS}
         self.operations = []
         self.commits = []
+        self.writes = []
+        self.sync_edges = []
+        self.link_frames = []
+        self.link_losses = []
+        self.link_ups = []
+        self.reference_losses = []
+        self.relocks = []
 
     def out_control(self):
         return self.mode | (int(self.offset_binary) << 2) | (self.pattern << 4)
@@ -64,9 +79,17 @@ class Scenario:
         return comb.Schedule((frame, comb.HostTable.from_shadow(shadow))
                              for frame, shadow in self.commits)
 
+    def plain(self):
+        """True when nothing but output settings and timed commits is used."""
+        return not (self.writes or self.sync_edges or self.link_frames or self.link_losses or self.link_ups
+                    or self.reference_losses or self.relocks or self.mode == comb.MODE_SINGLE)
+
     def run(self, **options):
         return comb.run(self.schedule(), self.frames, self.gain, self.mode, self.pattern,
                         self.test_word, **options)
+
+    def run_card(self):
+        return control.run(self)
 
     def host_operations(self):
         """Register writes and timed commits in host order."""
@@ -74,8 +97,13 @@ class Scenario:
         if self.mode == comb.MODE_PATTERN and self.pattern == comb.PATTERN_FIXED:
             word = (self.test_word[0] & 0x3FFF) | ((self.test_word[1] & 0x3FFF) << 16)
             operations.append(("write", TEST_WORD, word))
+        operations.extend(("write", control.REGISTERS[name][0], value)
+                          for time, name, value in self.writes if time == 0)
         operations.extend(self.operations)
         return operations
+
+    def timed_writes(self):
+        return [(time, control.REGISTERS[name][0], value) for time, name, value in self.writes if time > 0]
 
 
 # Commands
@@ -116,13 +144,23 @@ def _format(scenario, arguments):
     scenario.offset_binary = arguments[0] == "offset"
 
 
+SWITCHED_MODES = {"comb": comb.MODE_COMB, "single": comb.MODE_SINGLE, "mute": comb.MODE_MUTE}
+
+
 def _mode(scenario, arguments):
+    usage = "mode comb|single|mute [at TIME]|pattern ramp|pattern alternating|pattern fixed I Q"
+    if len(arguments) == 3 and arguments[0] in SWITCHED_MODES and arguments[1] == "at":
+        if scenario.mode == comb.MODE_PATTERN:
+            raise ValueError("a test pattern holds for the whole run")
+        time = _time(arguments[2])
+        word = (scenario.out_control() & ~3) | SWITCHED_MODES[arguments[0]]
+        scenario.writes.append((time, "OUT_CONTROL", word))
+        return
     _before_commits(scenario, "mode")
-    usage = "mode comb|mute|pattern ramp|pattern alternating|pattern fixed I Q"
-    if arguments == ["comb"]:
-        scenario.mode = comb.MODE_COMB
-    elif arguments == ["mute"]:
-        scenario.mode = comb.MODE_MUTE
+    if scenario.writes and any(name == "OUT_CONTROL" for _, name, _ in scenario.writes):
+        raise ValueError("the starting mode must come before any mode switch")
+    if len(arguments) == 1 and arguments[0] in SWITCHED_MODES:
+        scenario.mode = SWITCHED_MODES[arguments[0]]
     elif arguments[:1] == ["pattern"] and arguments[1:] in (["ramp"], ["alternating"]):
         scenario.mode = comb.MODE_PATTERN
         scenario.pattern = comb.PATTERN_RAMP if arguments[1] == "ramp" else comb.PATTERN_ALTERNATING
@@ -159,8 +197,14 @@ def _tone(scenario, arguments):
     if "delta" in fields or "gamma" in fields:
         word = ((int(shadow["delta"][tone]) & 0xFFFF) << 16) | (int(shadow["gamma"][tone]) & 0xFFFF)
         scenario.operations.append(("write", base + TONE_IQ, int(comb.signed(word, 32))))
-    if "enable" in fields:
-        scenario.operations.append(("write", base + TONE_CONTROL, fields["enable"]))
+    if "enable" in fields or "loop" in fields:
+        word = int(shadow["enable"][tone]) | (int(shadow["loop"][tone]) << 1)
+        scenario.operations.append(("write", base + TONE_CONTROL, word))
+    if "kp" in fields or "ki" in fields:
+        word = ((int(shadow["ki"][tone]) & 0xFFFF) << 16) | (int(shadow["kp"][tone]) & 0xFFFF)
+        scenario.operations.append(("write", base + TONE_LOOP, int(comb.signed(word, 32))))
+    if "limit" in fields:
+        scenario.operations.append(("write", base + TONE_LIMIT, fields["limit"]))
 
 
 def _commit(scenario, arguments):
@@ -172,7 +216,79 @@ def _commit(scenario, arguments):
     scenario.operations.append(("commit", frame))
 
 
+def _time(token):
+    return _number(token, 0, TIME_LIMIT, "time")
+
+
+def _times(arguments, usage):
+    """TIME [every PERIOD count N], and the arguments that follow."""
+    if not arguments:
+        raise ValueError(f"usage: {usage}")
+    first = _time(arguments[0])
+    if len(arguments) >= 5 and arguments[1] == "every" and arguments[3] == "count":
+        period = _number(arguments[2], 1, TIME_LIMIT, "period")
+        count = _number(arguments[4], 1, 1 << 20, "count")
+        return [first + period * index for index in range(count)], arguments[5:]
+    return [first], arguments[1:]
+
+
+def _sync(scenario, arguments):
+    usage = "sync TIME [every PERIOD count N]"
+    times, rest = _times(arguments, usage)
+    _expect(rest, 0, usage)
+    scenario.sync_edges.extend(times)
+
+
+def _link(scenario, arguments):
+    usage = "link TIME [every PERIOD count N] good|badcrc|misaligned (W0 ... W127 | [all W] [tone T W] ...)"
+    times, rest = _times(arguments, usage)
+    if not rest or rest[0] not in LINK_KINDS:
+        raise ValueError(f"usage: {usage}")
+    kind, rest = rest[0], rest[1:]
+    words = np.zeros(comb.TONES, dtype=np.int64)
+    if len(rest) == comb.TONES:
+        words[:] = [_number(token, -32768, 32767, "error word") for token in rest]
+    else:
+        while rest:
+            if rest[0] == "all" and len(rest) >= 2:
+                words[:] = _number(rest[1], -32768, 32767, "error word")
+                rest = rest[2:]
+            elif rest[0] == "tone" and len(rest) >= 3:
+                words[_number(rest[1], 0, comb.TONES - 1, "tone")] = _number(rest[2], -32768, 32767, "error word")
+                rest = rest[3:]
+            else:
+                raise ValueError(f"usage: {usage}")
+    scenario.link_frames.extend((time, kind, words.copy()) for time in times)
+
+
+def _single_time(attribute):
+    def handler(scenario, arguments):
+        _expect(arguments, 1, f"{attribute} TIME")
+        getattr(scenario, attribute).append(_time(arguments[0]))
+    return handler
+
+
+def _set(scenario, arguments):
+    usage = "set NAME VALUE [at TIME]"
+    if len(arguments) not in (2, 4) or (len(arguments) == 4 and arguments[2] != "at"):
+        raise ValueError(f"usage: {usage}")
+    name = arguments[0]
+    if name not in control.REGISTERS or name == "OUT_CONTROL":
+        raise ValueError(f"unknown register '{name}'")
+    _, low, high = control.REGISTERS[name]
+    value = _number(arguments[1], low, high, name)
+    time = _time(arguments[3]) if len(arguments) == 4 else 0
+    scenario.writes.append((time, name, value))
+
+
 COMMANDS = {
+    "sync": _sync,
+    "link": _link,
+    "linkloss": _single_time("link_losses"),
+    "linkup": _single_time("link_ups"),
+    "refloss": _single_time("reference_losses"),
+    "relock": _single_time("relocks"),
+    "set": _set,
     "frames": _frames,
     "gain": _gain,
     "format": _format,
@@ -202,6 +318,19 @@ def parse(text, name="scenario"):
     if late:
         raise ScenarioError(f"{name}: commit at frame {late[0]} is beyond the last frame "
                             f"{scenario.frames - 1}")
+    end = scenario.frames * control.FRAME_CLOCKS
+    times = ([time for time, _, _ in scenario.writes] + scenario.sync_edges
+             + [time for time, _, _ in scenario.link_frames] + scenario.link_losses + scenario.link_ups
+             + scenario.reference_losses + scenario.relocks)
+    if times and max(times) >= end:
+        raise ScenarioError(f"{name}: an event at control clock {max(times)} is beyond the run, which ends at {end}")
+    scenario.writes.sort(key=lambda write: write[0])
+    scenario.link_frames.sort(key=lambda frame: frame[0])
+    arrivals = [time for time, _, _ in scenario.link_frames]
+    for before, after in zip(arrivals, arrivals[1:]):
+        if after - before < LINK_SPACING:
+            raise ScenarioError(f"{name}: link frames at {before} and {after} are closer than {LINK_SPACING} "
+                                f"control clocks")
     return scenario
 
 

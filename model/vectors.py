@@ -6,7 +6,7 @@ import sys
 
 import numpy as np
 
-from model import comb, scenario
+from model import comb, control, link, scenario
 
 FIRST_COMMIT = 30
 COMMIT_SETTLE = 25
@@ -72,10 +72,6 @@ def _write(path, columns, rows, extra_header=None):
     np.savetxt(path, rows, fmt="%d", delimiter=" ", header=header, comments="# ")
 
 
-def _frame_tone_index(frames, count):
-    return (np.repeat(np.arange(frames), count), np.tile(np.arange(count), frames))
-
-
 def write_host(path, case):
     with open(path, "w") as handle:
         handle.write("# operation address data\n")
@@ -83,9 +79,9 @@ def write_host(path, case):
             handle.write(" ".join(str(field) for field in operation) + "\n")
 
 
-def write_table(path, case):
+def write_table(path, landings):
     rows = []
-    for frame, shadow in case.commits:
+    for _, frame, shadow in landings:
         table = comb.HostTable.from_shadow(shadow)
         tone = np.arange(comb.TONES)
         rows.append(np.column_stack([np.full(comb.TONES, frame), tone, table.en, table.freq,
@@ -95,7 +91,8 @@ def write_table(path, case):
 
 
 def write_tone(path, result):
-    frame, tone = _frame_tone_index(result.frames, comb.TONES)
+    frame = np.repeat(result.run_frame, comb.TONES)
+    tone = np.tile(np.arange(comb.TONES), result.frames)
     columns = [frame, tone, result.home.ravel(), result.other.ravel(), result.other_valid.ravel()]
     for name in ("home_u", "home_v", "other_u", "other_v"):
         columns.extend(part.ravel() for part in result.parts[name])
@@ -106,18 +103,20 @@ def write_tone(path, result):
 
 def write_bins(path, result):
     half = comb.BINS // 2
-    frame, beat = _frame_tone_index(result.frames, half)
+    frame = np.repeat(result.run_frame, half)
+    beat = np.tile(np.arange(half), result.frames)
     re, im = result.xs
     _write(path, ["f", "k", "e", "low_re", "low_im", "high_re", "high_im"],
-           np.column_stack([frame, beat, result.exponent[frame], re[:, :half].ravel(), im[:, :half].ravel(),
+           np.column_stack([frame, beat, np.repeat(result.exponent, half), re[:, :half].ravel(), im[:, :half].ravel(),
                             re[:, half:].ravel(), im[:, half:].ravel()]))
 
 
 def write_ifft(path, result):
-    frame, index = _frame_tone_index(result.frames, comb.BINS)
+    frame = np.repeat(result.run_frame, comb.BINS)
+    index = np.tile(np.arange(comb.BINS), result.frames)
     re, im = result.x
     _write(path, ["f", "d", "e", "re", "im"],
-           np.column_stack([frame, index, result.exponent[frame], re.ravel(), im.ravel()]))
+           np.column_stack([frame, index, np.repeat(result.exponent, comb.BINS), re.ravel(), im.ravel()]))
 
 
 def write_filter(path, result):
@@ -136,19 +135,87 @@ def write_dac(path, result):
            f"samples {n.size} first_nonzero {first_nonzero(result)}")
 
 
+def combined(card):
+    """Frame files of every synthesis run one after the other, each run numbered from frame 0."""
+    results = [result for _, result in card.runs if result.frames]
+    if len(results) == 1:
+        joined = results[0]
+    else:
+        joined = comb.Result()
+        joined.frames = sum(result.frames for result in results)
+        for name in ("home", "other", "other_valid", "exponent", "live"):
+            setattr(joined, name, np.concatenate([getattr(result, name) for result in results]))
+        joined.parts = {name: tuple(np.concatenate([result.parts[name][part] for result in results])
+                                    for part in (0, 1)) for name in results[0].parts}
+        for name in ("xs", "x", "y"):
+            setattr(joined, name, tuple(np.concatenate([getattr(result, name)[part] for result in results])
+                                        for part in (0, 1)))
+        joined.run_frame = np.concatenate([np.arange(result.frames) for result in results])
+    if not hasattr(joined, "run_frame"):
+        joined.run_frame = np.arange(joined.frames)
+    return joined
+
+
+def write_link_out(path, card):
+    rows = [np.concatenate(([time, comb.signed(frame_header, 32), comb.signed(crc, 32)], freq))
+            for time, frame_header, freq, crc in card.outbound]
+    rows = np.array(rows, dtype=np.int64).reshape(-1, 3 + comb.TONES)
+    _write(path, ["time", "header", "crc"] + [f"freq{tone}" for tone in range(comb.TONES)], rows)
+
+
+LINK_KIND_CODES = {kind: code for code, kind in enumerate(scenario.LINK_KINDS)}
+
+
+def write_link_in(path, case, card):
+    """Inbound frames as the testbench sends them. A bad-CRC frame carries the true CRC with bit 0 inverted."""
+    accepted = {index: int(taken) for _, index, _, taken in card.inbound}
+    rows = []
+    for index, (time, kind, words) in enumerate(case.link_frames):
+        frame_header = link.header(index, link.TYPE_ERRORS)
+        crc = link.frame_crc(frame_header, words, 16) ^ (1 if kind == "badcrc" else 0)
+        rows.append(np.concatenate(([time, LINK_KIND_CODES[kind], accepted.get(index, 0),
+                                     frame_header, comb.signed(crc, 32)], words)))
+    rows = np.array(rows, dtype=np.int64).reshape(-1, 5 + comb.TONES)
+    _write(path, ["time", "kind", "accepted", "header", "crc"] + [f"word{tone}" for tone in range(comb.TONES)],
+           rows)
+
+
+def write_events(path, case, card):
+    lines = [(time, f"write {address} {value}") for time, address, value in case.timed_writes()]
+    lines += [(time, f"sync {time}") for time in case.sync_edges]
+    for name, times in (("linkloss", case.link_losses), ("linkup", case.link_ups),
+                        ("refloss", case.reference_losses), ("relock", case.relocks)):
+        lines += [(time, f"{name} {time}") for time in times]
+    for window in card.windows:
+        frame = -1 if window.frame is None else window.frame
+        lines.append((window.start, f"window {window.start} {window.end} {frame}"))
+    for lost, restart in card.outages:
+        lines.append((lost, f"muted_by {lost + control.MUTE_BOUND_CLOCKS}"))
+        if restart is not None:
+            lines.append((restart, f"restart {restart}"))
+    with open(path, "w") as handle:
+        handle.write("# time event arguments, in control clocks from frame 0\n")
+        for time, text in sorted(lines, key=lambda line: line[0]):
+            handle.write(f"{time} {text}\n")
+
+
 def write_all(case, outdir):
     check_commit_spacing(case)
-    result = case.run()
-    check_silent_start(case, result)
+    card = case.run_card()
+    check_silent_start(case, card)
+    result = combined(card)
     os.makedirs(outdir, exist_ok=True)
     write_host(os.path.join(outdir, "host.txt"), case)
-    write_table(os.path.join(outdir, "table.txt"), case)
+    write_table(os.path.join(outdir, "table.txt"), card.landings)
     write_tone(os.path.join(outdir, "tone.txt"), result)
     write_bins(os.path.join(outdir, "bins.txt"), result)
     write_ifft(os.path.join(outdir, "ifft.txt"), result)
     write_filter(os.path.join(outdir, "filter.txt"), result)
-    write_dac(os.path.join(outdir, "dac.txt"), result)
-    return result
+    write_dac(os.path.join(outdir, "dac.txt"), card)
+    write_link_out(os.path.join(outdir, "link_out.txt"), card)
+    write_link_in(os.path.join(outdir, "link_in.txt"), case, card)
+    write_events(os.path.join(outdir, "events.txt"), case, card)
+    return card
 
 
 def main(argv=None):
@@ -159,11 +226,12 @@ def main(argv=None):
     try:
         case = scenario.load(args.case)
         result = write_all(case, args.outdir)
-    except (OSError, scenario.ScenarioError, comb.HeadroomError) as error:
+    except (OSError, scenario.ScenarioError, control.ScheduleError, comb.HeadroomError) as error:
         print(f"vectors: {error}", file=sys.stderr)
         return 1
-    print(f"{args.case}: {case.frames} frames, {len(case.commits)} commits, "
-          f"{int(result.clip.sum())} clipped samples, first nonzero sample {first_nonzero(result)}")
+    print(f"{args.case}: {case.frames} frames, {len(result.landings)} commits, "
+          f"{int(result.clip.sum())} clipped samples, first nonzero sample {first_nonzero(result)}, "
+          f"{len(result.outbound)} outbound frames")
     return 0
 
 

@@ -12,15 +12,15 @@ class ParserTest(unittest.TestCase):
         return str(caught.exception)
 
     def test_unknown_command_names_its_line(self):
-        message = self.parse_error(BASE + "# link frames come later\nlink good\n")
+        message = self.parse_error(BASE + "# snapshots are not modelled\nsnapshot tone\n")
         self.assertIn("case.scn:5", message)
-        self.assertIn("unknown command 'link'", message)
+        self.assertIn("unknown command 'snapshot'", message)
 
     def test_bad_lines_are_errors(self):
         for text in (BASE + "tone 3 freq\n", BASE + "tone 128 amp 1\n", BASE + "tone 1 amp 65536\n",
                      BASE + "tone 1 colour 3\n", BASE + "gain 100\n", BASE + "commit 30\n",
                      "frames 10\ncommit 10\n", "tone 1 amp 5\n", "frames 0x\n", "frames 10 20\n",
-                     "frames 10\nmode single\n", "frames 10\nformat gray\n"):
+                     "frames 10\nmode single 5\n", "frames 10\nformat gray\n"):
             with self.subTest(text=text):
                 self.parse_error(text)
 

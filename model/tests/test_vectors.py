@@ -107,12 +107,12 @@ class VectorsTest(unittest.TestCase):
 
     def test_bad_scenario_fails_the_command(self):
         with tempfile.NamedTemporaryFile("w", suffix=".scn") as case:
-            case.write("frames 10\nsync 3\n")
+            case.write("frames 10\nsnapshot 3\n")
             case.flush()
             with contextlib.redirect_stderr(io.StringIO()) as errors:
                 status = vectors.main([case.name, self.folder.name])
         self.assertEqual(status, 1)
-        self.assertIn("unknown command 'sync'", errors.getvalue())
+        self.assertIn("unknown command 'snapshot'", errors.getvalue())
 
 
 if __name__ == "__main__":
