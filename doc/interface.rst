@@ -33,11 +33,23 @@ Offset   Bytes  Field
 12       4*N    data words, big-endian (write request, read reply)
 =======  =====  ==============================================================
 
+The card serves one request at a time, in order of arrival, and holds up to
+4 KB of received frames. A frame that does not fit is dropped whole, so a
+host should keep no more than two full-size requests in flight. A request
+takes about 1.6 us plus 0.2 us per word. The reply echoes the request header
+with bit 7 of the opcode set and the status filled in, the IP identification
+of the request, TTL 64 and a UDP checksum of 0. The card does not check the
+UDP checksum of a request. A read may carry extra payload bytes, which are
+ignored. A write must be exactly 12 + 4N bytes long.
+
 A count above 1 is a block transfer at consecutive addresses. Words are
 applied and read in address order, one at a time, so a block that runs over a
 register with a side effect (COMMIT, CLIP_COUNT) triggers it once per word.
 
-==========  ==================================================================
+When several statuses apply, the first in the table below is given. A
+request with any status other than 0 has no effect.
+
+===========  ==================================================================
 Status      Meaning
 ==========  ==================================================================
 0           done
@@ -45,7 +57,9 @@ Status      Meaning
 2           count 0, count above 256, or a write whose length does not match N
 3           an address in the block is not mapped; nothing is written and a
             read returns no data
-4           the control domain is in reset; nothing is done
+4           the control domain is in reset, or was reset during the block;
+            nothing is done, and words applied before the reset are undone
+            by it (except a CLIP_COUNT clear already sent)
 ==========  ==================================================================
 
 Register map
@@ -79,6 +93,10 @@ Address    Name             Access  Reset    Fields and effect
 0x1003+8t  TONE_IQ(t)       RW      0       [31:16] delta, [15:0] gamma
 0x1004+8t  TONE_CONTROL(t)  RW      0       [0] enable
 =========  ===============  ======  =======  ========================================
+
+Writes to read-only registers (ID, BUILD, STATUS, FRAME_COUNT, COMMIT_STATUS,
+COMMIT_FRAME) and to reserved tone words are ignored with status 0, and
+COMMIT reads as 0. Unused bits of a register read as 0.
 
 Tone registers t = 0 to 127 write the shadow table and read it back. They
 reach the tones only through a commit. Output settings take effect in the DAC

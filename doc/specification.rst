@@ -772,8 +772,10 @@ dac_slow      FIFO emptied and refilled to half, output mid-scale meanwhile,
               the latency of the DAC words changes.
 ctrl          Registers return to their reset values and are sent to the
               output stage, so gain, mode and format return to theirs. The
-              shadow table is not cleared. The synthesis keeps the active
-              tables and runs on. Ethernet requests get status 4 meanwhile.
+              shadow table reads as zero at once (a written flag per tone is
+              cleared, with no sweep). The synthesis keeps the active tables
+              and runs on. Ethernet requests get status 4 meanwhile, and a
+              block during which the reset came gets status 4 with no data.
 eth           MAC, ARP and UDP state cleared. A register access already passed
               to ctrl completes there, but its reply is lost.
 rgmii_rx      The frame being received is dropped.
