@@ -1,0 +1,404 @@
+// The polyphase filter makes P output samples per clock, one in each lane.
+// Lane e computes output frame S+e of a superframe, sample r on read beat r,
+// from taps 0 and 1 in the halves of its own frame and the frame before and
+// from taps 2 to 11, which repeat taps 0 to 9 of two frames earlier. Lanes 0
+// and 1 keep those in delay memories and the other lanes take them from lane
+// e-2 on the same beat. A reorder memory then turns the P frames into beats
+// of P consecutive samples.
+module polyphase_filter #(parameter int P = 2) (
+  input  logic clk, rst,
+  input  logic [P-1:0]       in_valid, in_first,
+  input  logic [P-1:0][7:0]  in_index_a, in_index_b,
+  input  logic [P-1:0][17:0] in_a_re, in_a_im, in_b_re, in_b_im,
+  output logic               out_valid,
+  output logic               out_live,
+  output logic [P-1:0][20:0] out_re, out_im
+);
+
+  localparam int TAPS = 12;
+  localparam int LIVE_FRAME = 11;
+  localparam int LIVE_BEAT = LIVE_FRAME * 128 / P;
+  localparam int LANE_BITS = $clog2(P);
+
+  // The reorder banks are skewed by one per frame when P divides 128, so
+  // that the P lanes never write one bank on the same beat.
+  localparam int SKEW = (128 % P == 0) ? 1 : 0;
+  localparam int STRIDE = (128 + SKEW) % P;
+
+  // Clocks from writing beat 0 into the reorder to reading output beat 0,
+  // the smallest for which every sample is written before it is read.
+  localparam int OUTPUT_DELAY = 128 - 127 / P;
+
+  if (P < 2 || P > 3) begin : unsupported
+    $error("polyphase_filter is built for P = 2 and P = 3");
+  end
+
+  // Input register
+  logic               write_valid, write_first;
+  logic [P-1:0][6:0]  write_index_low, write_index_high;
+  logic [P-1:0][35:0] write_low, write_high;
+
+  always_ff @(posedge clk) begin
+    write_valid <= in_valid[0] && !rst;
+    write_first <= in_first[0];
+  end
+
+  for (genvar e = 0; e < P; e++) begin : input_lane
+    always_ff @(posedge clk) begin
+      write_index_low[e] <= in_index_a[e][6:0];
+      write_index_high[e] <= in_index_b[e][6:0];
+      write_low[e] <= {in_a_re[e], in_a_im[e]};
+      write_high[e] <= {in_b_re[e], in_b_im[e]};
+    end
+  end
+
+  // Stream check, simulation only
+  logic [P-1:0] lane_halves;
+  logic         stream_ok;
+
+  for (genvar e = 0; e < P; e++) begin : input_check
+    assign lane_halves[e] = !in_index_a[e][7] && in_index_b[e][7];
+  end
+
+  assign stream_ok = in_valid == {P{in_valid[0]}} &&
+                     (!in_valid[0] || (in_first == {P{in_first[0]}} && &lane_halves));
+
+  always @(posedge clk)
+    if (!rst)
+      assert (stream_ok)
+        else $error("IFFT lanes out of step, or a beat without one index from each half");
+
+  // Frame beats and halves
+  logic [6:0] write_count, write_beat;
+  logic       write_half, write_last;
+
+  assign write_beat = write_first ? 7'd0 : write_count;
+  assign write_last = write_valid && write_beat == 7'd127;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_count <= '0;
+      write_half <= 1'b0;
+    end else if (write_valid) begin
+      write_count <= write_beat + 7'd1;
+      if (write_last) write_half <= !write_half;
+    end
+  end
+
+  // Read sequencer
+  logic             read_active, read_half;
+  logic [6:0]       read_beat;
+  logic [4:0]       frame_count;
+  logic [P-1:0]     read_live;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active <= 1'b0;
+      read_beat <= '0;
+      read_half <= 1'b0;
+      frame_count <= '0;
+      read_live <= '0;
+    end else if (write_last) begin
+      read_active <= 1'b1;
+      read_beat <= '0;
+      read_half <= write_half;
+      if (frame_count < 5'(LIVE_FRAME)) frame_count <= frame_count + 5'(P);
+      for (int e = 0; e < P; e++)
+        read_live[e] <= int'(frame_count) + e >= LIVE_FRAME;
+    end else if (read_active) begin
+      read_beat <= read_beat + 7'd1;
+      if (read_beat == 7'd127) read_active <= 1'b0;
+    end
+  end
+
+  // Read pipeline, stage k is k clocks after the read address
+  logic [13:1]  stage_valid;
+  logic [6:0]   stage_beat [1:13];
+  logic         stage_half [1:13];
+  logic [P-1:0] stage_live [1:13];
+
+  always_ff @(posedge clk) begin
+    if (rst) stage_valid <= '0;
+    else stage_valid <= {stage_valid[12:1], read_active};
+    stage_beat[1] <= read_beat;
+    stage_half[1] <= read_half;
+    stage_live[1] <= read_live;
+    for (int k = 2; k < 14; k++) begin
+      stage_beat[k] <= stage_beat[k-1];
+      stage_half[k] <= stage_half[k-1];
+      stage_live[k] <= stage_live[k-1];
+    end
+  end
+
+  // Frame stores, one per half of each frame
+  logic [P-1:0][35:0] frame_low, frame_high;
+
+  for (genvar e = 0; e < P; e++) begin : store
+    pfb_memory #(.WIDTH(36), .DEPTH(256)) low (
+      .clk,
+      .write_enable(write_valid), .write_address({write_half, write_index_low[e]}),
+      .write_data(write_low[e]),
+      .read_address({read_half, read_beat}), .read_data(frame_low[e])
+    );
+
+    pfb_memory #(.WIDTH(36), .DEPTH(256)) high (
+      .clk,
+      .write_enable(write_valid), .write_address({write_half, write_index_high[e]}),
+      .write_data(write_high[e]),
+      .read_address({read_half, read_beat}), .read_data(frame_high[e])
+    );
+  end
+
+  // Coefficients, stage 2. The table looks up the beat that the read
+  // sequencer moves to next, so that the lanes get a clock for the wide
+  // fanout.
+  logic [6:0]            next_beat;
+  logic [TAPS-1:0][17:0] coefficient;
+
+  assign next_beat = write_last ? 7'd0 : read_beat + 7'(read_active);
+
+  pfb_coefficient_rom coefficient_rom (.clk, .phase(next_beat), .coefficient);
+
+  // Taps, all valid in stage 3. Lanes 2 and up copy taps of lane e-2, and
+  // the array is split so that lint does not see a combinational loop.
+  logic [35:0] tap [P][TAPS] /* verilator split_var */;
+  logic [P-1:0][35:0] low_tap, high_tap;
+
+  always_ff @(posedge clk) begin
+    low_tap <= frame_low;
+    high_tap <= frame_high;
+  end
+
+  for (genvar e = 0; e < P; e++) begin : lane_tap
+    assign tap[e][0] = low_tap[e];
+    if (e > 0) begin : from_lane
+      assign tap[e][1] = high_tap[e-1];
+    end
+    for (genvar i = 2; i < TAPS; i++) begin : older
+      if (e > 1) begin : from_lane
+        assign tap[e][i] = tap[e-2][i-2];
+      end
+    end
+  end
+
+  // Delay memories of lane 0 tap 1 and of lanes 0 and 1 taps 2 to 11,
+  // written in stage 3 and read a superframe later
+  logic [35:0] delayed_high, delayed_high_tap;
+
+  pfb_memory #(.WIDTH(36), .DEPTH(128)) high_delay (
+    .clk,
+    .write_enable(stage_valid[3]), .write_address(stage_beat[3]), .write_data(high_tap[P-1]),
+    .read_address(read_beat), .read_data(delayed_high)
+  );
+
+  always_ff @(posedge clk) delayed_high_tap <= delayed_high;
+  assign tap[0][1] = delayed_high_tap;
+
+  for (genvar e = 0; e < 2; e++) begin : delay_lane
+    for (genvar i = 2; i < TAPS; i++) begin : delay_tap
+      logic [35:0] delayed, delayed_tap;
+
+      pfb_memory #(.WIDTH(36), .DEPTH(128)) delay (
+        .clk,
+        .write_enable(stage_valid[3]), .write_address(stage_beat[3]),
+        .write_data(tap[e + P - 2][i-2]),
+        .read_address(read_beat), .read_data(delayed)
+      );
+
+      always_ff @(posedge clk) delayed_tap <= delayed;
+      assign tap[e][i] = delayed_tap;
+    end
+  end
+
+  // Lane sums, stage 13. Each lane clears its own operand registers with
+  // its live flag, and the I and Q coefficient copies differ in that clear
+  // as well. This keeps synthesis from merging them into shared registers
+  // far from the multipliers, and the extra stages let each operand
+  // register sit next to its multiplier.
+  logic [P-1:0][20:0] lane_re, lane_im;
+
+  for (genvar e = 0; e < P; e++) begin : lane
+    logic [TAPS-1:0][17:0] sample_re, sample_im, sample_re_early, sample_im_early, sample_im_middle;
+    logic [TAPS-1:0][17:0] coefficient_lane, coefficient_relay, coefficient_re, coefficient_im, coefficient_im_early;
+    logic                  live_lane, live_re, live_im;
+    logic [20:0]           sum_re_early;
+
+    for (genvar i = 0; i < TAPS; i++) begin : operand
+      always_ff @(posedge clk) begin
+        if (!stage_live[3][e]) begin
+          sample_re_early[i] <= '0;
+          sample_im_early[i] <= '0;
+        end else begin
+          sample_re_early[i] <= tap[e][i][35:18];
+          sample_im_early[i] <= tap[e][i][17:0];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!stage_live[2][e]) coefficient_lane <= '0;
+      else coefficient_lane <= coefficient;
+      coefficient_relay <= coefficient_lane;
+      live_lane <= stage_live[3][e];
+
+      sample_re <= sample_re_early;
+      coefficient_re <= coefficient_relay;
+      live_re <= live_lane;
+
+      sample_im_middle <= sample_im_early;
+      if (!live_lane) coefficient_im_early <= '0;
+      else coefficient_im_early <= coefficient_relay;
+      sample_im <= sample_im_middle;
+      coefficient_im <= coefficient_im_early;
+      live_im <= live_re;
+
+      lane_re[e] <= sum_re_early;
+    end
+
+    pfb_tap_sum sum_re (
+      .clk, .sample(sample_re), .coefficient(coefficient_re), .live(live_re), .sum(sum_re_early)
+    );
+
+    pfb_tap_sum sum_im (
+      .clk, .sample(sample_im), .coefficient(coefficient_im), .live(live_im), .sum(lane_im[e])
+    );
+  end
+
+  // Reorder write, stage 14. Lane e's sample r is sample e*128 + r of the
+  // superframe and goes to bank (e*STRIDE + r) mod P at address
+  // (e*128 + r) / P. Both are counted along the beats.
+  function automatic logic [LANE_BITS-1:0] lane_of_bank(int bank, logic [LANE_BITS-1:0] phase);
+    lane_of_bank = '0;
+    for (int e = 0; e < P; e++)
+      if ((e * STRIDE + int'(phase)) % P == bank) lane_of_bank = LANE_BITS'(e);
+  endfunction
+
+  // Position of the beat in stage 13, counted from its predecessor in
+  // stage 12, since the beats of a superframe are consecutive
+  logic [LANE_BITS-1:0]        beat_phase, following_phase;
+  logic [P-1:0][6:0]           lane_address;
+  logic [P-1:0][LANE_BITS-1:0] lane_remainder, bank_lane;
+
+  assign following_phase = beat_phase == LANE_BITS'(P - 1) ? '0 : beat_phase + 1'b1;
+
+  always_ff @(posedge clk) begin
+    if (stage_beat[12] == '0) begin
+      beat_phase <= '0;
+      for (int e = 0; e < P; e++) begin
+        lane_address[e] <= 7'(e * 128 / P);
+        lane_remainder[e] <= LANE_BITS'(e * 128 % P);
+      end
+      for (int b = 0; b < P; b++) bank_lane[b] <= lane_of_bank(b, '0);
+    end else begin
+      beat_phase <= following_phase;
+      for (int e = 0; e < P; e++) begin
+        if (lane_remainder[e] == LANE_BITS'(P - 1)) begin
+          lane_address[e] <= lane_address[e] + 7'd1;
+          lane_remainder[e] <= '0;
+        end else begin
+          lane_remainder[e] <= lane_remainder[e] + 1'b1;
+        end
+      end
+      for (int b = 0; b < P; b++) bank_lane[b] <= lane_of_bank(b, following_phase);
+    end
+  end
+
+  logic               bank_write_valid, bank_write_half;
+  logic [6:0]         bank_write_beat;
+  logic [P-1:0][41:0] bank_write_data;
+  logic [P-1:0][6:0]  bank_write_address;
+
+  always_ff @(posedge clk) begin
+    bank_write_valid <= stage_valid[13] && !rst;
+    bank_write_beat <= stage_beat[13];
+    bank_write_half <= stage_half[13];
+    for (int b = 0; b < P; b++) begin
+      bank_write_data[b] <= {lane_re[bank_lane[b]], lane_im[bank_lane[b]]};
+      bank_write_address[b] <= lane_address[bank_lane[b]];
+    end
+  end
+
+  // Output sequencer
+  logic       output_pending, output_active, output_half, pending_half;
+  logic [6:0] output_countdown, output_beat;
+  logic [$clog2(LIVE_BEAT+1)-1:0] output_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_pending <= 1'b0;
+      output_countdown <= '0;
+      pending_half <= 1'b0;
+      output_active <= 1'b0;
+      output_beat <= '0;
+      output_half <= 1'b0;
+      output_count <= '0;
+    end else begin
+      if (bank_write_valid && bank_write_beat == '0) begin
+        output_pending <= 1'b1;
+        output_countdown <= 7'(OUTPUT_DELAY - 1);
+        pending_half <= bank_write_half;
+      end else if (output_pending) begin
+        output_countdown <= output_countdown - 7'd1;
+        if (output_countdown == '0) output_pending <= 1'b0;
+      end
+
+      if (output_pending && output_countdown == '0) begin
+        output_active <= 1'b1;
+        output_beat <= '0;
+        output_half <= pending_half;
+      end else if (output_active) begin
+        output_beat <= output_beat + 7'd1;
+        if (output_beat == 7'd127) output_active <= 1'b0;
+      end
+
+      if (output_active && output_count != ($bits(output_count))'(LIVE_BEAT))
+        output_count <= output_count + 1'b1;
+    end
+  end
+
+  // Reorder banks
+  logic [P-1:0][41:0] bank_read_data;
+
+  for (genvar b = 0; b < P; b++) begin : bank
+    pfb_memory #(.WIDTH(42), .DEPTH(256)) reorder (
+      .clk,
+      .write_enable(bank_write_valid), .write_address({bank_write_half, bank_write_address[b]}),
+      .write_data(bank_write_data[b]),
+      .read_address({output_half, output_beat}), .read_data(bank_read_data[b])
+    );
+  end
+
+  // Output lanes, the bank data arriving two clocks after the read address
+  logic [1:0] output_valid, output_live;
+  logic [P-1:0][LANE_BITS-1:0] output_bank [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_valid <= '0;
+      output_live <= '0;
+    end else begin
+      output_valid <= {output_valid[0], output_active};
+      output_live <= {output_live[0], output_active && output_count == ($bits(output_count))'(LIVE_BEAT)};
+    end
+
+    // Sample P*j + l of output beat j sits in bank (l + SKEW*frame) mod P.
+    // SKEW is only set when P is a power of two.
+    for (int l = 0; l < P; l++)
+      output_bank[0][l] <= LANE_BITS'(l + SKEW * (((int'(output_beat) << LANE_BITS) + l) >> 7));
+    output_bank[1] <= output_bank[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      out_live <= 1'b0;
+    end else begin
+      out_valid <= output_valid[1];
+      if (output_valid[1] && output_live[1]) out_live <= 1'b1;
+    end
+
+    for (int l = 0; l < P; l++)
+      {out_re[l], out_im[l]} <= bank_read_data[output_bank[1][l]];
+  end
+
+endmodule
