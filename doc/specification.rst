@@ -556,12 +556,16 @@ bins to IFFT           128 beats on consecutive clocks, beat k (0 to 127)
                        and carries the frame exponent e (5-bit signed), which
                        holds for the whole frame.
 IFFT to filter         128 beats on consecutive clocks, each with two values
-                       x[d] and their indices d (8 bits), every d exactly once
-                       per frame in any order. ``first`` marks beat 0 and
-                       carries e.
-filter to output       one beat per clock with P consecutive samples, lane 0
-                       first (26-bit signed I and Q), and ``live``, which is
-                       high from the first sample of output frame 11.
+                       x[d] and x[d+128] and their indices (8 bits), d from 0
+                       to 127 exactly once per frame in any order. All
+                       engines start their frames on the same clock.
+                       ``first`` marks beat 0 and carries e.
+filter to output       128 beats per superframe on consecutive clocks, beat j
+                       of superframe W carrying samples 128*P*W + P*j + l in
+                       lane l (26-bit signed I and Q), and ``live``, which
+                       rises with the beat holding sample 1408 (the first of
+                       output frame 11) and stays high until reset. Samples
+                       below 1408 are zero.
 =====================  =======================================================
 
 Tracking loops
