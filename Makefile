@@ -170,7 +170,7 @@ tb-top-ci:
 	$(MAKE) --no-print-directory tb-top-scenario CASE=$(CI_CASE)
 
 # CI runs every check, records each result and fails if any failed
-CI_CHECKS := pinplan tb-ecp5 lint model-test tb-units tb-clocks tb-top-regs tb-top-ci synth pack
+CI_CHECKS := pinplan tb-ecp5 lint model-test tb-units tb-clocks tb-top-regs tb-top-ci synth pack mutation
 
 ci:
 	mkdir -p $(BUILD)/ci

@@ -41,9 +41,14 @@ def main():
     if not utilization:
         fail(f"{args.report} has no utilization section")
     lines = [f"{'cell':<16} {'used':>8} {'available':>10}"]
+    over = []
     for cell, counts in sorted(utilization.items()):
         if counts["used"]:
             lines.append(f"{cell:<16} {counts['used']:>8} {counts['available']:>10}")
+        if counts["used"] > counts["available"]:
+            over.append(f"{cell} {counts['used']} of {counts['available']}")
+    if over:
+        fail(f"{args.report}: the design does not fit the device: {', '.join(over)}")
 
     if args.stage == "route":
         fmax = report.get("fmax")

@@ -90,8 +90,13 @@ def write_table(path, landings):
     _write(path, ["frame", "t", "en", "freq", "phase", "a", "b", "delta"], rows)
 
 
+def _run_frame(result):
+    """Frame numbers of a result's frames, counted from each synthesis start."""
+    return getattr(result, "run_frame", np.arange(result.frames))
+
+
 def write_tone(path, result):
-    frame = np.repeat(result.run_frame, comb.TONES)
+    frame = np.repeat(_run_frame(result), comb.TONES)
     tone = np.tile(np.arange(comb.TONES), result.frames)
     columns = [frame, tone, result.home.ravel(), result.other.ravel(), result.other_valid.ravel()]
     for name in ("home_u", "home_v", "other_u", "other_v"):
@@ -103,7 +108,7 @@ def write_tone(path, result):
 
 def write_bins(path, result):
     half = comb.BINS // 2
-    frame = np.repeat(result.run_frame, half)
+    frame = np.repeat(_run_frame(result), half)
     beat = np.tile(np.arange(half), result.frames)
     re, im = result.xs
     _write(path, ["f", "k", "e", "low_re", "low_im", "high_re", "high_im"],
@@ -112,7 +117,7 @@ def write_bins(path, result):
 
 
 def write_ifft(path, result):
-    frame = np.repeat(result.run_frame, comb.BINS)
+    frame = np.repeat(_run_frame(result), comb.BINS)
     index = np.tile(np.arange(comb.BINS), result.frames)
     re, im = result.x
     _write(path, ["f", "d", "e", "re", "im"],
