@@ -30,9 +30,11 @@ Plan review
      - Commits, crossings, far retunes and the restart land on frame
        boundaries. Engine e uses the old frequency before commit frame c and
        the new one from c on (Tone stage, State advance).
-     - Model test of the engine phase formula for P = 2 and 3 and every c.
-       Tone-stage unit testbench at P = 2 and 3 on the same vectors.
-       One-frame windows at every frame phase: not built (sync window).
+     - Model test ``test_engine_formula_matches_frame_rule`` (P = 2 and 3,
+       every c). Top-level register test at P = 2 and 3. Model test
+       ``test_every_phase_gives_one_event_inside_its_guard`` and scenario
+       window_phase.scn for windows at every frame phase. Open: the
+       tone-path unit testbench at P = 2 and 3, and the sync window RTL.
    * - 2
      - Bin read-modify-write forwarded only from the previous tone. Tones 5
        and 7 in bin 40 with tone 6 elsewhere lose tone 5, and a crossing tone
@@ -41,9 +43,11 @@ Plan review
      - Forwarding from every write in flight, both bins of each tone against
        both bins of the new one, and a read-out that cannot collide with the
        next frame's first accesses (Bin assembler).
-     - Bin-assembler unit testbench on the scenario of review bin cases
-       (tones 1, 2 and 3 apart in one bin, k j k, k j j' k, crossing tone
-       then a tone in its second bin, superframes back to back).
+     - ``make tb-unit-bins``: scenario bins.scn (tones 1, 2 and 3 apart in
+       one bin, k j k, k j j' k, crossing tones followed by tones in their
+       second bins, superframes back to back) and 53 directed frames, every
+       beat compared with the model. The Murphi model formal/bins.m checks
+       the forwarding cycle by cycle.
    * - 3
      - A retune could move weight between bins within one frame. A 1/16-bin
        step on a tone at 0.57 bin mid-crossing gave -10 dBc and 17 degrees.
@@ -51,16 +55,18 @@ Plan review
      - Weight never moves within one frame. Steps of at most 1/32 bin are
        ordinary, a host change to a crossing or fading tone waits, larger
        changes fade out, switch with the phase carried and fade in.
-     - Model phase-continuity and transient bars for every retune kind; the
-       same cases bit-exact in the top-level testbench.
+     - model/measure/phase_continuity.py (every retune kind) and
+       crossing_transient.py (-49.9 dBc). The same retunes bit-exact in the
+       top-level scenario comb.scn, which is open until the filter carries
+       the frame exponent.
    * - 4
      - A frame that failed its CRC still changed integrators, and the offset
        then walked toward the bad value.
      - serious
      - Loop updates run only on a validated word buffer (Tracking loops,
        Staging).
-     - Not built (tracking loops). Planned: top-level test with a corrupted
-       word in a bad frame, then a good frame.
+     - Model test ``test_bad_crc_changes_no_integrator`` and scenario
+       link_errors.scn. The tracking RTL is not built.
    * - 5
      - Link time plus commit-to-DAC latency exceeds a 125 kHz frame, so a
        correction cannot reach the resonator in the next discard window.
@@ -68,26 +74,29 @@ Plan review
      - 16-bit inbound words halve the inbound frame to 2.86 us. The commit
        lands in the window within one flux-ramp frame of its CRC and the
        sync delay absorbs the fixed latency.
-     - Not built (link). Latency table to be filled from the top-level
-       testbench.
+     - Not built (link). The latency table is open.
    * - 6
      - One outbound frame per commit. A host commit 1 us after a tracking
        commit queues a second frame and the backlog grows.
      - moderate
      - Exactly one outbound frame per flux-ramp period, also after a
        discarded inbound frame. Host commits land at the window.
-     - Not built (link).
+     - Model test ``test_outbound_every_eight_microseconds_without_sync``
+       and scenario link_errors.scn (one outbound frame per sync, also after
+       a bad CRC). The link RTL is not built.
    * - 7
      - Sine tables without interpolation give a fixed 0.022 degree error on
        tones on the 2^12 frequency grid, twice the phase bar.
      - moderate
      - First-order interpolation of both lookups (Tone stage, Sine lookup).
-     - Model measurement of phase error on the 2^12 grid.
+     - model/measure/grid_phase.py: equal-amplitude tones on the 2^12 grid
+       within 0.004 degree, and the fault without interpolation caught at
+       0.022 degree. A full 128-tone grid comb misses (see row 15).
    * - 8
      - One PLL cannot make the P=3 clocks: four outputs are taken.
      - moderate
      - A second EHXPLLL makes syn at P=3. The pinout does not change.
-     - P=3 synthesis of the top level.
+     - ``make synth-p3``: two EHXPLLL at P = 3.
 
 Second review
 -------------
@@ -109,8 +118,8 @@ Second review
      - Two word buffers, one filling and one validated. Updates run only on
        a validated buffer from the newest validated loop state, and a bad CRC
        drops only the filling buffer (Tracking loops, Staging).
-     - Not built (tracking loops). Planned: model and top-level case with the
-       commit boundary inside the next inbound frame, with good and bad CRC.
+     - Model test ``test_boundary_inside_the_next_frame`` and scenario
+       link_errors.scn. The tracking RTL is not built.
    * - 10
      - A far retune keeps the tracking offset, so the tone lands 200 kHz off
        its commanded frequency, and error words measured during the fade
@@ -119,8 +128,8 @@ Second review
      - The loop is frozen from the first fade-out frame until two flux-ramp
        periods after the fade-in, and the integrator and offset are cleared at
        the switch (Tracking loops, Far retune).
-     - Not built (tracking loops). Planned: model case with a tracking offset
-       and a far retune, checking the tone at the commanded centre.
+     - Model test ``test_far_retune_clears_and_freezes_the_loop`` and
+       scenario far_retune.scn. The tracking RTL is not built.
    * - 11
      - A frequency step spreads over the filter's twelve frames and only half
        of it has happened at the nominal instant, so with a one-frame window
@@ -129,15 +138,16 @@ Second review
      - A settling guard G on both sides of the commit frame inside the
        window, and a minimum window of one frame plus 2G (Sync window and
        commit events).
-     - Planned: model settling measurement deriving G with its bar. Window
-       logic not built.
+     - model/measure/settling.py: G = 641 samples (5.01 frames), so the rule
+       uses 6 frames. Window RTL not built.
    * - 12
      - With the link down and the sync running, a host commit could wait for
        a tracking commit that never comes.
      - moderate
      - Every window produces one commit event, which applies pending host
        changes. Only the offsets depend on a good CRC.
-     - Not built (sync window). Planned: top-level case with the link down.
+     - Model test ``test_host_commits_land_at_windows_with_the_link_down``
+       and scenario link_down.scn. The sync window RTL is not built.
    * - 13
      - A Kaiser-windowed sinc prototype (beta 8, cutoff one bin) is only
        -53 dB at 1.375 bin, where the image of a tone at the crossing
@@ -145,4 +155,40 @@ Second review
      - serious
      - Least-squares prototype with Lawson reweighting, below -83.7 dB from
        1.375 bin (Polyphase filter).
-     - Model spur measurements at 0.5625 and 0.625 bin.
+     - model/measure/spurs.py at 0.5625 and 0.625 bin (-64.7 and -65.8 dBc);
+       its ``--fault kaiser`` is caught.
+   * - 14
+     - A fixed shift of the bins into the 18-bit inverse FFT, sized for 128
+       tones at full amplitude in phase, left a lone tone 9 bits, and its
+       rounding gave bin-centre tones a fixed phase error of 0.07 degree.
+     - serious
+     - A frame exponent from the sum of the parts' magnitudes (block
+       floating point), brought to a common scale inside the filter
+       (Bin assembler, Polyphase filter).
+     - Model tests ``test_exponent_and_scaling_at_thresholds`` and the
+       bin-centre phase test (0.003 degree, 0.061 with e forced to 7);
+       ``make tb-unit-bins`` and ``tb-unit-ifft`` carry the exponent.
+   * - 15
+     - A loud comb (e = 7) that repeats every frame turned the rounding of Xs
+       into a fixed error on each tone's own frequency: spurs at -58.9 dBc
+       and 0.082 degree on a bin-centre comb.
+     - serious
+     - Dithered rounding of the read-out, a function of the frame number and
+       beat only (Bin assembler).
+     - model/measure/spurs.py (all cases pass, worst -60.5 dBc). The
+       grid-phase error of a 128-tone comb fell to 0.030 degree and still
+       misses the 0.01 degree bar, listed as open.
+   * - 16
+     - The tone headroom bound rounded 1.58114 down, so a legal tone
+       (A = 65535, gamma = -32768) exceeded the stated bound of 103,620.
+     - moderate
+     - Bound restated as 2*sqrt((a+1)^2 + (b+1)^2) <= 103,623, with every
+       later bound following (Headroom). No register wrapped.
+     - model/measure/headroom.py on the worst cases, 21 nodes within bound.
+   * - 17
+     - Two validated inbound frames between commit events staged a change of
+       2^20, which the tone stage would have taken as a far retune.
+     - serious
+     - The loop's slew limit counts from the offset of the latest commit
+       event (Tracking loops).
+     - Model test ``test_two_frames_between_events_make_one_ordinary_step``.
