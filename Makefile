@@ -87,7 +87,10 @@ $(BUILD)/pnr-seed%/inputs: $(BUILD)/synth-p2/comb_top.json FORCE
 $(BUILD)/pnr-seed%/summary.txt: $(BUILD)/pnr-seed%/inputs
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/synth-p2/comb_top.json \
 	  --placer static --seed $* --report $(BUILD)/pnr-seed$*/report.json \
-	  --textcfg $(BUILD)/pnr-seed$*/comb_top.config --log $(BUILD)/pnr-seed$*/nextpnr.log > /dev/null
+	  --write $(BUILD)/pnr-seed$*/routed.json \
+	  --textcfg $(BUILD)/pnr-seed$*/comb_top.config --log $(BUILD)/pnr-seed$*/nextpnr.log > /dev/null \
+	  || { tail -n 20 $(BUILD)/pnr-seed$*/nextpnr.log; }
+	flow/placement_png.py $(BUILD)/pnr-seed$*/routed.json $(BUILD)/pnr-seed$*/placement.png
 	flow/check_report.py --stage route $(ROUTED_CLOCKS) --log $(BUILD)/pnr-seed$*/nextpnr.log \
 	  --report $(BUILD)/pnr-seed$*/report.json --summary $@
 
