@@ -72,9 +72,12 @@ def _write(path, columns, rows, extra_header=None):
     np.savetxt(path, rows, fmt="%d", delimiter=" ", header=header, comments="# ")
 
 
-def write_host(path, case):
+def write_host(path, case, unit_only=False):
     with open(path, "w") as handle:
         handle.write("# operation address data\n")
+        if unit_only:
+            handle.write("# unit testbenches only: commit spacing was not checked, so the top-level "
+                         "testbench cannot load these commits in time\n")
         for operation in case.host_operations():
             handle.write(" ".join(str(field) for field in operation) + "\n")
 
@@ -204,13 +207,14 @@ def write_events(path, case, card):
             handle.write(f"{time} {text}\n")
 
 
-def write_all(case, outdir):
-    check_commit_spacing(case)
+def write_all(case, outdir, check_spacing=True):
+    if check_spacing:
+        check_commit_spacing(case)
     card = case.run_card()
     check_silent_start(case, card)
     result = combined(card)
     os.makedirs(outdir, exist_ok=True)
-    write_host(os.path.join(outdir, "host.txt"), case)
+    write_host(os.path.join(outdir, "host.txt"), case, unit_only=not check_spacing)
     write_table(os.path.join(outdir, "table.txt"), card.landings)
     write_tone(os.path.join(outdir, "tone.txt"), result)
     write_bins(os.path.join(outdir, "bins.txt"), result)
@@ -223,14 +227,44 @@ def write_all(case, outdir):
     return card
 
 
+TIMED_COMMANDS = ("sync", "link", "linkloss", "linkup", "refloss", "relock", "set")
+
+
+def shifted_text(text, offset):
+    """Scenario text with every commit and the run length moved by offset frames.
+
+    The comb is exactly zero before the first commit, so the DAC stream only
+    moves, except for the read-out dither, which follows the frame number; the
+    top-level testbench therefore takes vectors made at the offset it uses.
+    """
+    lines = []
+    for number, line in enumerate(text.splitlines(), start=1):
+        words = line.split("#", 1)[0].split()
+        if words and words[0] in TIMED_COMMANDS and offset:
+            raise scenario.ScenarioError(f"line {number}: a frame offset only applies to scenarios "
+                                         f"without '{words[0]}' events")
+        if words and words[0] in ("commit", "frames") and len(words) == 2:
+            line = f"{words[0]} {scenario.parse_number(words[1]) + offset}"
+        lines.append(line)
+    return "\n".join(lines) + "\n"
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("case", help="scenario file (.scn)")
     parser.add_argument("outdir", help="folder for the vector files")
+    parser.add_argument("--no-spacing-check", action="store_true",
+                        help="skip the top-level commit spacing rule (vectors for unit testbenches only)")
+    parser.add_argument("--frame-offset", type=int, default=0,
+                        help="move every commit and the run length by this many frames")
     args = parser.parse_args(argv)
     try:
-        case = scenario.load(args.case)
-        result = write_all(case, args.outdir)
+        if args.frame_offset:
+            with open(args.case) as handle:
+                case = scenario.parse(shifted_text(handle.read(), args.frame_offset), args.case)
+        else:
+            case = scenario.load(args.case)
+        result = write_all(case, args.outdir, check_spacing=not args.no_spacing_check)
     except (OSError, scenario.ScenarioError, control.ScheduleError, comb.HeadroomError) as error:
         print(f"vectors: {error}", file=sys.stderr)
         return 1

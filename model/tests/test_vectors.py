@@ -97,6 +97,16 @@ class VectorsTest(unittest.TestCase):
             with self.subTest(text=text):
                 vectors.check_commit_spacing(scenario.parse(text))
 
+    def test_frame_offset_moves_commits_and_length_only(self):
+        text = "frames 99\ntone 1 amp 3 enable 1\ncommit 30   # first\ncommit 0x40\n"
+        shifted = vectors.shifted_text(text, 100)
+        case = scenario.parse(shifted)
+        self.assertEqual(case.frames, 199)
+        self.assertEqual([frame for frame, _ in case.commits], [130, 164])
+        self.assertIn("tone 1 amp 3 enable 1", shifted)
+        with self.assertRaises(scenario.ScenarioError):
+            vectors.shifted_text("frames 99\nsync 100 every 500 count 3\n", 10)
+
     def test_output_before_the_first_commit_must_be_zero(self):
         vectors.check_silent_start(self.case, self.result)
         early = copy.copy(self.result)

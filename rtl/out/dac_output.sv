@@ -7,7 +7,7 @@
 module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0) (
   input  logic syn_clk, syn_rst,
   input  logic               samp_valid, samp_live,
-  input  logic [P-1:0][20:0] samp_re, samp_im,
+  input  logic [P-1:0][25:0] samp_re, samp_im,
   input  logic ctrl_clk, ctrl_rst,
   input  logic [1:0]  ctrl_mode,
   input  logic        ctrl_offset_binary,
@@ -30,7 +30,8 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   localparam logic [1:0] MODE_COMB = 2'd0, MODE_PATTERN = 2'd2;
   localparam logic [1:0] PATTERN_RAMP = 2'd0, PATTERN_ALTERNATING = 2'd1, PATTERN_FIXED = 2'd2;
-  localparam int ENTRY_WIDTH = 1 + P * 42;
+  localparam int SAMPLE_WIDTH = 52;
+  localparam int ENTRY_WIDTH = 1 + P * SAMPLE_WIDTH;
   localparam int SCALE_DELAY = 9;
 
   if (P < 2 || P > 3) begin : unsupported
@@ -70,7 +71,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   always_comb begin
     write_entry[ENTRY_WIDTH-1] = samp_live;
     for (int l = 0; l < P; l++)
-      write_entry[l*42 +: 42] = {samp_re[l], samp_im[l]};
+      write_entry[l*SAMPLE_WIDTH +: SAMPLE_WIDTH] = {samp_re[l], samp_im[l]};
   end
 
   dac_sample_fifo #(.WIDTH(ENTRY_WIDTH)) fifo (
@@ -111,9 +112,9 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   end
 
   // Gearbox, one pair of samples per clock
-  logic             entry_taken, entry_first;
-  logic [1:0][42:0] pair;
-  logic             pair_valid, pair_first;
+  logic                       entry_taken, entry_first;
+  logic [1:0][SAMPLE_WIDTH:0] pair;
+  logic                       pair_valid, pair_first;
 
   always_ff @(posedge dac_slow_clk) begin
     entry_taken <= emit;
@@ -124,26 +125,26 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   if (P == 2) begin : direct
     always_ff @(posedge dac_slow_clk) begin
-      pair[0] <= {entry[ENTRY_WIDTH-1], entry[41:0]};
-      pair[1] <= {entry[ENTRY_WIDTH-1], entry[83:42]};
+      pair[0] <= {entry[ENTRY_WIDTH-1], entry[SAMPLE_WIDTH-1:0]};
+      pair[1] <= {entry[ENTRY_WIDTH-1], entry[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH]};
     end
   end else begin : three_to_two
-    logic [1:0]       entry_slot;
-    logic [1:0][42:0] hold;
+    logic [1:0]                 entry_slot;
+    logic [1:0][SAMPLE_WIDTH:0] hold;
 
     always_ff @(posedge dac_slow_clk) begin
       entry_slot <= slot;
       case (entry_slot)
         2'd0: begin
-          pair[0] <= {entry[ENTRY_WIDTH-1], entry[41:0]};
-          pair[1] <= {entry[ENTRY_WIDTH-1], entry[83:42]};
-          hold[0] <= {entry[ENTRY_WIDTH-1], entry[125:84]};
+          pair[0] <= {entry[ENTRY_WIDTH-1], entry[SAMPLE_WIDTH-1:0]};
+          pair[1] <= {entry[ENTRY_WIDTH-1], entry[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH]};
+          hold[0] <= {entry[ENTRY_WIDTH-1], entry[3*SAMPLE_WIDTH-1:2*SAMPLE_WIDTH]};
         end
         2'd1: begin
           pair[0] <= hold[0];
-          pair[1] <= {entry[ENTRY_WIDTH-1], entry[41:0]};
-          hold[0] <= {entry[ENTRY_WIDTH-1], entry[83:42]};
-          hold[1] <= {entry[ENTRY_WIDTH-1], entry[125:84]};
+          pair[1] <= {entry[ENTRY_WIDTH-1], entry[SAMPLE_WIDTH-1:0]};
+          hold[0] <= {entry[ENTRY_WIDTH-1], entry[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH]};
+          hold[1] <= {entry[ENTRY_WIDTH-1], entry[3*SAMPLE_WIDTH-1:2*SAMPLE_WIDTH]};
         end
         default: begin
           pair[0] <= hold[0];
@@ -176,8 +177,8 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     if (dac_slow_rst) ramp <= '0;
     else ramp <= (pair_first ? 14'd0 : ramp) + 14'd2;
 
-  assign pair_tag = {pair_valid, pair[1][42], pair[0][42], pair_first ? 14'd0 : ramp, settings.mode,
-                   settings.offset_binary, settings.pattern, settings.test_i, settings.test_q};
+  assign pair_tag = {pair_valid, pair[1][SAMPLE_WIDTH], pair[0][SAMPLE_WIDTH], pair_first ? 14'd0 : ramp,
+                     settings.mode, settings.offset_binary, settings.pattern, settings.test_i, settings.test_q};
 
   always_ff @(posedge dac_slow_clk) begin
     tag[1] <= pair_tag;
@@ -188,15 +189,15 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   // the gain passes from one multiplier to the next, so that each has its
   // own operand registers. Synthesis would otherwise merge them into one
   // register far from the multipliers.
-  logic [3:0][20:0] component;
-  logic [3:0][20:0] component_delay [1:4];
+  logic [3:0][25:0] component;
+  logic [3:0][25:0] component_delay [1:4];
   logic [3:0][15:0] gain_operand;
   logic [3:0][13:0] scaled_word;
   logic [3:0]       scaled_clip;
   logic [3:0][13:0] word_delay [1:3];
   logic [3:0]       clip_delay [1:3];
 
-  assign component = {pair[1][20:0], pair[1][41:21], pair[0][20:0], pair[0][41:21]};
+  assign component = {pair[1][25:0], pair[1][51:26], pair[0][25:0], pair[0][51:26]};
 
   always_ff @(posedge dac_slow_clk) begin
     component_delay[1] <= component;

@@ -1,41 +1,46 @@
 // Gain, rounding and saturation of one filter output to a 14-bit word
 module dac_scale (
   input  logic        clk,
-  input  logic [20:0] sample,      // multiplier operand registers
+  input  logic [25:0] sample,      // multiplier operand registers
   input  logic [15:0] gain,
   output logic [13:0] word,        // five clocks after the operands
   output logic        clipped
 );
 
-  // w = (y*G + 2^11) >> 12. The multiplier takes y >> 3, and the three low
-  // bits of y times G are added in LUTs together with the rounding constant.
-  logic signed [34:0] product_high, product_delayed;
-  logic [17:0]        low_first;
-  logic [18:0]        low_second;
-  logic [19:0]        low_total;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [12:0]        lower;        // only its carry is used
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [25:0] upper, scaled;
+  // w = (y*G + 2^15) >> 16 with y split at bit 9 and one multiplier per
+  // part. The low product's bits below 9 never change w, because 2^15 is a
+  // multiple of 2^9, so w = (high + (low >> 9) + 64) >> 7.
+  logic signed [33:0] product_high, high;
+  logic [15:0]        product_low;
+  logic [16:0]        low_rounded;
 
   always_ff @(posedge clk) begin
-    product_high <= $signed(sample[20:3]) * $signed({1'b0, gain});
-    low_first <= (sample[0] ? 18'(gain) : 18'd0) + 18'd2048;
-    low_second <= (sample[1] ? 19'(gain) << 1 : 19'd0) + (sample[2] ? 19'(gain) << 2 : 19'd0);
+    product_high <= $signed(sample[25:9]) * $signed({1'b0, gain});
+    product_low <= 16'((25'(sample[8:0]) * 25'(gain)) >> 9);
 
-    product_delayed <= product_high;
-    low_total <= 20'(low_first) + 20'(low_second);
+    high <= product_high;
+    low_rounded <= 17'(product_low) + 17'd64;
+  end
 
-    // (8*product + low) split at bit 12
-    lower <= {1'b0, product_delayed[8:0], 3'b000} + {1'b0, low_total[11:0]};
-    upper <= 26'(product_delayed[34:9]) + $signed({18'd0, low_total[19:12]});
+  // w only needs its low 14 bits and whether it fits, so the sum is formed
+  // in 21 bits and the bits above follow a clock later from the carry.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [21:0]        low_sum;      // bits 6 to 0 only carry
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [12:0] high_top, top;
+  logic [13:0]        low_word;
 
-    scaled <= upper + 26'(lower[12]);
+  always_ff @(posedge clk) begin
+    low_sum <= {1'b0, high[20:0]} + 22'(low_rounded);
+    high_top <= high[33:21];
 
-    if (scaled > 26'sd8191) word <= 14'h1fff;
-    else if (scaled < -26'sd8192) word <= 14'h2000;
-    else word <= scaled[13:0];
-    clipped <= scaled > 26'sd8191 || scaled < -26'sd8192;
+    top <= high_top + $signed({12'd0, low_sum[21]});
+    low_word <= low_sum[20:7];
+
+    clipped <= top != {13{low_word[13]}};
+    if (top == {13{low_word[13]}}) word <= low_word;
+    else if (top[12]) word <= 14'h2000;
+    else word <= 14'h1fff;
   end
 
 endmodule

@@ -3,22 +3,28 @@
 // from taps 0 and 1 in the halves of its own frame and the frame before and
 // from taps 2 to 11, which repeat taps 0 to 9 of two frames earlier. Lanes 0
 // and 1 keep those in delay memories and the other lanes take them from lane
-// e-2 on the same beat. A reorder memory then turns the P frames into beats
-// of P consecutive samples.
+// e-2 on the same beat. Every lane brings its 12 frames to the largest of
+// their exponents before the multipliers, and a reorder memory then turns
+// the P frames into beats of P consecutive samples.
 module polyphase_filter #(parameter int P = 2) (
   input  logic clk, rst,
   input  logic [P-1:0]       in_valid, in_first,
   input  logic [P-1:0][7:0]  in_index_a, in_index_b,
   input  logic [P-1:0][17:0] in_a_re, in_a_im, in_b_re, in_b_im,
+  input  logic [P-1:0][4:0]  in_exponent,
   output logic               out_valid,
   output logic               out_live,
-  output logic [P-1:0][20:0] out_re, out_im
+  output logic [P-1:0][25:0] out_re, out_im
 );
 
   localparam int TAPS = 12;
   localparam int LIVE_FRAME = 11;
   localparam int LIVE_BEAT = LIVE_FRAME * 128 / P;
   localparam int LANE_BITS = $clog2(P);
+  localparam logic signed [4:0] EXPONENT_EMPTY = -5'sd8;
+
+  // Read pipeline stage of the lane sums
+  localparam int SUM_STAGE = 16;
 
   // The reorder banks are skewed by one per frame when P divides 128, so
   // that the P lanes never write one bank on the same beat.
@@ -37,6 +43,7 @@ module polyphase_filter #(parameter int P = 2) (
   logic               write_valid, write_first;
   logic [P-1:0][6:0]  write_index_low, write_index_high;
   logic [P-1:0][35:0] write_low, write_high;
+  logic [P-1:0][4:0]  write_exponent;
 
   always_ff @(posedge clk) begin
     write_valid <= in_valid[0] && !rst;
@@ -45,6 +52,7 @@ module polyphase_filter #(parameter int P = 2) (
 
   for (genvar e = 0; e < P; e++) begin : input_lane
     always_ff @(posedge clk) begin
+      write_exponent[e] <= in_exponent[e];
       write_index_low[e] <= in_index_a[e][6:0];
       write_index_high[e] <= in_index_b[e][6:0];
       write_low[e] <= {in_a_re[e], in_a_im[e]};
@@ -53,20 +61,22 @@ module polyphase_filter #(parameter int P = 2) (
   end
 
   // Stream check, simulation only
-  logic [P-1:0] lane_halves;
+  logic [P-1:0] lane_halves, lane_exponent_ok;
   logic         stream_ok;
 
   for (genvar e = 0; e < P; e++) begin : input_check
     assign lane_halves[e] = !in_index_a[e][7] && in_index_b[e][7];
+    assign lane_exponent_ok[e] = !in_first[e] ||
+                                 ($signed(in_exponent[e]) >= -8 && $signed(in_exponent[e]) <= 8);
   end
 
   assign stream_ok = in_valid == {P{in_valid[0]}} &&
-                     (!in_valid[0] || (in_first == {P{in_first[0]}} && &lane_halves));
+                     (!in_valid[0] || (in_first == {P{in_first[0]}} && &lane_halves && &lane_exponent_ok));
 
   always @(posedge clk)
     if (!rst)
       assert (stream_ok)
-        else $error("IFFT lanes out of step, or a beat without one index from each half");
+        else $error("IFFT lanes out of step, a beat without one index from each half, or e out of range");
 
   // Frame beats and halves
   logic [6:0] write_count, write_beat;
@@ -111,23 +121,82 @@ module polyphase_filter #(parameter int P = 2) (
     end
   end
 
+  // Exponent window. While a superframe is written, every lane's largest
+  // exponent E and its 12 tap shifts E - e are worked out from the arriving
+  // frames and the history. They are taken at the superframe's last beat
+  // and held for its read.
+  logic signed [4:0] incoming [P];
+  logic signed [4:0] history [TAPS-1];
+  logic signed [4:0] window [P][TAPS];
+  logic signed [4:0] window_pair [P][6];
+  logic signed [4:0] window_group [P][3];
+  logic signed [4:0] window_top [P];
+  logic signed [4:0] window_rest [P];
+  logic signed [4:0] next_exponent [P];
+  logic [4:0]        next_shift [P][TAPS];
+  logic signed [4:0] read_exponent [P];
+  logic [4:0]        read_shift [P][TAPS];
+
+  function automatic logic signed [4:0] larger(logic signed [4:0] a, logic signed [4:0] b);
+    larger = a > b ? a : b;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < P; e++) incoming[e] <= EXPONENT_EMPTY;
+      for (int j = 0; j < TAPS - 1; j++) history[j] <= EXPONENT_EMPTY;
+    end else begin
+      if (write_valid && write_first)
+        for (int e = 0; e < P; e++) incoming[e] <= $signed(write_exponent[e]);
+      if (write_last) begin
+        for (int j = 0; j < P; j++) history[j] <= incoming[P-1-j];
+        for (int j = P; j < TAPS - 1; j++) history[j] <= history[j-P];
+      end
+    end
+  end
+
+  // Frame S+e-i of tap i, with history[j] holding frame S-1-j
+  for (genvar e = 0; e < P; e++) begin : window_lane
+    for (genvar i = 0; i < TAPS; i++) begin : window_tap
+      if (i <= e) begin : arriving
+        assign window[e][i] = incoming[e-i];
+      end else begin : earlier
+        assign window[e][i] = history[i-e-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk)
+    for (int e = 0; e < P; e++) begin
+      for (int g = 0; g < 6; g++) window_pair[e][g] <= larger(window[e][2*g], window[e][2*g+1]);
+      for (int g = 0; g < 3; g++) window_group[e][g] <= larger(window_pair[e][2*g], window_pair[e][2*g+1]);
+      window_top[e] <= larger(window_group[e][0], window_group[e][1]);
+      window_rest[e] <= window_group[e][2];
+      next_exponent[e] <= larger(window_top[e], window_rest[e]);
+      for (int i = 0; i < TAPS; i++) next_shift[e][i] <= 5'(next_exponent[e] - window[e][i]);
+      if (write_last) begin
+        read_exponent[e] <= next_exponent[e];
+        read_shift[e] <= next_shift[e];
+      end
+    end
+
   // Read pipeline, stage k is k clocks after the read address
-  logic [13:1]  stage_valid;
-  logic [6:0]   stage_beat [1:13];
-  logic         stage_half [1:13];
-  logic [P-1:0] stage_live [1:13];
+  logic [SUM_STAGE:1] stage_valid;
+  logic [6:0]         stage_beat [1:SUM_STAGE];
+  logic               stage_half [1:SUM_STAGE];
+  logic [P-1:0]       stage_live [1:6];
 
   always_ff @(posedge clk) begin
     if (rst) stage_valid <= '0;
-    else stage_valid <= {stage_valid[12:1], read_active};
+    else stage_valid <= {stage_valid[SUM_STAGE-1:1], read_active};
     stage_beat[1] <= read_beat;
     stage_half[1] <= read_half;
     stage_live[1] <= read_live;
-    for (int k = 2; k < 14; k++) begin
+    for (int k = 2; k <= SUM_STAGE; k++) begin
       stage_beat[k] <= stage_beat[k-1];
       stage_half[k] <= stage_half[k-1];
-      stage_live[k] <= stage_live[k-1];
     end
+    for (int k = 2; k <= 6; k++) stage_live[k] <= stage_live[k-1];
   end
 
   // Frame stores, one per half of each frame
@@ -149,15 +218,10 @@ module polyphase_filter #(parameter int P = 2) (
     );
   end
 
-  // Coefficients, stage 2. The table looks up the beat that the read
-  // sequencer moves to next, so that the lanes get a clock for the wide
-  // fanout.
-  logic [6:0]            next_beat;
+  // Coefficients, stage 5, a clock ahead of the lanes for the wide fanout
   logic [TAPS-1:0][17:0] coefficient;
 
-  assign next_beat = write_last ? 7'd0 : read_beat + 7'(read_active);
-
-  pfb_coefficient_rom coefficient_rom (.clk, .phase(next_beat), .coefficient);
+  pfb_coefficient_rom coefficient_rom (.clk, .phase(stage_beat[2]), .coefficient);
 
   // Taps, all valid in stage 3. Lanes 2 and up copy taps of lane e-2, and
   // the array is split so that lint does not see a combinational loop.
@@ -210,61 +274,43 @@ module polyphase_filter #(parameter int P = 2) (
     end
   end
 
-  // Lane sums, stage 13. Each lane clears its own operand registers with
-  // its live flag, and the I and Q coefficient copies differ in that clear
-  // as well. This keeps synthesis from merging them into shared registers
-  // far from the multipliers, and the extra stages let each operand
-  // register sit next to its multiplier.
-  logic [P-1:0][20:0] lane_re, lane_im;
+  // Lane sums, stage 16. The shifts and the exponent of a superframe are
+  // taken as its first beat reaches the taps.
+  logic [P-1:0][25:0] lane_re, lane_im;
 
   for (genvar e = 0; e < P; e++) begin : lane
-    logic [TAPS-1:0][17:0] sample_re, sample_im, sample_re_early, sample_im_early, sample_im_middle;
-    logic [TAPS-1:0][17:0] coefficient_lane, coefficient_relay, coefficient_re, coefficient_im, coefficient_im_early;
-    logic                  live_lane, live_re, live_im;
-    logic [20:0]           sum_re_early;
-
-    for (genvar i = 0; i < TAPS; i++) begin : operand
-      always_ff @(posedge clk) begin
-        if (!stage_live[3][e]) begin
-          sample_re_early[i] <= '0;
-          sample_im_early[i] <= '0;
-        end else begin
-          sample_re_early[i] <= tap[e][i][35:18];
-          sample_im_early[i] <= tap[e][i][17:0];
-        end
-      end
-    end
+    logic [4:0]            tap_shift [TAPS];
+    logic signed [4:0]     lane_exponent [3:6];
+    logic [TAPS-1:0][17:0] aligned_re, aligned_im, coefficient_lane;
 
     always_ff @(posedge clk) begin
-      if (!stage_live[2][e]) coefficient_lane <= '0;
-      else coefficient_lane <= coefficient;
-      coefficient_relay <= coefficient_lane;
-      live_lane <= stage_live[3][e];
+      if (stage_valid[2] && stage_beat[2] == '0) begin
+        tap_shift <= read_shift[e];
+        lane_exponent[3] <= read_exponent[e];
+      end
+      for (int k = 4; k <= 6; k++) lane_exponent[k] <= lane_exponent[k-1];
+      coefficient_lane <= coefficient;
+    end
 
-      sample_re <= sample_re_early;
-      coefficient_re <= coefficient_relay;
-      live_re <= live_lane;
-
-      sample_im_middle <= sample_im_early;
-      if (!live_lane) coefficient_im_early <= '0;
-      else coefficient_im_early <= coefficient_relay;
-      sample_im <= sample_im_middle;
-      coefficient_im <= coefficient_im_early;
-      live_im <= live_re;
-
-      lane_re[e] <= sum_re_early;
+    for (genvar i = 0; i < TAPS; i++) begin : tap_align
+      pfb_align align (
+        .clk, .tap(tap[e][i]), .shift(tap_shift[i]),
+        .aligned_re(aligned_re[i]), .aligned_im(aligned_im[i])
+      );
     end
 
     pfb_tap_sum sum_re (
-      .clk, .sample(sample_re), .coefficient(coefficient_re), .live(live_re), .sum(sum_re_early)
+      .clk, .sample(aligned_re), .coefficient(coefficient_lane), .exponent(lane_exponent[6]),
+      .live(stage_live[6][e]), .sum(lane_re[e])
     );
 
     pfb_tap_sum sum_im (
-      .clk, .sample(sample_im), .coefficient(coefficient_im), .live(live_im), .sum(lane_im[e])
+      .clk, .sample(aligned_im), .coefficient(coefficient_lane), .exponent(lane_exponent[6]),
+      .live(stage_live[6][e]), .sum(lane_im[e])
     );
   end
 
-  // Reorder write, stage 14. Lane e's sample r is sample e*128 + r of the
+  // Reorder write, stage 17. Lane e's sample r is sample e*128 + r of the
   // superframe and goes to bank (e*STRIDE + r) mod P at address
   // (e*128 + r) / P. Both are counted along the beats.
   function automatic logic [LANE_BITS-1:0] lane_of_bank(int bank, logic [LANE_BITS-1:0] phase);
@@ -273,8 +319,8 @@ module polyphase_filter #(parameter int P = 2) (
       if ((e * STRIDE + int'(phase)) % P == bank) lane_of_bank = LANE_BITS'(e);
   endfunction
 
-  // Position of the beat in stage 13, counted from its predecessor in
-  // stage 12, since the beats of a superframe are consecutive
+  // Position of the beat in the sum stage, counted from its predecessor,
+  // since the beats of a superframe are consecutive
   logic [LANE_BITS-1:0]        beat_phase, following_phase;
   logic [P-1:0][6:0]           lane_address;
   logic [P-1:0][LANE_BITS-1:0] lane_remainder, bank_lane;
@@ -282,7 +328,7 @@ module polyphase_filter #(parameter int P = 2) (
   assign following_phase = beat_phase == LANE_BITS'(P - 1) ? '0 : beat_phase + 1'b1;
 
   always_ff @(posedge clk) begin
-    if (stage_beat[12] == '0) begin
+    if (stage_beat[SUM_STAGE-1] == '0) begin
       beat_phase <= '0;
       for (int e = 0; e < P; e++) begin
         lane_address[e] <= 7'(e * 128 / P);
@@ -305,13 +351,13 @@ module polyphase_filter #(parameter int P = 2) (
 
   logic               bank_write_valid, bank_write_half;
   logic [6:0]         bank_write_beat;
-  logic [P-1:0][41:0] bank_write_data;
+  logic [P-1:0][51:0] bank_write_data;
   logic [P-1:0][6:0]  bank_write_address;
 
   always_ff @(posedge clk) begin
-    bank_write_valid <= stage_valid[13] && !rst;
-    bank_write_beat <= stage_beat[13];
-    bank_write_half <= stage_half[13];
+    bank_write_valid <= stage_valid[SUM_STAGE] && !rst;
+    bank_write_beat <= stage_beat[SUM_STAGE];
+    bank_write_half <= stage_half[SUM_STAGE];
     for (int b = 0; b < P; b++) begin
       bank_write_data[b] <= {lane_re[bank_lane[b]], lane_im[bank_lane[b]]};
       bank_write_address[b] <= lane_address[bank_lane[b]];
@@ -357,10 +403,10 @@ module polyphase_filter #(parameter int P = 2) (
   end
 
   // Reorder banks
-  logic [P-1:0][41:0] bank_read_data;
+  logic [P-1:0][51:0] bank_read_data;
 
   for (genvar b = 0; b < P; b++) begin : bank
-    pfb_memory #(.WIDTH(42), .DEPTH(256)) reorder (
+    pfb_memory #(.WIDTH(52), .DEPTH(256)) reorder (
       .clk,
       .write_enable(bank_write_valid), .write_address({bank_write_half, bank_write_address[b]}),
       .write_data(bank_write_data[b]),

@@ -281,13 +281,14 @@ module comb_top #(
 
   // Polyphase filter
   logic               samp_valid, samp_live;
-  logic [P-1:0][20:0] samp_re, samp_im;
+  logic [P-1:0][25:0] samp_re, samp_im;
 
   polyphase_filter #(.P(P)) filter (
     .clk(syn_clk), .rst(syn_rst),
     .in_valid(ifft_valid), .in_first(ifft_first),
     .in_index_a(ifft_index_a), .in_index_b(ifft_index_b),
     .in_a_re(ifft_a_re), .in_a_im(ifft_a_im), .in_b_re(ifft_b_re), .in_b_im(ifft_b_im),
+    .in_exponent(ifft_exponent),
     .out_valid(samp_valid), .out_live(samp_live), .out_re(samp_re), .out_im(samp_im)
   );
 
