@@ -1,0 +1,274 @@
+// Commit scheduling and the frame counter, with their ctrl/syn crossings.
+// The syn side counts tones and superframes, and at the last clock of every
+// superframe decides whether a waiting commit lands in the next one and at
+// which frame. It then hands the tone path the bank and generation of each of
+// the P frames. The acknowledgement goes back once the landing superframe has
+// been read, so ctrl never writes a bank that is still being read.
+//
+// Crossings, every one between flops:
+//   request            ctrl to syn, level through two flops. Its bus (timed,
+//                      frame, bank) is loaded with the rise and held until syn
+//                      is idle again, because ctrl accepts nothing before that.
+//   engaged, done      syn to ctrl, levels through two flops each. The result
+//                      bus (late, landed frame, generation) is loaded at the
+//                      landing, at least 128 syn clocks before done rises, and
+//                      held until the next landing.
+//   active_bank        syn to ctrl, level through two flops. It changes on the
+//                      clock that raises done, so it has settled in ctrl long
+//                      before commit_ready returns.
+//   frame count        syn to ctrl, gray-coded superframe counter through two
+//                      flops per bit. One bit changes per 128 syn clocks.
+module tone_commit_control #(
+  parameter int P = 2
+) (
+  input  logic ctrl_clk, ctrl_rst,
+  input  logic        commit_valid,
+  input  logic        commit_timed,
+  input  logic [23:0] commit_frame,
+  output logic        commit_ready,
+  output logic        commit_active_bank,
+  output logic        commit_done,
+  output logic        commit_late,
+  output logic [31:0] commit_landed_frame,
+  output logic [7:0]  commit_generation,
+  output logic [31:0] frame_count,
+  input  logic syn_clk, syn_rst,
+  output logic [6:0]        tone_index,
+  output logic [P-1:0]      frame_bank,
+  output logic [P-1:0][7:0] frame_generation
+);
+
+  // Crossing registers
+
+  logic        request;
+  logic        request_timed;
+  logic [23:0] request_frame;
+  logic        request_bank;
+
+  logic        syn_engaged, syn_done;
+  logic        active_bank;
+  logic        result_late;
+  logic [31:0] result_frame;
+  logic [7:0]  result_generation;
+  logic [31:0] frame_gray;
+
+  logic request_meta, request_seen;
+  logic engaged_meta, engaged_seen;
+  logic done_meta, done_seen;
+  logic bank_meta, bank_seen;
+  logic [31:0] gray_meta, gray_seen;
+
+  // The held buses and the synchronizers have no reset, so that a reset of one
+  // domain leaves the other domain's view intact. active_bank survives every
+  // reset, so the comb restarts from the bank last committed, and it starts at
+  // bank 0 after configuration.
+  initial active_bank = 1'b0;
+
+  // ctrl side
+
+  always_ff @(posedge ctrl_clk) begin
+    {engaged_seen, engaged_meta} <= {engaged_meta, syn_engaged};
+    {done_seen, done_meta} <= {done_meta, syn_done};
+    {bank_seen, bank_meta} <= {bank_meta, active_bank};
+    {gray_seen, gray_meta} <= {gray_meta, frame_gray};
+  end
+
+  // done_seen is checked as well because engaged and done fall on the same syn
+  // clock and their synchronizers may resolve a ctrl clock apart.
+  assign commit_ready = !ctrl_rst && !request && !engaged_seen && !done_seen;
+  assign commit_active_bank = bank_seen;
+
+  always_ff @(posedge ctrl_clk)
+    if (commit_valid && commit_ready) begin
+      request_timed <= commit_timed;
+      request_frame <= commit_frame;
+      request_bank <= !bank_seen;
+    end
+
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst) begin
+      request <= 1'b0;
+      commit_done <= 1'b0;
+      commit_late <= 1'b0;
+      commit_landed_frame <= '0;
+      commit_generation <= '0;
+    end else begin
+      commit_done <= 1'b0;
+      if (commit_valid && commit_ready) begin
+        request <= 1'b1;
+      end else if (request && done_seen) begin
+        request <= 1'b0;
+        commit_done <= 1'b1;
+        commit_late <= result_late;
+        commit_landed_frame <= result_frame;
+        commit_generation <= result_generation;
+      end
+    end
+  end
+
+  // Frame count for ctrl
+
+  function automatic logic [31:0] times_p(input logic [31:0] value);
+    times_p = '0;
+    for (int position = 0; position < 8; position++)
+      if (((P >> position) & 1) != 0)
+        times_p = times_p + (value << position);
+  endfunction
+
+  logic [31:0] superframes_binary;
+  logic [31:0] superframes_seen;
+
+  always_comb
+    for (int position = 0; position < 32; position++)
+      superframes_binary[position] = ^(gray_seen >> position);
+
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst) begin
+      superframes_seen <= '0;
+      frame_count <= '0;
+    end else begin
+      superframes_seen <= superframes_binary;
+      frame_count <= times_p(superframes_seen);
+    end
+  end
+
+  // syn side: superframe sequencing
+
+  typedef enum logic [1:0] {IDLE, WAITING, LANDING, DONE} commit_state_t;
+  commit_state_t commit_state;
+
+  logic        pending_timed;
+  logic [23:0] pending_frame;
+  logic        pending_bank;
+  logic        current_bank;
+  logic [7:0]  generation;
+  logic [31:0] superframe_count;
+
+  always_ff @(posedge syn_clk)
+    {request_seen, request_meta} <= {request_meta, request};
+
+  logic        last_tone;
+  logic [31:0] next_frame;
+  logic [31:0] next_count;
+  logic [23:0] distance;
+  logic        on_time, late, can_land, lands;
+  logic [7:0]  landing_offset;
+  logic [31:0] landing_frame;
+  logic [1:0]  decision_age;
+
+  assign next_count = superframe_count + 32'd1;
+
+  // Landing decision. It settles three clocks after a capture or a new
+  // superframe and is used at the last tone only, so a request captured in the
+  // last three clocks of a superframe waits for the next one.
+  always_ff @(posedge syn_clk) begin
+    distance <= pending_frame - next_frame[23:0];
+    on_time <= pending_timed && distance < 24'(P);
+    // A timed target up to 2^23 frames behind the next superframe is late.
+    late <= pending_timed && distance[23];
+    landing_offset <= pending_timed && distance < 24'(P) ? distance[7:0] : 8'd0;
+    can_land <= !pending_timed || on_time || late;
+    landing_frame <= next_frame + 32'(landing_offset);
+  end
+
+  always_ff @(posedge syn_clk)
+    if (syn_rst || last_tone || (commit_state == IDLE && request_seen))
+      decision_age <= '0;
+    else if (decision_age != 2'd3)
+      decision_age <= decision_age + 2'd1;
+
+  assign lands = commit_state == WAITING && request_seen && decision_age == 2'd3 && can_land;
+
+  // A switch becomes permanent only when its superframe has been read. A syn
+  // reset before that leaves active_bank as it was, and the request, which
+  // ctrl still holds, lands again after the reset.
+  always_ff @(posedge syn_clk)
+    if (!syn_rst && last_tone && commit_state == LANDING)
+      active_bank <= pending_bank;
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      tone_index <= '0;
+      last_tone <= 1'b0;
+      next_frame <= 32'(P);
+      superframe_count <= '0;
+      frame_gray <= '0;
+      generation <= '0;
+      current_bank <= active_bank;
+      frame_bank <= {P{active_bank}};
+      frame_generation <= '0;
+    end else begin
+      tone_index <= tone_index + 7'd1;
+      last_tone <= tone_index == 7'd126;
+      if (last_tone) begin
+        next_frame <= next_frame + 32'(P);
+        superframe_count <= next_count;
+        frame_gray <= next_count ^ (next_count >> 1);
+        for (int frame = 0; frame < P; frame++) begin
+          if (lands && 8'(frame) >= landing_offset) begin
+            frame_bank[frame] <= pending_bank;
+            frame_generation[frame] <= generation + 8'd1;
+          end else begin
+            frame_bank[frame] <= current_bank;
+            frame_generation[frame] <= generation;
+          end
+        end
+        if (lands) begin
+          current_bank <= pending_bank;
+          generation <= generation + 8'd1;
+        end
+      end
+    end
+  end
+
+  // Result bus, loaded at the landing and never reset
+  always_ff @(posedge syn_clk)
+    if (!syn_rst && last_tone && lands) begin
+      result_late <= late;
+      result_frame <= landing_frame;
+      result_generation <= generation + 8'd1;
+    end
+
+  // syn side: handshake
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      commit_state <= IDLE;
+      syn_engaged <= 1'b0;
+      syn_done <= 1'b0;
+    end else begin
+      unique case (commit_state)
+        IDLE:
+          if (request_seen) begin
+            pending_timed <= request_timed;
+            pending_frame <= request_frame;
+            pending_bank <= request_bank;
+            syn_engaged <= 1'b1;
+            commit_state <= WAITING;
+          end
+        WAITING:
+          // ctrl was reset before the landing, so the request is dropped
+          if (!request_seen) begin
+            syn_engaged <= 1'b0;
+            commit_state <= IDLE;
+          end else if (last_tone && lands) begin
+            commit_state <= LANDING;
+          end
+        // done rises on the clock that samples the last host-table read of the
+        // landing superframe, and ctrl sees it two ctrl clocks later at the earliest
+        LANDING:
+          if (last_tone) begin
+            syn_done <= 1'b1;
+            commit_state <= DONE;
+          end
+        DONE:
+          if (!request_seen) begin
+            syn_engaged <= 1'b0;
+            syn_done <= 1'b0;
+            commit_state <= IDLE;
+          end
+      endcase
+    end
+  end
+
+endmodule

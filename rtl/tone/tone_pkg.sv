@@ -1,0 +1,44 @@
+// Tone stage types and pipeline depths
+package tone_pkg;
+
+  localparam logic [1:0] FADE_NONE = 2'd0;
+  localparam logic [1:0] FADE_OUT = 2'd1;
+  localparam logic [1:0] FADE_IN = 2'd2;
+  // Used only inside the tone stage, for the frame after fade-out frame 16,
+  // in which the tone switches
+  localparam logic [1:0] FADE_SWITCH = 2'd3;
+
+  // persistent state, one state RAM word per tone
+  typedef struct packed {
+    logic        en;
+    logic [31:0] phi;
+    logic [31:0] freq;
+    logic [7:0]  home;
+    logic [15:0] amp_i;
+    logic [15:0] amp_q;
+    logic [15:0] delta;
+    logic [4:0]  cross_count;
+    logic        dir;
+    logic [1:0]  fade;
+    logic [4:0]  fcount;
+    logic [7:0]  gen;
+  } tone_state_t;
+
+  // one frame of one tone as an engine computes it
+  typedef struct packed {
+    logic        en;
+    logic [31:0] phi;
+    logic [7:0]  home;
+    logic [15:0] amp_i;
+    logic [15:0] amp_q;
+    logic [15:0] delta;
+    logic        weighted;
+    logic        crossing;
+    logic        dir;
+    logic [3:0]  weight_index;
+  } tone_frame_t;
+
+  localparam int RULE_LATENCY = 4;
+  localparam int ENGINE_LATENCY = 19;
+
+endpackage
