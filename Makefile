@@ -119,7 +119,7 @@ $(BUILD)/ooc/%/summary.txt: $(BUILD)/ooc/%/inputs
 
 # Full-size runs. The committed seed must meet timing and at least one of
 # the others too, and all four are reported.
-release: lint synth synth-p3 pack ooc $(BUILD)/bitstream/comb_top.bit
+release: lint synth synth-p3 pack ooc tb-unit-output-p3 $(BUILD)/bitstream/comb_top.bit
 	passed=0; \
 	for seed in $(filter-out $(SEED),$(RELEASE_SEEDS)); do \
 	  if $(MAKE) --no-print-directory $(BUILD)/pnr-seed$$seed/summary.txt; then \

@@ -654,8 +654,10 @@ class BeatRecord:
                                                       parts["home_v"], parts["other_u"], parts["other_v"])
         result.xs = (xs_re, xs_im)
         result.x = inverse_fft(*result.xs)
-        result.y = polyphase(*result.x, result.exponent)
         result.live = (np.arange(self.frames * HOP) >= MUTED_FRAMES * HOP).astype(np.int64)
+        # The filter sends zero until its history is full
+        result.y = tuple(np.where(result.live == 1, part, 0)
+                         for part in polyphase(*result.x, result.exponent))
         result.i_word, result.q_word, result.clip = output_stage(
             result.y[0], result.y[1], gain, mode, pattern, test_word)
         return result

@@ -84,6 +84,10 @@ module dac_control_crossing #(
 
   // Dac side
   logic dac_take;
+  // Configuration value, never reset, so that a dac_slow reset keeps the settings
+  /* verilator lint_off PROCASSINIT */
+  logic settings_loaded = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   assign dac_take = !dac_rst && !ctrl_reset_seen && request_seen != acknowledge;
 
@@ -96,8 +100,15 @@ module dac_control_crossing #(
       dac_clip_clear <= request_bus[SETTINGS_WIDTH];
     end
 
-    if (dac_rst) dac_settings <= SETTINGS_RESET;
-    else if (dac_take) dac_settings <= request_bus[SETTINGS_WIDTH-1:0];
+    // The settings survive a dac_slow reset, so the words stay mid-scale in
+    // the right format until ctrl sends them again. Only the first reset after
+    // configuration loads the reset values.
+    if (dac_take) begin
+      dac_settings <= request_bus[SETTINGS_WIDTH-1:0];
+      settings_loaded <= 1'b1;
+    end else if (dac_rst && !settings_loaded) begin
+      dac_settings <= SETTINGS_RESET;
+    end
 
     if (dac_take) response_bus <= {request_bus[SETTINGS_WIDTH] ? 32'd0 : dac_clip_count, dac_underflow_count};
   end

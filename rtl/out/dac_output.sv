@@ -81,7 +81,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   );
 
   // Stream control. At P=3 three clocks take two entries, in slots 0 and 1.
-  logic       running, fresh, pop_slot, underflow, emit;
+  logic       running, pop_slot, underflow, emit;
   logic [1:0] slot;
 
   assign pop_slot = P == 2 || slot != 2'd2;
@@ -92,18 +92,15 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   always_ff @(posedge dac_slow_clk) begin
     if (flush) begin
       running <= 1'b0;
-      fresh <= 1'b0;
       slot <= '0;
     end else if (!running) begin
       if (level >= 5'd8) begin
         running <= 1'b1;
-        fresh <= 1'b1;
         slot <= '0;
       end
     end else if (underflow) begin
       running <= 1'b0;
     end else begin
-      fresh <= 1'b0;
       slot <= (P == 2 || slot == 2'd2) ? 2'd0 : slot + 2'd1;
     end
 
@@ -112,15 +109,13 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   end
 
   // Gearbox, one pair of samples per clock
-  logic                       entry_taken, entry_first;
+  logic                       entry_taken;
   logic [1:0][SAMPLE_WIDTH:0] pair;
-  logic                       pair_valid, pair_first;
+  logic                       pair_valid;
 
   always_ff @(posedge dac_slow_clk) begin
     entry_taken <= emit;
-    entry_first <= fresh;
     pair_valid <= entry_taken;
-    pair_first <= entry_taken && entry_first;
   end
 
   if (P == 2) begin : direct
@@ -171,13 +166,22 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   logic [1:0][13:0] word_i, word_q;
   logic [1:0]       clip_i, clip_q;
 
-  // The ramp restarts at 0 with the stream, which is sample 0 of the comb
-  // after a synthesis reset.
-  always_ff @(posedge dac_slow_clk)
-    if (dac_slow_rst) ramp <= '0;
-    else ramp <= (pair_first ? 14'd0 : ramp) + 14'd2;
+  // The ramp restarts at 0 with the first pair in pattern mode
+  logic pattern_before, ramp_restart;
 
-  assign pair_tag = {pair_valid, pair[1][SAMPLE_WIDTH], pair[0][SAMPLE_WIDTH], pair_first ? 14'd0 : ramp,
+  assign ramp_restart = settings.mode == MODE_PATTERN && !pattern_before;
+
+  always_ff @(posedge dac_slow_clk) begin
+    if (dac_slow_rst) begin
+      ramp <= '0;
+      pattern_before <= 1'b0;
+    end else begin
+      ramp <= (ramp_restart ? 14'd0 : ramp) + 14'd2;
+      pattern_before <= settings.mode == MODE_PATTERN;
+    end
+  end
+
+  assign pair_tag = {pair_valid, pair[1][SAMPLE_WIDTH], pair[0][SAMPLE_WIDTH], ramp_restart ? 14'd0 : ramp,
                      settings.mode, settings.offset_binary, settings.pattern, settings.test_i, settings.test_q};
 
   always_ff @(posedge dac_slow_clk) begin
@@ -281,13 +285,21 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     else if (clip_step != '0) clip_count <= '1;
   end
 
-  // Output words and the muted level for ctrl
-  logic [13:0] first_i, first_q, second_i, second_q;
-  logic        muted_level;
+  // Output words and the muted level for ctrl. During a dac_slow reset the
+  // words hold mid-scale in the format that ctrl asks for, which reaches this
+  // domain as a synchronized level because the settings bus is reset too.
+  logic [13:0] first_i, first_q, second_i, second_q, mid_scale;
+  logic        muted_level, format_level;
+
+  comb_bit_synchronizer format_sync (
+    .clk(dac_slow_clk), .in_level(ctrl_offset_binary), .out_level(format_level)
+  );
+
+  assign mid_scale = {format_level, 13'd0};
 
   always_ff @(posedge dac_slow_clk) begin
     if (dac_slow_rst) begin
-      {first_i, first_q, second_i, second_q} <= '0;
+      {first_i, first_q, second_i, second_q} <= {4{mid_scale}};
       muted_level <= 1'b1;
     end else begin
       first_i <= out_i[0];
@@ -302,10 +314,11 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     .clk(ctrl_clk), .in_level(muted_level), .out_level(ctrl_muted)
   );
 
-  // DDR gearing, D0 leaves first
+  // DDR gearing, D0 leaves first. The data cells are never reset, because a
+  // reset would send all zeros, which is full scale negative in offset binary.
   for (genvar i = 0; i < 14; i++) begin : data_pin
     ODDRX2F data_gearing (
-      .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[i]]), .RST(dac_slow_rst),
+      .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[i]]), .RST(1'b0),
       .D0(first_i[i]), .D1(first_q[i]), .D2(second_i[i]), .D3(second_q[i]), .Q(dac_data[i])
     );
   end

@@ -176,7 +176,7 @@ module polyphase_filter #(parameter int P = 2) (
       for (int i = 0; i < TAPS; i++) next_shift[e][i] <= 5'(next_exponent[e] - window[e][i]);
       if (write_last) begin
         read_exponent[e] <= next_exponent[e];
-        read_shift[e] <= next_shift[e];
+        for (int i = 0; i < TAPS; i++) read_shift[e][i] <= next_shift[e][i];
       end
     end
 
@@ -285,7 +285,7 @@ module polyphase_filter #(parameter int P = 2) (
 
     always_ff @(posedge clk) begin
       if (stage_valid[2] && stage_beat[2] == '0) begin
-        tap_shift <= read_shift[e];
+        for (int i = 0; i < TAPS; i++) tap_shift[i] <= read_shift[e][i];
         lane_exponent[3] <= read_exponent[e];
       end
       for (int k = 4; k <= 6; k++) lane_exponent[k] <= lane_exponent[k-1];
