@@ -503,6 +503,17 @@ immediate          the first frame of the next superframe that has not begun
 =================  =============================================================
 
 Timed commits make a scenario land on the same frame at both grades. The
+synthesis side decides the landing three clocks before a superframe starts,
+so a request that arrives in the last three clocks of a superframe counts
+from the one after next. With d = (target - S_next) mod 2^24 for the next
+superframe S_next, a timed request lands at S_next + d when d < P, is late
+and lands at S_next when d >= 2^23, and waits otherwise. The request carries
+the bank that ctrl filled, so handling it twice is harmless. A switch becomes
+permanent only when its landing superframe has been read; a syn reset before
+that undoes it, and the request, which ctrl still holds, lands again against
+the restarted frame numbers. A ctrl reset drops a request that has not
+landed and clears the commit status; a request that has landed completes in
+syn without a commit_done. Table writes are ignored during the ctrl reset. The
 tracking commit inside the sync window (see Tracking) is the third kind and
 is not built yet.
 
@@ -535,7 +546,12 @@ Unit boundaries
 Units pass frames as streams of beats on the synthesis clock. Each stream
 below exists once per engine e (0 to P-1), and engine e always carries frame
 S+e of superframe S. A unit must accept a new frame every 128 clocks without
-gaps. The tone stage always sends its frames back to back after the first,
+gaps. The tone path reads tone t's state and host-table entries on clock t of its
+superframe (clock 0 is the first after syn_rst falls), writes the state back
+at clock 4 + 4P and registers u, v and tone_first at clock 22 + 4P (30 at
+P = 2, 34 at P = 3). The top level counts superframes from the first
+tone_first after the reset and gives each bin assembler its frame number.
+The tone stage always sends its frames back to back after the first,
 and every unit keeps that spacing with a fixed latency, so the gaps of 1 to 4
 clocks that the inverse FFT cannot take never occur. A unit's valid outputs
 are low from the second clock of its reset.
