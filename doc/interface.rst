@@ -80,7 +80,8 @@ Address    Name             Access  Reset    Fields and effect
                                             write clears it
 0x0006     STATUS           R       --      [0] PLL locked, [1] reference present,
                                             [2] output muted, [3] link up
-0x0007     FRAME_COUNT      R       0       frame the tone stage is computing
+0x0007     FRAME_COUNT      R       0       first frame of the superframe the tone
+                                            stage is computing
 0x0008     COMMIT           W       --      [23:0] target frame, [31] timed;
                                             a write starts a commit
 0x0009     COMMIT_STATUS    R       0       [0] busy, [1] last commit was late,

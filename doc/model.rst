@@ -270,6 +270,14 @@ Note that a tone always starts in its nearest bin, and one ordinary step is at
 most 1/32 bin, so a crossing needs three steps from 0.49 bin. The bin and comb
 cases are built that way.
 
+Unit testbenches commit much closer than the Ethernet path allows, so
+``python3 -m model.vectors --no-spacing-check`` skips only the spacing rule
+and marks host.txt as not meant for the top-level testbench. The tone_*.scn
+scenarios are written for the tone-path unit testbench in that way. The
+top-level testbench runs ``--frame-offset 1500``, which moves every commit
+and the run length by 1,500 frames before the model runs, because the
+read-out dither follows the frame number.
+
 Commit spacing. The top-level testbench writes a commit's shadow words over
 Ethernet only after the previous commit has landed, and then writes COMMIT.
 ``model.vectors`` therefore rejects a scenario unless its first commit lands
