@@ -503,9 +503,10 @@ immediate          the first frame of the next superframe that has not begun
 =================  =============================================================
 
 Timed commits make a scenario land on the same frame at both grades. The
-synthesis side decides the landing three clocks before a superframe starts,
-so a request that arrives in the last three clocks of a superframe counts
-from the one after next. With d = (target - S_next) mod 2^24 for the next
+synthesis side decides the landing four clocks before a superframe starts,
+so a request taken in the last four clocks of a superframe (tones 124 to 127)
+counts from the one after next, and a timed target in the very next
+superframe then lands late. A timed target may lie up to 2^23 frames ahead. With d = (target - S_next) mod 2^24 for the next
 superframe S_next, a timed request lands at S_next + d when d < P, is late
 and lands at S_next when d >= 2^23, and waits otherwise. The request carries
 the bank that ctrl filled, so handling it twice is harmless. A switch becomes
@@ -783,7 +784,9 @@ while the logic behind it is in reset.
 Domain alone  Effect
 ============  ================================================================
 syn           Frame counter to 0 and every tone restarts from the active host
-              table at frame 0 with its initial phase. Output muted until
+              table at frame 0 with its initial phase. A commit whose landing
+              superframe was not yet fully read is undone, lands again, and
+              COMMIT_FRAME and the generation report that second landing. Output muted until
               output frame 11. A commit request that arrives during the reset
               waits and is handled after it, a timed one that has become late
               as immediate.
