@@ -837,6 +837,43 @@ osc to every domain     two-flop synchronizer on the mute and reset levels
 flux_sync to ctrl       two-flop synchronizer
 ======================  ===================================================
 
+Latency
+-------
+
+The commit-to-DAC latency is the same for every commit at one grade, because
+every unit has a fixed latency. At P = 2 (8 ns clocks), counted from the
+first clock of the superframe that holds the commit frame:
+
+======================================  ==========  ===========================
+Step                                    Clocks      Source
+======================================  ==========  ===========================
+tone path, state read to u and v        30          22 + 4P
+bin assembler, first beat to read-out   138         Bin assembler
+inverse FFT                             174         Inverse FFT
+filter, last input beat to output       84 + 128    Polyphase filter, one
+                                                    superframe of input
+group delay of the prototype            384         768 samples at 2 per clock
+sample FIFO, output stage and gearing   about 16    half-full FIFO start
+total                                   about 954   7.6 us
+======================================  ==========  ===========================
+
+The transition of a step is centred on the DAC about 7.6 us after the start
+of its commit superframe, of which 3.07 us is the prototype's group delay.
+The rows are the units' stated latencies added up; the total has not yet
+been measured on the top-level testbench. At P = 3 the same steps take a
+different number of 12 ns clocks, and equalizing the two grades is left to
+the grade-7 build.
+
+At 125 kHz flux-ramp frames (8 us), the chain from a measured frame to the
+resonator is: the inbound frame of 2.86 us after the demodulator has
+finished its frame, the loop update of 130 control clocks (2.08 us), the
+wait for the next window, the settling guard of 192 control clocks (3.07
+us) from the window start to the commit frame, and the 7.6 us above. With
+SYNC_DELAY set so that the window follows the inbound frame's CRC, a
+correction measured in flux-ramp frame n is committed in the window of frame
+n + 1 and reaches the DAC in frame n + 2, so the tracking loop sees a delay of
+two flux-ramp frames. The sync delay absorbs the fixed part.
+
 Not yet built
 -------------
 

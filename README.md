@@ -5,14 +5,17 @@ SQUID multiplexer readout, on an LFE5U-85F in CABGA554. Tones are computed
 once per frame of a 256-bin, twice-oversampled polyphase synthesis bank,
 placed in their bins, transformed by a 256-point inverse FFT and filtered by a
 1535-tap polyphase filter into a dual 14-bit I/Q DAC. All RTL is
-SystemVerilog, and every DAC word is checked against an integer Python model.
+SystemVerilog, and every DAC word is checked against an integer Python model
+of our own.
 
 | Document | Contents |
 |---|---|
-| doc/specification.rst | the design as built: arithmetic, tone control, clocks, resets, crossings |
-| doc/interface.rst | ports and pins, register map, UDP register protocol, link frames |
+| doc/specification.rst | the design: arithmetic, tone control, tracking, link, clocks, resets, crossings |
+| doc/interface.rst | ports and pins, register map, UDP register protocol |
 | doc/design_review.rst | review findings, fixes and the checks that cover them |
 | doc/model.rst | the reference model, scenario format and golden vectors |
+| doc/formal.rst | the Murphi models of the commit protocol and the bin pipeline |
+| runs/ | records of the runs that decided something |
 
 ## Build and test
 
@@ -20,21 +23,94 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5,
-Icarus Verilog and Python 3 with NumPy. Stage outputs go to `build/`.
+It runs the pin-plan check, the ECP5 simulation-model test, Verilator lint at
+P=2 and P=3, the model's unit tests, the unit testbenches (tone path at P=2
+and P=3, bin assembler, inverse FFT, polyphase filter and output stage), the
+clock and reset test, the top-level register test over UDP, the top-level
+scenario test on `tests/cases/basic.scn`, synthesis with `synth_ecp5`, the
+pack with nextpnr, and the planted-fault check of `mutations/table.tsv`. It
+needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5, Icarus
+Verilog and Python 3 with NumPy, and takes about 16 minutes. Stage outputs go
+to `build/`, and a stage is redone when the content of its inputs changes.
 
-Full-size runs, outside CI:
+Outside CI:
 
-    make release
+| Target | What it runs |
+|---|---|
+| `make release` | every full-size run: lint, synthesis at P=2 and P=3, pack, each unit out of context at 166 MHz, place and route at grade 8 on four seeds, the P=3 output bench |
+| `make pnr` | place and route at grade 8 on the committed seed, with a placement picture |
+| `make measure` | the model's measurements against their bars (`model/measure/`) |
+| `make model` | the Murphi models (needs the Debian package rumur) |
+| `make tb-top-scenario CASE=tests/cases/NAME.scn TB_TOP_P=2` | any scenario through the top-level testbench |
 
 ## Status
 
-Figures below come from the commit named with each of them.
+Figures come from commit 38b9d97 and the runs recorded in `runs/` unless a
+line names another.
 
 ### Met
 
-(filled in as checks land)
+- Every DAC word of the top-level scenarios `basic.scn`, `bins.scn` and
+  `comb.scn` equals the model's at P=2 (comb: 210,431 words, a 128-tone comb
+  with corrections, tracking-size steps, eight crossings, two far retunes and
+  a whole-table commit, loaded over UDP on the RGMII pins). `basic.scn` also
+  matches at P=3.
+- Register write and read-back over UDP, ARP and ICMP echo, every error
+  status, at P=2 and P=3 with a drifting receive clock (388 checks).
+- Unit testbenches, each written from the specification by an engineer who
+  did not write the unit, pass on every scenario: tone path at P=2 and P=3
+  with identical beats, bin assembler (733,000 beats, the review's bin
+  cases), inverse FFT (1.16 million values), polyphase filter at P=2 and P=3,
+  output stage at P=2.
+- Model bars (runs/model-measurements-2.md): spurs at other tones' frequencies
+  in every case (worst -60.5 dBc against -60), crossing transient -49.9 dBc
+  (bar -40), placement error 0.032 Hz (bar 0.1 Hz), correction step 0.0056
+  degree per LSB and monotonic, phase continuity for eight of nine retune
+  kinds, no internal wrap for any register contents.
+- Bin assembler and tone path meet 166 MHz out of context at grade 8
+  (168.6 and 175.4 MHz, runs/ooc-grade8-run2.md).
+- The whole design places and routes at grade 8 (runs/pnr-grade8-run1.md).
+- Murphi models of the commit protocol and the bin pipeline find no error and
+  catch seven planted faults.
 
 ### Open
 
-(filled in as checks land)
+Known issues, each with its reason:
+
+1. Timing at grade 8 is not closed. In the first full run clk_125 reached
+   119.8 MHz and dac_slow 115.8 MHz against 125 (runs/pnr-grade8-run1.md),
+   and out of context the inverse FFT reaches 165.2 MHz and the filter
+   160.5 MHz against 166. Every limiting path runs through an inferred
+   MULT18X18D without its own input and output registers. Using the block's
+   registers is the next step and has not been done.
+2. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
+   0.030 degree for a 128-tone comb on bin centres, up to 0.025 degree for a
+   quiet tone among loud ones, and 0.0175 degree after a commit of a
+   128-tone table (runs/model-measurements-2.md). The cause is the 18-bit
+   inverse FFT, which leaves each tone about 9 bits when the frame exponent is
+   7. Three attempts: a fixed shift (0.082 degree), block floating point per
+   frame (lone tones now within 0.003 degree), dithered read-out rounding
+   (0.030 degree). Wider FFT data would need two multipliers per product.
+3. At P=3 the design needs 162 MULT18X18D against the device's 156 (synthesis,
+   runs/ooc-grade8-run2.md), so grade 7 does not fit yet. The tone stage uses
+   12 multipliers per engine against the plan's 8, the inverse FFT 15 against
+   12, and the output stage 8 against 4.
+4. The output-stage bench fails one check at P=3: after a dac_slow reset a
+   sample left in the 3:2 gearbox leaves once the stream has ended. It runs
+   in `make release`, not in CI.
+5. Not built: the demodulator link, tracking loops, sync window and commit
+   events, snapshots, single-tone generator and reference monitor. They are
+   specified and modelled (tests/cases/tracking.scn and others), their pins
+   are in the top level driven idle, and their registers answer with status 3.
+6. Release items not done: hold analysis, seeds 2 to 4 of the full run, the
+   routed delays of the clock crossings (the commit crossing relies on a skew
+   below one synthesis clock, doc/formal.rst), interface timing budgets for
+   the DAC, link and RGMII, 90% line coverage, the smoke test on the
+   synthesized netlist, and a four-state run of the top level. The latency
+   table (measured frame to resonator) is not filled.
+7. The top-level test cannot load a change fast enough over Ethernet to land
+   it during a crossing or a fade, so those cases are covered by the tone-path
+   unit testbench only. The shortest sync window is 416 control clocks, so at
+   125 kHz flux-ramp frames SYNC_DELAY must stay below 84 clocks.
+8. Resources above the plan's estimates: 84 EBR and 111 MULT18X18D at P=2
+   against 122 and 96, about 32,000 LUTs and 49,000 flip-flops.
