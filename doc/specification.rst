@@ -864,15 +864,28 @@ been measured on the top-level testbench. At P = 3 the same steps take a
 different number of 12 ns clocks, and equalizing the two grades is left to
 the grade-7 build.
 
-At 125 kHz flux-ramp frames (8 us), the chain from a measured frame to the
-resonator is: the inbound frame of 2.86 us after the demodulator has
-finished its frame, the loop update of 130 control clocks (2.08 us), the
-wait for the next window, the settling guard of 192 control clocks (3.07
-us) from the window start to the commit frame, and the 7.6 us above. With
-SYNC_DELAY set so that the window follows the inbound frame's CRC, a
-correction measured in flux-ramp frame n is committed in the window of frame
-n + 1 and reaches the DAC in frame n + 2, so the tracking loop sees a delay of
-two flux-ramp frames. The sync delay absorbs the fixed part.
+At 125 kHz flux-ramp frames (8 us) the delay from a measured frame to the
+resonator follows from these figures. Take t0 as the end of flux-ramp frame n,
+which is also the sync edge of frame n + 1, and SYNC_DELAY = 80 clocks, near
+the largest that 125 kHz allows:
+
+==============================================  ===============
+Event                                           Time after t0
+==============================================  ===============
+inbound frame for frame n complete, CRC passed  2.86 us
+loop update in the staged table (130 clocks)    4.94 us
+window of frame n + 1 opens, its cutoff          1.31 us, too early
+window of frame n + 2 opens                     9.31 us
+cutoff and commit frame (guard 3.07 us)         about 12.4 us
+centre of the step at the DAC                   about 20 us
+==============================================  ===============
+
+A correction measured in frame n therefore reaches the resonator in frame
+n + 3, two and a half flux-ramp frames later, because the shortest window
+takes most of a period and the update misses the window that follows its
+own frame. The commit itself lands within one flux-ramp frame of the window
+after the CRC, as the requirement asks. The sync delay absorbs the fixed
+part of the delay at the demodulator.
 
 Not yet built
 -------------
