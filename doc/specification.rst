@@ -883,9 +883,16 @@ centre of the step at the DAC                   about 20 us
 A correction measured in frame n therefore reaches the resonator in frame
 n + 3, two and a half flux-ramp frames later, because the shortest window
 takes most of a period and the update misses the window that follows its
-own frame. The commit itself lands within one flux-ramp frame of the window
-after the CRC, as the requirement asks. The sync delay absorbs the fixed
-part of the delay at the demodulator.
+own frame. The sync delay absorbs the fixed part of the delay at the
+demodulator.
+
+This misses the requirement that an error word takes effect within one
+flux-ramp frame: at 125 kHz the commit lands about 9.5 us after the CRC. The
+requirement is kept and the miss is listed. The sum that must fit in 8 us is
+the inbound frame (2.86 us), the loop update (2.08 us) and the guard on both
+sides of the commit frame (2 x 3.07 us). Updating the loops as the words
+arrive and using the measured guard of 5.01 frames (2.56 us) instead of six
+would bring it to 7.98 us, which is not yet done.
 
 Not yet built
 -------------

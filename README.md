@@ -112,5 +112,11 @@ Known issues, each with its reason:
    it during a crossing or a fade, so those cases are covered by the tone-path
    unit testbench only. The shortest sync window is 416 control clocks, so at
    125 kHz flux-ramp frames SYNC_DELAY must stay below 84 clocks.
-8. Resources above the plan's estimates: 84 EBR and 111 MULT18X18D at P=2
+8. At 125 kHz flux-ramp frames an error word's commit lands about 9.5 us
+   after its CRC, more than the one flux-ramp frame the requirement allows
+   (specification, section Latency). The inbound frame, the loop update and
+   the settling guard on both sides of the commit frame add up to more than
+   8 us. The tracking path is not built, so this is a figure of the
+   specification and the model.
+9. Resources above the plan's estimates: 84 EBR and 111 MULT18X18D at P=2
    against 122 and 96, about 32,000 LUTs and 49,000 flip-flops.
