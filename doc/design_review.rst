@@ -30,11 +30,13 @@ Plan review
      - Commits, crossings, far retunes and the restart land on frame
        boundaries. Engine e uses the old frequency before commit frame c and
        the new one from c on (Tone stage, State advance).
-     - Model test ``test_engine_formula_matches_frame_rule`` (P = 2 and 3,
-       every c). Top-level register test at P = 2 and 3. Model test
-       ``test_every_phase_gives_one_event_inside_its_guard`` and scenario
-       window_phase.scn for windows at every frame phase. Open: the
-       tone-path unit testbench at P = 2 and 3, and the sync window RTL.
+     - Top-level scenario comb.scn gives the same 210,431 DAC words at
+       P = 2 and P = 3. ``make tb-unit-tone`` requires identical beats at
+       both P, with commits at every frame phase. Model test
+       ``test_engine_formula_matches_frame_rule`` (P = 2 and 3, every c).
+       Model test ``test_every_phase_gives_one_event_inside_its_guard`` and
+       scenario window_phase.scn for windows at every frame phase. Open: the
+       sync window RTL.
    * - 2
      - Bin read-modify-write forwarded only from the previous tone. Tones 5
        and 7 in bin 40 with tone 6 elsewhere lose tone 5, and a crossing tone
@@ -56,9 +58,9 @@ Plan review
        ordinary, a host change to a crossing or fading tone waits, larger
        changes fade out, switch with the phase carried and fade in.
      - model/measure/phase_continuity.py (every retune kind) and
-       crossing_transient.py (-49.9 dBc). The same retunes bit-exact in the
-       top-level scenario comb.scn, which is open until the filter carries
-       the frame exponent.
+       crossing_transient.py (-49.9 dBc). The same retunes bit-exact on the
+       DAC pins in the top-level scenario comb.scn at P = 2 and 3; changes
+       held by a crossing or a fade in ``make tb-unit-tone``.
    * - 4
      - A frame that failed its CRC still changed integrators, and the offset
        then walked toward the bad value.

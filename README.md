@@ -51,10 +51,10 @@ line names another.
 ### Met
 
 - Every DAC word of the top-level scenarios `basic.scn`, `bins.scn` and
-  `comb.scn` equals the model's at P=2 (comb: 210,431 words, a 128-tone comb
-  with corrections, tracking-size steps, eight crossings, two far retunes and
-  a whole-table commit, loaded over UDP on the RGMII pins). `basic.scn` also
-  matches at P=3.
+  `comb.scn` equals the model's at P=2 and at P=3, so both grades give the
+  same words (comb: 210,431 words, a 128-tone comb with corrections,
+  tracking-size steps, eight crossings, two far retunes and a whole-table
+  commit, loaded over UDP on the RGMII pins).
 - Register write and read-back over UDP, ARP and ICMP echo, every error
   status, at P=2 and P=3 with a drifting receive clock (388 checks).
 - Unit testbenches, each written from the specification by an engineer who
