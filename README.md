@@ -45,8 +45,10 @@ Outside CI:
 
 ## Status
 
-Figures come from commit 38b9d97 and the runs recorded in `runs/` unless a
-line names another.
+Each figure below names the record in `runs/` that it comes from, and each
+record names the commit it was run on. The testbench results were rerun on
+commit d641f2c, and CI passed on a clean clone of it in 15 minutes (12 checks,
+no failure); later commits change documents and records only.
 
 ### Met
 
@@ -69,7 +71,9 @@ line names another.
   kinds, no internal wrap for any register contents.
 - Bin assembler and tone path meet 166 MHz out of context at grade 8
   (168.6 and 175.4 MHz, runs/ooc-grade8-run2.md).
-- The whole design places and routes at grade 8 (runs/pnr-grade8-run1.md).
+- The whole design places and routes at grade 8, and dac_slow, ctrl,
+  rgmii_rx, osc and link_rx meet their clocks (runs/pnr-grade8-run2.md,
+  placement in runs/placement-grade8.png).
 - Murphi models of the commit protocol and the bin pipeline find no error and
   catch seven planted faults.
 
@@ -77,12 +81,12 @@ line names another.
 
 Known issues, each with its reason:
 
-1. Timing at grade 8 is not closed. In the first full run clk_125 reached
-   119.8 MHz and dac_slow 115.8 MHz against 125 (runs/pnr-grade8-run1.md),
-   and out of context the inverse FFT reaches 165.2 MHz and the filter
-   160.5 MHz against 166. Every limiting path runs through an inferred
-   MULT18X18D without its own input and output registers. Using the block's
-   registers is the next step and has not been done.
+1. Timing at grade 8 is not closed: clk_125 reaches 111.6 MHz against 125
+   (runs/pnr-grade8-run2.md), limited by a commutator counter of the
+   inverse FFT placed 40 columns from its registers. Out of context the
+   inverse FFT reaches 165.2 MHz and the filter 160.5 MHz against 166
+   (runs/ooc-grade8-run2.md), both through inferred MULT18X18D without their
+   own input and output registers. Neither fix has been tried yet.
 2. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
    0.030 degree for a 128-tone comb on bin centres, up to 0.025 degree for a
    quiet tone among loud ones, and 0.0175 degree after a commit of a
