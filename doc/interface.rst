@@ -49,7 +49,7 @@ register with a side effect (COMMIT, CLIP_COUNT) triggers it once per word.
 When several statuses apply, the first in the table below is given. A
 request with any status other than 0 has no effect.
 
-===========  ==================================================================
+==========  ==================================================================
 Status      Meaning
 ==========  ==================================================================
 0           done
@@ -65,35 +65,35 @@ Status      Meaning
 Register map
 ------------
 
-=========  ===============  ======  =======  ========================================
-Address    Name             Access  Reset    Fields and effect
-=========  ===============  ======  =======  ========================================
-0x0000     ID               R       see     0x434D4253
-0x0001     BUILD            R       see     [7:0] P, [15:8] register map version (1)
-0x0002     OUT_CONTROL      RW      0       [1:0] mode: 0 comb, 1 single tone,
-                                            2 test pattern, 3 mute; [2] offset
-                                            binary; [5:4] pattern: 0 ramp,
-                                            1 alternating, 2 fixed word
-0x0003     OUT_GAIN         RW      4096    [15:0] G, 4096 is unity
-0x0004     TEST_WORD        RW      0       [13:0] I word, [29:16] Q word
-0x0005     CLIP_COUNT       R, W    0       samples with I or Q limited; any
-                                            write clears it
-0x0006     STATUS           R       --      [0] PLL locked, [1] reference present,
-                                            [2] output muted, [3] link up
-0x0007     FRAME_COUNT      R       0       first frame of the superframe the tone
-                                            stage is computing
-0x0008     COMMIT           W       --      [23:0] target frame, [31] timed;
-                                            a write starts a commit
-0x0009     COMMIT_STATUS    R       0       [0] busy, [1] last commit was late,
-                                            [15:8] generation of the last commit
-0x000A     COMMIT_FRAME     R       0       frame at which the last commit landed
-0x000B     SCRATCH          RW      0       no effect
-0x1000+8t  TONE_FREQ(t)     RW      0       F, 32-bit two's complement
-0x1001+8t  TONE_PHASE(t)    RW      0       initial phase
-0x1002+8t  TONE_AMP(t)      RW      0       [15:0] A
-0x1003+8t  TONE_IQ(t)       RW      0       [31:16] delta, [15:0] gamma
-0x1004+8t  TONE_CONTROL(t)  RW      0       [0] enable
-=========  ===============  ======  =======  ========================================
+==========  ===============  ======  ======  ========================================
+Address     Name             Access  Reset   Fields and effect
+==========  ===============  ======  ======  ========================================
+0x0000      ID               R       see     0x434D4253
+0x0001      BUILD            R       see     [7:0] P, [15:8] register map version (1)
+0x0002      OUT_CONTROL      RW      0       [1:0] mode: 0 comb, 1 single tone,
+                                             2 test pattern, 3 mute; [2] offset
+                                             binary; [5:4] pattern: 0 ramp,
+                                             1 alternating, 2 fixed word
+0x0003      OUT_GAIN         RW      4096    [15:0] G (see Output stage in the specification)
+0x0004      TEST_WORD        RW      0       [13:0] I word, [29:16] Q word
+0x0005      CLIP_COUNT       R,      W       0       samples with I or Q limited; any
+                                             write clears it
+0x0006      STATUS           R       --      [0] PLL locked, [1] reference present,
+                                             [2] output muted, [3] link up
+0x0007      FRAME_COUNT      R       0       first frame of the superframe the tone
+                                             stage is computing
+0x0008      COMMIT           W       --      [23:0] target frame, [31] timed;
+                                             a write starts a commit
+0x0009      COMMIT_STATUS    R       0       [0] busy, [1] last commit was late,
+                                             [15:8] generation of the last commit
+0x000A      COMMIT_FRAME     R       0       frame at which the last commit landed
+0x000B      SCRATCH          RW      0       no effect
+0x1000+8t   TONE_FREQ(t)     RW      0       F, 32-bit two's complement
+0x1001+8t   TONE_PHASE(t)    RW      0       initial phase
+0x1002+8t   TONE_AMP(t)      RW      0       [15:0] A
+0x1003+8t   TONE_IQ(t)       RW      0       [31:16] delta, [15:0] gamma
+0x1004+8t   TONE_CONTROL(t)  RW      0       [0] enable
+==========  ===============  ======  ======  ========================================
 
 Writes to read-only registers (ID, BUILD, STATUS, FRAME_COUNT, COMMIT_STATUS,
 COMMIT_FRAME) and to reserved tone words are ignored with status 0, and
@@ -107,28 +107,28 @@ words of a sample always use one setting.
 The registers below belong to units that are not built yet. Until they are,
 their addresses are unmapped and answer with status 3.
 
-=========  ===============  ======  =======  ========================================
-Address    Name             Access  Reset    Fields and effect
-=========  ===============  ======  =======  ========================================
-0x0010     SINGLE_FREQ      RW      0       single-tone F
-0x0011     SINGLE_AMP       RW      0       [15:0] A
-0x0012     SINGLE_IQ        RW      0       [31:16] delta, [15:0] gamma
-0x0020     SYNC_CONTROL     RW      0       [0] sync enable
-0x0021     SYNC_DELAY       RW      0       [15:0] control clocks
-0x0022     WINDOW_LENGTH    RW      min     [15:0] control clocks, raised to the
-                                            minimum of one frame plus 2G
-0x0030     LINK_STATUS      R       0       [0] aligned, [1] up
-0x0031     LINK_CRC_ERRORS  R, W    0       count; any write clears it
-0x0032     LINK_ALIGN_LOST  R, W    0       count; any write clears it
-0x0033     LINK_FRAMES      R       0       good inbound frames
-0x0040     SNAP_CONTROL     RW      0       [1:0] point: 0 tone, 1 bin, 2 DAC;
-                                            [5:4] trigger: 0 software, 1 sync,
-                                            2 CRC error, 3 clip; [8] arm
-0x0041     SNAP_SELECT      RW      0       [6:0] first tone, [14:8] tone count
-0x0042     SNAP_STATUS      R       0       [0] armed, [1] done, [29:16] entries
-0x10000+2e SNAP_DATA(e)     R       --      entry e: [31:0] low bits, next word
-                                            [3:0] high bits
-=========  ===============  ======  =======  ========================================
+==========  ===============  ======  ======  ========================================
+Address     Name             Access  Reset   Fields and effect
+==========  ===============  ======  ======  ========================================
+0x0010      SINGLE_FREQ      RW      0       single-tone F
+0x0011      SINGLE_AMP       RW      0       [15:0] A
+0x0012      SINGLE_IQ        RW      0       [31:16] delta, [15:0] gamma
+0x0020      SYNC_CONTROL     RW      0       [0] sync enable
+0x0021      SYNC_DELAY       RW      0       [15:0] control clocks
+0x0022      WINDOW_LENGTH    RW      min     [15:0] control clocks, raised to the
+                                             minimum of one frame plus 2G
+0x0030      LINK_STATUS      R       0       [0] aligned, [1] up
+0x0031      LINK_CRC_ERRORS  R,      W       0       count; any write clears it
+0x0032      LINK_ALIGN_LOST  R,      W       0       count; any write clears it
+0x0033      LINK_FRAMES      R       0       good inbound frames
+0x0040      SNAP_CONTROL     RW      0       [1:0] point: 0 tone, 1 bin, 2 DAC;
+                                             [5:4] trigger: 0 software, 1 sync,
+                                             2 CRC error, 3 clip; [8] arm
+0x0041      SNAP_SELECT      RW      0       [6:0] first tone, [14:8] tone count
+0x0042      SNAP_STATUS      R       0       [0] armed, [1] done, [29:16] entries
+0x10000+2e  SNAP_DATA(e)     R       --      entry e: [31:0] low bits, next word
+                                             [3:0] high bits
+==========  ===============  ======  ======  ========================================
 
 The tracking loop settings will be TONE_LOOP(t) at 0x1005+8t ([15:0] Kp,
 [31:16] Ki), TONE_LIMIT(t) at 0x1006+8t ([26:0] offset limit L) and bit 1 of

@@ -267,7 +267,7 @@ of all their parts,
        and in the other bin where it is valid                         25-bit unsigned
    e = the smallest integer in -8..8 with S <= 130048 * 2^e
 
-S bounds the sum of |Re X| + |Im X| over the frame's bins, so e keeps every
+S bounds the sum of \|Re X\| + \|Im X\| over the frame's bins, so e keeps every
 node of the inverse FFT inside 18 bits. The read-out forms
 
 .. code-block:: text
@@ -444,19 +444,19 @@ Headroom
 No node before the output stage can wrap for any register contents, which
 includes 128 tones at full amplitude and any corrections, all in phase.
 
-Tone stage. (C, S) has magnitude at most 131072 + 1, so |p| <= a + 1 and
-|q| <= b + 1. Because |u|^2 + |v|^2 = 2(|p|^2 + |q|^2), every tone gives
-|u| + |v| <= 2*sqrt((a + 1)^2 + (b + 1)^2). With gamma at its limit the larger
-of a and b is 49,151 and the smaller 16,384 (A = 65535), so |u| + |v| <=
+Tone stage. (C, S) has magnitude at most 131072 + 1, so \|p\| <= a + 1 and
+\|q\| <= b + 1. Because \|u\|^2 + \|v\|^2 = 2(\|p\|^2 + \|q\|^2), every tone gives
+\|u\| + \|v\| <= 2*sqrt((a + 1)^2 + (b + 1)^2). With gamma at its limit the larger
+of a and b is 49,151 and the smaller 16,384 (A = 65535), so \|u\| + \|v\| <=
 103,623. Each component of u and v is below 2^16 + 2 and fits 18 bits.
 Splitting by a weight adds at most 1.42 for u and as much for v, so the parts
 of one tone sum to at most 103,626.
 
 Bins. U and V are at most 128 * (2^16 + 2) per component and fit 25 bits, X
 fits 26 bits. Per tone, the parts sum to at most sqrt(2) * 103,626 < 146,560
-in |Re| + |Im|, so S <= 128 * 146,560 = 18,759,680 < 130048 * 2^8, and e = 8
+in \|Re\| + \|Im\|, so S <= 128 * 146,560 = 18,759,680 < 130048 * 2^8, and e = 8
 always suffices. The dithered rounding adds less than one LSB per component,
-so the sum over k of |Re Xs[k]| + |Im Xs[k]| is at most 130,048 + 512 =
+so the sum over k of \|Re Xs[k]\| + \|Im Xs[k]\| is at most 130,048 + 512 =
 130,560.
 
 Inverse FFT. Every node is a sum of inputs times factors of magnitude at most
@@ -464,9 +464,9 @@ Inverse FFT. Every node is a sum of inputs times factors of magnitude at most
 all), so every node is below 130,700 and fits 18 bits signed (limit 131,071).
 
 Polyphase filter. x' is never larger than x. The largest sum of
-|h[i*128 + r]| over i is 118,856 = 1.8136 * 65536 (at the worst r), so
-|acc| < 118,856 * 130,700 < 1.5535e10 < 2^34 and, with E at most 8,
-|y| < 1.5535e10 / 2^9 < 3.035e7 < 2^25. The output product y * G is below
+\|h[i*128 + r]\| over i is 118,856 = 1.8136 * 65536 (at the worst r), so
+\|acc\| < 118,856 * 130,700 < 1.5535e10 < 2^34 and, with E at most 8,
+\|y\| < 1.5535e10 / 2^9 < 3.035e7 < 2^25. The output product y * G is below
 2^41.
 
 The model checks every one of these bounds on every node of every scenario it
@@ -521,20 +521,20 @@ is not built yet.
 Clock plan
 ----------
 
-=========  ==========================  ==============================================
-Clock      Frequency                   Source and contents
-=========  ==========================  ==============================================
-ref        125 MHz                     LVDS oscillator on the left PLL input
-syn        125 MHz (P=2), 83.333 (P=3) PLL, tone stage, bin assembler, IFFT, filter
-dac_edge   250 MHz                     PLL through ECLKSYNCB in banks 6 and 7
-dac_slow   125 MHz                     CLKDIVF of dac_edge, output stage
-link_tx    125 MHz and 90 degree copy  PLL, link transmitter
-link_rx    125 MHz                     forwarded by the demodulator card
-eth        125 MHz                     PLL, MAC, UDP, RGMII transmit
-rgmii_rx   125 MHz                     PHY receive clock, MAC receive
-ctrl       62.5 MHz                    PLL, registers, tone control, loops
-osc        about 38 MHz                OSCG, reference monitor, reset sequencing
-=========  ==========================  ==============================================
+=========  ============================  ==============================================
+Clock      Frequency                     Source and contents
+=========  ============================  ==============================================
+ref        125 MHz                       LVDS oscillator on the left PLL input
+syn        125 MHz (P=2), 83.333 (P=3)   PLL, tone stage, bin assembler, IFFT, filter
+dac_edge   250 MHz                       PLL through ECLKSYNCB in banks 6 and 7
+dac_slow   125 MHz                       CLKDIVF of dac_edge, output stage
+link_tx    125 MHz and 90 degree copy    PLL, link transmitter
+link_rx    125 MHz                       forwarded by the demodulator card
+eth        125 MHz                       PLL, MAC, UDP, RGMII transmit
+rgmii_rx   125 MHz                       PHY receive clock, MAC receive
+ctrl       62.5 MHz                      PLL, registers, tone control, loops
+osc        about 38 MHz                  OSCG, reference monitor, reset sequencing
+=========  ============================  ==============================================
 
 The router does not time paths between clocks, so every crossing is one of:
 a two-flop synchronizer on a single level, a gray-coded dual-clock FIFO, a
@@ -812,30 +812,30 @@ normally.
 Clock crossings
 ---------------
 
-======================  ===================================================
-Crossing                Structure
-======================  ===================================================
-rgmii_rx to eth         gray-coded dual-clock FIFO of received frames
-eth to ctrl             request-acknowledge handshake on a held bus, one
-                        register access at a time
-ctrl to syn, tables     dual-clock block RAM, two banks, read only after the
-                        commit handshake has switched banks
-ctrl to syn, commits    request-acknowledge handshake on a held bus
-syn to ctrl, frame      gray-coded counter
-ctrl to dac_slow        request-acknowledge handshake on a held bus
-dac_slow to ctrl, clips  gray-coded counter
-syn to dac_slow         gray-coded dual-clock FIFO of samples
-link_rx to ctrl         dual-clock block RAM word buffers, read after a
-                        synchronized validated flag (not built)
-ctrl to link_tx         dual-clock block RAM of frequencies, read after a
-                        synchronized start flag (not built)
-syn to ctrl, status     dual-clock block RAM, double-buffered per superframe
-                        (not built)
-syn, dac_slow to eth    snapshot buffer, read after a synchronized done flag
-                        (not built)
-osc to every domain     two-flop synchronizer on the mute and reset levels
-flux_sync to ctrl       two-flop synchronizer
-======================  ===================================================
+========================  ===================================================
+Crossing                  Structure
+========================  ===================================================
+rgmii_rx to eth           gray-coded dual-clock FIFO of received frames
+eth to ctrl               request-acknowledge handshake on a held bus, one
+                          register access at a time
+ctrl to syn, tables       dual-clock block RAM, two banks, read only after the
+                          commit handshake has switched banks
+ctrl to syn, commits      request-acknowledge handshake on a held bus
+syn to ctrl, frame        gray-coded counter
+ctrl to dac_slow          request-acknowledge handshake on a held bus
+dac_slow to ctrl, clips   gray-coded counter
+syn to dac_slow           gray-coded dual-clock FIFO of samples
+link_rx to ctrl           dual-clock block RAM word buffers, read after a
+                          synchronized validated flag (not built)
+ctrl to link_tx           dual-clock block RAM of frequencies, read after a
+                          synchronized start flag (not built)
+syn to ctrl, status       dual-clock block RAM, double-buffered per superframe
+                          (not built)
+syn, dac_slow to eth      snapshot buffer, read after a synchronized done flag
+                          (not built)
+osc to every domain       two-flop synchronizer on the mute and reset levels
+flux_sync to ctrl         two-flop synchronizer
+========================  ===================================================
 
 Latency
 -------
