@@ -11,21 +11,16 @@ module fft_rotator (
   output logic [17:0] out_re, out_im       // five clocks after the inputs
 );
 
-  // operand sums
-  // The rounding term takes the parity of a+b from the input bits, so the
-  // multiplier operand registers drive nothing but the multipliers.
-  logic signed [17:0] half_sum, twiddle_difference, twiddle_sum, re_1, im_1, wr_1;
+  // operand sums, registered inside the multipliers
+  logic signed [17:0] half_sum, twiddle_difference, twiddle_sum;
   logic signed [18:0] rounding;
 
-  always_ff @(posedge clk) begin
-    half_sum <= 18'((19'($signed(in_re)) + 19'($signed(in_im))) >>> 1);
-    twiddle_difference <= $signed(wi) - $signed(wr);
-    twiddle_sum <= $signed(wr) + $signed(wi);
-    re_1 <= in_re;
-    im_1 <= in_im;
-    wr_1 <= wr;
+  assign half_sum = 18'((19'($signed(in_re)) + 19'($signed(in_im))) >>> 1);
+  assign twiddle_difference = $signed(wi) - $signed(wr);
+  assign twiddle_sum = $signed(wr) + $signed(wi);
+
+  always_ff @(posedge clk)
     rounding <= ((in_re[0] ^ in_im[0]) ? 19'($signed(wr)) : 19'sd0) + 19'sd32768;
-  end
 
   // products
   // The top product bits lie above the 18-bit result and drop out in the wrap.
@@ -34,12 +29,12 @@ module fft_rotator (
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [18:0] rounding_2;
 
-  always_ff @(posedge clk) begin
-    shared_product <= wr_1 * half_sum;
-    im_product <= re_1 * twiddle_difference;
-    re_product <= im_1 * twiddle_sum;
+  dsp_multiply shared_multiplier (.clk, .a($signed(wr)), .b(half_sum), .product(shared_product));
+  dsp_multiply im_multiplier (.clk, .a($signed(in_re)), .b(twiddle_difference), .product(im_product));
+  dsp_multiply re_multiplier (.clk, .a($signed(in_im)), .b(twiddle_sum), .product(re_product));
+
+  always_ff @(posedge clk)
     rounding_2 <= rounding;
-  end
 
   // low and high halves modulo 2^34
   logic [33:0] shared_twice;

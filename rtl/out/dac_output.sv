@@ -189,13 +189,14 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     for (int k = 2; k <= SCALE_DELAY; k++) tag[k] <= tag[k-1];
   end
 
-  // The four products of a pair are made a clock apart (I0, Q0, I1, Q1) and
-  // the gain passes from one multiplier to the next, so that each has its
-  // own operand registers. Synthesis would otherwise merge them into one
-  // register far from the multipliers.
+  // The four products of a pair are made a clock apart (I0, Q0, I1, Q1), and
+  // the gain passes from one multiplier to the next. The operand registers
+  // are those inside each MULT18X18D.
   logic [3:0][25:0] component;
-  logic [3:0][25:0] component_delay [1:4];
-  logic [3:0][15:0] gain_operand;
+  logic [3:0][25:0] component_delay [1:3];
+  logic [3:0][25:0] component_stage [4];
+  logic [3:0][15:0] gain_stage;
+  logic [2:0][15:0] gain_delay;
   logic [3:0][13:0] scaled_word;
   logic [3:0]       scaled_clip;
   logic [3:0][13:0] word_delay [1:3];
@@ -205,8 +206,8 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   always_ff @(posedge dac_slow_clk) begin
     component_delay[1] <= component;
-    for (int d = 2; d <= 4; d++) component_delay[d] <= component_delay[d-1];
-    gain_operand <= {gain_operand[2:0], settings.gain};
+    for (int d = 2; d <= 3; d++) component_delay[d] <= component_delay[d-1];
+    gain_delay <= {gain_delay[1:0], settings.gain};
 
     word_delay[1] <= scaled_word;
     clip_delay[1] <= scaled_clip;
@@ -216,9 +217,16 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     end
   end
 
+  always_comb begin
+    component_stage[0] = component;
+    for (int d = 1; d <= 3; d++) component_stage[d] = component_delay[d];
+  end
+
+  assign gain_stage = {gain_delay, settings.gain};
+
   for (genvar m = 0; m < 4; m++) begin : multiplier
     dac_scale scale (
-      .clk(dac_slow_clk), .sample(component_delay[m+1][m]), .gain(gain_operand[m]),
+      .clk(dac_slow_clk), .sample(component_stage[m][m]), .gain(gain_stage[m]),
       .word(scaled_word[m]), .clipped(scaled_clip[m])
     );
   end

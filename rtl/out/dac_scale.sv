@@ -1,25 +1,32 @@
 // Gain, rounding and saturation of one filter output to a 14-bit word
 module dac_scale (
   input  logic        clk,
-  input  logic [25:0] sample,      // multiplier operand registers
+  input  logic [25:0] sample,
   input  logic [15:0] gain,
-  output logic [13:0] word,        // five clocks after the operands
+  output logic [13:0] word,        // six clocks after the inputs
   output logic        clipped
 );
 
   // w = (y*G + 2^15) >> 16 with y split at bit 9 and one multiplier per
   // part. The low product's bits below 9 never change w, because 2^15 is a
   // multiple of 2^9, so w = (high + (low >> 9) + 64) >> 7.
-  logic signed [33:0] product_high, high;
-  logic [15:0]        product_low;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [35:0] product_high, product_low;   // bits above 33 and 24 repeat the sign
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [33:0] high;
   logic [16:0]        low_rounded;
 
-  always_ff @(posedge clk) begin
-    product_high <= $signed(sample[25:9]) * $signed({1'b0, gain});
-    product_low <= 16'((25'(sample[8:0]) * 25'(gain)) >> 9);
+  dsp_multiply high_multiplier (
+    .clk, .a(18'($signed(sample[25:9]))), .b($signed({2'b0, gain})), .product(product_high)
+  );
 
-    high <= product_high;
-    low_rounded <= 17'(product_low) + 17'd64;
+  dsp_multiply low_multiplier (
+    .clk, .a($signed({9'd0, sample[8:0]})), .b($signed({2'b0, gain})), .product(product_low)
+  );
+
+  always_ff @(posedge clk) begin
+    high <= product_high[33:0];
+    low_rounded <= 17'(product_low[24:9]) + 17'd64;
   end
 
   // w only needs its low 14 bits and whether it fits, so the sum is formed

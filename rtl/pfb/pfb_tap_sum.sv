@@ -7,27 +7,13 @@ module pfb_tap_sum (
   output logic signed [25:0] sum            // ten clocks after the inputs
 );
 
-  // Multipliers, with their operand registers and two product registers.
-  // The operand registers drive nothing but their multiplier, so the placer
-  // can put them beside it. keep stops synthesis from merging equal copies
-  // across the I and Q sums. It needs a block per register, and each
-  // register must be a variable of its own, not an element of an array.
+  // Multipliers
   logic signed [35:0] term [12];
 
   for (genvar i = 0; i < 12; i++) begin : multiplier
-    logic signed [17:0] sample_operand, coefficient_operand;
-    logic signed [35:0] product;
-
-    (* keep *) always_ff @(posedge clk)
-      sample_operand <= $signed(sample[i]);
-
-    (* keep *) always_ff @(posedge clk)
-      coefficient_operand <= $signed(coefficient[i]);
-
-    always_ff @(posedge clk) begin
-      product <= sample_operand * coefficient_operand;
-      term[i] <= product;
-    end
+    dsp_multiply #(.LATENCY(3)) tap (
+      .clk, .a($signed(sample[i])), .b($signed(coefficient[i])), .product(term[i])
+    );
   end
 
   // Exponent and live flag along the pipeline

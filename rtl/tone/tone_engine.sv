@@ -17,7 +17,7 @@ module tone_engine
 );
 
   // Signal names end in the clock at which they are registered, counted from
-  // frame_in. Every product takes three clocks (tone_product).
+  // frame_in. Every product takes three clocks in its MULT18X18D.
 
   function automatic logic signed [35:0] rounded(input logic signed [35:0] value, input int shift);
     return (value + (36'sd1 <<< (shift - 1))) >>> shift;
@@ -107,11 +107,11 @@ module tone_engine
 
     logic signed [35:0] cosine_product_6, sine_product_6;
 
-    tone_product cosine_product (
+    dsp_multiply #(.LATENCY(3)) cosine_product (
       .clk, .a(angle_3), .b($signed({1'b0, cosine_3})), .product(cosine_product_6)
     );
 
-    tone_product sine_product (
+    dsp_multiply #(.LATENCY(3)) sine_product (
       .clk, .a(angle_3), .b($signed({1'b0, sine_3})), .product(sine_product_6)
     );
 
@@ -119,14 +119,9 @@ module tone_engine
     logic [16:0] sine_at [5:7];
     logic [16:0] cosine_at [5:7];
 
-    // kept apart from the operand registers, which have the same input
-    (* keep *) always_ff @(posedge clk)
-      sine_4 <= sine_3;
-
-    (* keep *) always_ff @(posedge clk)
-      cosine_4 <= cosine_3;
-
     always_ff @(posedge clk) begin
+      sine_4 <= sine_3;
+      cosine_4 <= cosine_3;
       sine_at[5] <= sine_4;
       cosine_at[5] <= cosine_4;
       for (int stage = 6; stage <= 7; stage++) begin
@@ -168,8 +163,8 @@ module tone_engine
     logic signed [35:0] real_product_12, imag_product_12;
     logic signed [17:0] real_13, imag_13;
 
-    tone_product real_product (.clk, .a(amp_9), .b(real_9), .product(real_product_12));
-    tone_product imag_product (.clk, .a(amp_9), .b(imag_9), .product(imag_product_12));
+    dsp_multiply #(.LATENCY(3)) real_product (.clk, .a(amp_9), .b(real_9), .product(real_product_12));
+    dsp_multiply #(.LATENCY(3)) imag_product (.clk, .a(amp_9), .b(imag_9), .product(imag_product_12));
 
     always_ff @(posedge clk) begin
       real_13 <= 18'(rounded(real_product_12, 17));
@@ -195,15 +190,12 @@ module tone_engine
 
     always_ff @(posedge clk) begin
       sum_14 <= n < 2 ? p_13 + q_13 : p_13 - q_13;
+      sum_15 <= sum_14;
       sum_16 <= sum_15;
       sum_17 <= sum_16;
     end
 
-    // kept apart from the operand register, which has the same input
-    (* keep *) always_ff @(posedge clk)
-      sum_15 <= sum_14;
-
-    tone_product weighting (.clk, .a(weight_14), .b(sum_14), .product(product_17));
+    dsp_multiply #(.LATENCY(3)) weighting (.clk, .a(weight_14), .b(sum_14), .product(product_17));
 
     always_ff @(posedge clk) begin
       part_18[n] <= 18'(rounded(product_17, 16));

@@ -121,6 +121,99 @@ module ecp5_models_tb;
     period = ($realtime - first) / 16.0;
   endtask
 
+  // Multiplier with each register option, on its own clock
+  localparam int VECTORS = 8;
+  // Listed from the last vector to the first
+  localparam logic [18*VECTORS-1:0] LEFT = {18'sd131071, -18'sd77, 18'sd12345, 18'sd0,
+                                               -18'sd1, 18'sd131071, -18'sd131072, -18'sd131072};
+  localparam logic [18*VECTORS-1:0] RIGHT = {-18'sd131072, 18'sd4096, -18'sd678, -18'sd5,
+                                                -18'sd1, 18'sd131071, 18'sd131071, -18'sd131072};
+
+  function automatic logic signed [17:0] left_operand(int k);
+    return LEFT[18*k +: 18];
+  endfunction
+
+  function automatic logic signed [17:0] right_operand(int k);
+    return RIGHT[18*k +: 18];
+  endfunction
+
+  logic mult_clk = 1'b0;
+  logic multiplier_done = 1'b0;
+  logic signed [17:0] mult_a = '0, mult_b = '0;
+  logic [3:0][35:0] mult_p;
+
+  always #4.0 mult_clk = !mult_clk;
+
+  for (genvar latency = 0; latency <= 3; latency++) begin : mult_option
+    localparam INPUT_CLOCK = latency >= 1 ? "CLK0" : "NONE";
+    localparam PIPELINE_CLOCK = latency == 3 ? "CLK0" : "NONE";
+    localparam OUTPUT_CLOCK = latency >= 2 ? "CLK0" : "NONE";
+
+    /* verilator lint_off PINMISSING */
+    MULT18X18D #(
+      .REG_INPUTA_CLK(INPUT_CLOCK), .REG_INPUTB_CLK(INPUT_CLOCK),
+      .REG_PIPELINE_CLK(PIPELINE_CLOCK), .REG_OUTPUT_CLK(OUTPUT_CLOCK), .GSR("DISABLED")
+    ) multiplier (
+      .A17(mult_a[17]), .A16(mult_a[16]), .A15(mult_a[15]), .A14(mult_a[14]), .A13(mult_a[13]),
+      .A12(mult_a[12]), .A11(mult_a[11]), .A10(mult_a[10]), .A9(mult_a[9]), .A8(mult_a[8]),
+      .A7(mult_a[7]), .A6(mult_a[6]), .A5(mult_a[5]), .A4(mult_a[4]), .A3(mult_a[3]),
+      .A2(mult_a[2]), .A1(mult_a[1]), .A0(mult_a[0]),
+      .B17(mult_b[17]), .B16(mult_b[16]), .B15(mult_b[15]), .B14(mult_b[14]), .B13(mult_b[13]),
+      .B12(mult_b[12]), .B11(mult_b[11]), .B10(mult_b[10]), .B9(mult_b[9]), .B8(mult_b[8]),
+      .B7(mult_b[7]), .B6(mult_b[6]), .B5(mult_b[5]), .B4(mult_b[4]), .B3(mult_b[3]),
+      .B2(mult_b[2]), .B1(mult_b[1]), .B0(mult_b[0]),
+      .SIGNEDA(1'b1), .SIGNEDB(1'b1), .SOURCEA(1'b0), .SOURCEB(1'b0),
+      .CLK0(mult_clk), .CLK1(1'b0), .CLK2(1'b0), .CLK3(1'b0),
+      .CE0(1'b1), .CE1(1'b1), .CE2(1'b1), .CE3(1'b1),
+      .RST0(1'b0), .RST1(1'b0), .RST2(1'b0), .RST3(1'b0),
+      .P35(mult_p[latency][35]), .P34(mult_p[latency][34]), .P33(mult_p[latency][33]),
+      .P32(mult_p[latency][32]), .P31(mult_p[latency][31]), .P30(mult_p[latency][30]),
+      .P29(mult_p[latency][29]), .P28(mult_p[latency][28]), .P27(mult_p[latency][27]),
+      .P26(mult_p[latency][26]), .P25(mult_p[latency][25]), .P24(mult_p[latency][24]),
+      .P23(mult_p[latency][23]), .P22(mult_p[latency][22]), .P21(mult_p[latency][21]),
+      .P20(mult_p[latency][20]), .P19(mult_p[latency][19]), .P18(mult_p[latency][18]),
+      .P17(mult_p[latency][17]), .P16(mult_p[latency][16]), .P15(mult_p[latency][15]),
+      .P14(mult_p[latency][14]), .P13(mult_p[latency][13]), .P12(mult_p[latency][12]),
+      .P11(mult_p[latency][11]), .P10(mult_p[latency][10]), .P9(mult_p[latency][9]),
+      .P8(mult_p[latency][8]), .P7(mult_p[latency][7]), .P6(mult_p[latency][6]),
+      .P5(mult_p[latency][5]), .P4(mult_p[latency][4]), .P3(mult_p[latency][3]),
+      .P2(mult_p[latency][2]), .P1(mult_p[latency][1]), .P0(mult_p[latency][0])
+    );
+    /* verilator lint_on PINMISSING */
+  end
+
+  // One vector a clock, and each option's product checked after its latency
+  initial begin
+    logic signed [35:0] expected;
+    for (int cycle = 0; cycle < VECTORS + 3; cycle++) begin
+      @(negedge mult_clk);
+      for (int latency = 1; latency <= 3; latency++) begin
+        if (cycle - latency >= 0 && cycle - latency < VECTORS) begin
+          expected = 36'(left_operand(cycle - latency) * right_operand(cycle - latency));
+          checks++;
+          if (mult_p[latency] !== expected) begin
+            errors++;
+            $display("FAIL MULT18X18D latency %0d, %0d * %0d: %0d, expected %0d", latency,
+                     left_operand(cycle - latency), right_operand(cycle - latency), $signed(mult_p[latency]), expected);
+          end
+        end
+      end
+      if (cycle < VECTORS) begin
+        mult_a = left_operand(cycle);
+        mult_b = right_operand(cycle);
+        #0.1;
+        expected = 36'(left_operand(cycle) * right_operand(cycle));
+        checks++;
+        if (mult_p[0] !== expected) begin
+          errors++;
+          $display("FAIL MULT18X18D without registers, %0d * %0d: %0d", left_operand(cycle), right_operand(cycle),
+                   $signed(mult_p[0]));
+        end
+      end
+    end
+    multiplier_done = 1'b1;
+  end
+
   real period;
   realtime rise_125, rise_shifted;
   logic [3:0] received;
@@ -224,6 +317,7 @@ module ecp5_models_tb;
     measure_period(CLOCK_62M5, period);
     expect_near("CLKOS3 period after relock", period, 16.0, 0.01);
 
+    wait (multiplier_done);
     if (errors == 0 && checks > 0)
       $display("PASS ecp5 models: %0d checks", checks);
     else
