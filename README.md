@@ -69,8 +69,10 @@ no failure); later commits change documents and records only.
   (bar -40), placement error 0.032 Hz (bar 0.1 Hz), correction step 0.0056
   degree per LSB and monotonic, phase continuity for eight of nine retune
   kinds, no internal wrap for any register contents.
-- Bin assembler and tone path meet 166 MHz out of context at grade 8
-  (168.6 and 175.4 MHz, runs/ooc-grade8-run2.md).
+- The tone path, bin assembler and inverse FFT meet 166 MHz out of context
+  at grade 8 (183.4, 168.6 and 190.8 MHz; runs/ooc-grade8-run2.md and
+  runs/ooc-grade8-run3.md), with every multiplier on the MULT18X18D block's
+  own registers.
 - The whole design places and routes at grade 8, and dac_slow, ctrl,
   rgmii_rx, osc and link_rx meet their clocks (runs/pnr-grade8-run2.md,
   placement in runs/placement-grade8.png).
@@ -122,5 +124,6 @@ Known issues, each with its reason:
    the settling guard on both sides of the commit frame add up to more than
    8 us. The tracking path is not built, so this is a figure of the
    specification and the model.
-9. Resources above the plan's estimates: 84 EBR and 111 MULT18X18D at P=2
-   against 122 and 96, about 32,000 LUTs and 49,000 flip-flops.
+9. Resources against the plan's estimates: 84 EBR and 111 MULT18X18D at P=2
+   against 122 and 96, about 32,000 LUTs and 40,000 flip-flops
+   (runs/ooc-grade8-run3.md).
