@@ -47,8 +47,8 @@ Outside CI:
 
 Each figure below names the record in `runs/` that it comes from, and each
 record names the commit it was run on. The testbench results were rerun on
-commit d641f2c, and CI passed on a clean clone of it in 15 minutes (12 checks,
-no failure); later commits change documents and records only.
+commit 67bf629, and CI passed on a clean clone of it in 17 minutes (12 checks,
+no failure, empty HOME); later commits change documents and records only.
 
 ### Met
 
@@ -74,8 +74,8 @@ no failure); later commits change documents and records only.
   runs/ooc-grade8-run3.md), with every multiplier on the MULT18X18D block's
   own registers.
 - The whole design places and routes at grade 8, and dac_slow, ctrl,
-  rgmii_rx, osc and link_rx meet their clocks (runs/pnr-grade8-run2.md,
-  placement in runs/placement-grade8.png).
+  rgmii_rx, osc and link_rx meet their clocks (runs/pnr-grade8-run3.md,
+  placement of run 2 in runs/placement-grade8.png).
 - Murphi models of the commit protocol and the bin pipeline find no error and
   catch seven planted faults.
 
@@ -83,12 +83,16 @@ no failure); later commits change documents and records only.
 
 Known issues, each with its reason:
 
-1. Timing at grade 8 is not closed: clk_125 reaches 111.6 MHz against 125
-   (runs/pnr-grade8-run2.md), limited by a commutator counter of the
-   inverse FFT placed 40 columns from its registers. Out of context the
-   inverse FFT reaches 165.2 MHz and the filter 160.5 MHz against 166
-   (runs/ooc-grade8-run2.md), both through inferred MULT18X18D without their
-   own input and output registers. Neither fix has been tried yet.
+1. Timing at grade 8 is not closed. Three full runs reached 119.8, 111.6
+   and 109.7 MHz on clk_125 against 125 (runs/pnr-grade8-run1.md to
+   run3.md); dac_slow, ctrl and the other clocks meet theirs. Run 3 is
+   limited by a filter multiplier placed 56 columns from its operand
+   register with no register inside the block. Every multiplier now uses the
+   MULT18X18D block's own registers (runs/ooc-grade8-run3.md), which brought
+   the tone path and inverse FFT to 183 and 191 MHz out of context, but no
+   full run of that change has finished yet, and the filter alone still
+   reaches only 158.4 MHz on seed 1, limited by the fan-out of its
+   write_last control.
 2. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
    0.030 degree for a 128-tone comb on bin centres, up to 0.025 degree for a
    quiet tone among loud ones, and 0.0175 degree after a commit of a
