@@ -90,7 +90,9 @@ Known issues, each with its reason:
    register with no register inside the block. Every multiplier now uses the
    MULT18X18D block's own registers (runs/ooc-grade8-run3.md), which brought
    the tone path and inverse FFT to 183 and 191 MHz out of context, but no
-   full run of that change has finished yet, and the filter alone still
+   full run of that change has finished yet: one on commit 67bf629 was still
+   routing after 40 minutes with about 65,000 overused wires, so congestion
+   around the multiplier columns needs a look. The filter alone still
    reaches only 158.4 MHz on seed 1, limited by the fan-out of its
    write_last control.
 2. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
