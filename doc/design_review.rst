@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it,
-and again later by reading the plan against the requirements. Each row below
-is a failing case that the review showed, the fix that the design carries,
-and the test or run that covers it. A row whose check does not exist yet says
-so, and the README lists it among the open items.
+The plan was reviewed before design work, from the requirements and the plan
+alone, and a second time later by reading the plan against the requirements.
+Each row below is a failing case that a review showed, the fix that the design
+carries, and the test or run that covers it. A row whose check does not exist
+yet says so, and the README lists it among the open items.
 
 Severity: serious means wrong output or a missed requirement in normal use,
 moderate means a limit case or a resource that does not fit.

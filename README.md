@@ -59,8 +59,8 @@ no failure, empty HOME); later commits change documents and records only.
   commit, loaded over UDP on the RGMII pins).
 - Register write and read-back over UDP, ARP and ICMP echo, every error
   status, at P=2 and P=3 with a drifting receive clock (388 checks).
-- Unit testbenches, each written from the specification by an engineer who
-  did not write the unit, pass on every scenario: tone path at P=2 and P=3
+- Unit testbenches, each written from the specification apart from the
+  unit's RTL, pass on every scenario: tone path at P=2 and P=3
   with identical beats, bin assembler (733,000 beats, the review's bin
   cases), inverse FFT (1.16 million values), polyphase filter at P=2 and P=3,
   output stage at P=2.

@@ -42,5 +42,5 @@ control plane.
 
 Not run: the other seeds of the units, and a unit timing of the control
 plane and output stage through the project flow (nextpnr will not place their
-DDR cells out of context; their own engineers timed them with fabric
-stand-ins at 166 MHz and above).
+DDR cells out of context; they were timed with fabric stand-ins for the DDR
+cells at 166 MHz and above, outside the project flow).
