@@ -172,14 +172,37 @@ tb-top-ci:
 	@test -f $(CI_CASE) || { echo "missing $(CI_CASE)" >&2; exit 1; }
 	$(MAKE) --no-print-directory tb-top-scenario CASE=$(CI_CASE)
 
-# CI runs every check, records each result and fails if any failed
-CI_CHECKS := pinplan tb-ecp5 lint model-test tb-units tb-clocks tb-top-regs tb-top-ci synth pack mutation
+# CI runs every check, records each result and fails if any failed. The
+# groups run side by side and the checks of one group in order, because the
+# checks of a group share a build folder or a stage.
+CI_GROUP_quick := pinplan tb-ecp5 lint model-test tb-clocks
+CI_GROUP_units := tb-units
+CI_GROUP_top := tb-top-regs tb-top-ci
+CI_GROUP_implement := synth pack
+CI_GROUP_faults := mutation
+CI_GROUPS := quick units top implement faults
+CI_CHECKS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
+CI_JOBS ?= 5
+
+ci-group-%:
+	for check in $(CI_GROUP_$*); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/ci/$$check.log 2>&1; then result=PASS; \
+	  else result=FAIL; fi; \
+	  echo "CHECK $$check $$result" | tee $(BUILD)/ci/$$check.result; \
+	done
 
 ci:
 	mkdir -p $(BUILD)/ci
+	rm -f $(BUILD)/ci/*.result $(BUILD)/ci/*.log
 	: > $(BUILD)/ci/results.txt
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-group-,$(CI_GROUPS)) || true
 	for check in $(CI_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then result=PASS; else result=FAIL; fi; \
-	  echo "CHECK $$check $$result" | tee -a $(BUILD)/ci/results.txt; \
+	  if [[ -f $(BUILD)/ci/$$check.result ]]; then cat $(BUILD)/ci/$$check.result; \
+	  else echo "CHECK $$check FAIL"; fi >> $(BUILD)/ci/results.txt; \
 	done
+	for check in $(CI_CHECKS); do \
+	  if grep -q " FAIL$$" $(BUILD)/ci/$$check.result 2> /dev/null || [[ ! -f $(BUILD)/ci/$$check.result ]]; then \
+	    echo "==== $$check (last 40 lines of $(BUILD)/ci/$$check.log)"; tail -n 40 $(BUILD)/ci/$$check.log; fi; \
+	done
+	cat $(BUILD)/ci/results.txt
 	! grep -q " FAIL$$" $(BUILD)/ci/results.txt
