@@ -49,87 +49,66 @@ in time order and steps the tone stage one frame at a time between them. Every
 event at or before a frame's start is handled before that frame is computed,
 so nothing depends on P. ``model/link.py`` holds the framing and the CRC-32.
 
-Tracking commits go to the tone stage as a table of current offsets o, apart
-from the host table. The tone stage keeps each tone's centre (the host
-frequency it last applied) and the offset it applied, and its frequency is
-always centre + o while it runs and does not fade.
+A scenario gives each inbound frame by the clock of its CRC event. The model
+puts its header 174 clocks earlier, which is when the link has received the
+first 64 of the frame's 2144 bits at 12 bits per clock, and latches the
+freeze, the gains and the loop enables there. The loop update itself is
+computed when the frame is validated, 8 clocks after the CRC event. That
+gives the same integrators and targets as the hardware, which computes each
+word as it arrives, because frames never overlap and the validated state
+changes only between frames.
+
+A commit event carries a copy of the validated table (t and updated for every
+tone) to the tone stage, apart from the host table. The tone stage keeps each
+tone's centre (the host frequency it last applied), its committed offset c
+and the offset o it applied. In the landing frame ``ToneStage.step`` moves c
+towards t by at most 2^19 for every tone with updated = 1 that does not fade,
+and a running tone that does not fade then always runs at centre + c.
 
 Rules
 ~~~~~
 
-The specification leaves the rules below open, and the model fixes them.
+The specification's clock rules are constants at the top of
+``model/control.py`` (GUARD_CLOCKS, MINIMUM_WINDOW, HEADER_LEAD,
+VALIDATE_CLOCKS, STATUS_LAG, SETTLED_EDGES, HOST_COPY_CLOCKS,
+HOST_RELEASE_CLOCKS). Where the specification leaves a case open, the model
+fixes it as below.
 
 ================================  =============================================
 Case                              Rule in the model
 ================================  =============================================
-sync edge                         seen 2 control clocks after the pin edge
-                                  (two-flop synchronizer). The window opens
-                                  SYNC_DELAY clocks after that and lasts
-                                  WINDOW_LENGTH clocks
-window registers                  SYNC_CONTROL, SYNC_DELAY and WINDOW_LENGTH
-                                  are sampled at the synchronized edge, so a
-                                  write changes the next window
-edge during a window              an edge that arrives while the delay runs or
-                                  the window is open is ignored
-minimum window                    G = 6 frames (192 clocks), so the minimum is
-                                  416 clocks (13 frames). Shorter values are
-                                  raised to it
-commit frame                      the first frame b with 32b - 192 at or after
-                                  the window start and 32b + 192 at or before
-                                  its end, counting from the current run's
-                                  frame 0
-event cutoff                      an event at frame b takes the staged offsets
-                                  and the host request as they stand at clock
-                                  32b - 192. Later ones wait for the next
-                                  window
-loop update time                  the 128 updates of a validated frame are in
-                                  the staged table 130 clocks after its CRC
-                                  completes
-loop settings                     Kp, Ki, L and the loop enable come from the
-                                  host table that is active when the CRC
-                                  completes, so they change with a commit
-update of a crossing tone         applies at once, as an ordinary step, also
-                                  during a crossfade. The crossfade runs on
-update of a fading tone           ignored by the tone stage. The loop is frozen
-                                  then anyway, and the switch clears o
-host step by an ordinary step     i and o are kept, and the tone moves to the
-                                  new centre + o. A tone that is off keeps them
-                                  too and restarts at centre + o
-far retune                        decided on the new centre against the
-                                  current applied frequency. At the switch
-                                  frame i and o are cleared in the staged and
-                                  current tables and in any pending event
-freeze                            a frame's words are ignored for a tone that
-                                  fades in the frame that contains its CRC
-                                  time (a CRC on a frame boundary belongs to
-                                  the frame before), or until the third
-                                  synchronized sync edge after the end of its
-                                  fade-in
-host commit, sync enabled         a COMMIT write only requests. It lands at the
-                                  first event whose cutoff is at or after the
-                                  request, with or without link frames, and a
-                                  later request replaces a waiting one
+events on one clock               handled in this order: register writes,
+                                  reference, link state, status (a switch
+                                  that becomes known), sync edge, CRC event,
+                                  validation, COMMIT write, window opening,
+                                  cutoff, copy offer, outbound frame, timer
+edge counted for the freeze       an edge at clock T or later counts, and the
+                                  header at h counts edges up to h - 1
+frame across a restart            dropped unless its header comes at or after
+                                  frame 0 of the current run
 sync disabled                     no windows and no tracking commits. Loop
-                                  updates stay staged, host commits are timed
+                                  updates stay validated, host commits are
+                                  timed
 link loss                         frames whose CRC completes from linkloss
                                   until 256 clocks after linkup are dropped
-outbound frame                    leaves 32 clocks after the window closes. Its
-                                  count is the latest commit frame (host or
-                                  event) of the current run, or 0 before any,
-                                  and its payload is every tone's freq field
-                                  in that frame. A tone that has not started
-                                  reports 0
+outbound frame                    its count is the latest landing frame (host
+                                  or event) of the current run, or 0 before
+                                  any, and its payload is every tone's freq
+                                  field in that frame. A tone that has not
+                                  started reports 0
 outbound, sync disabled           every 500 clocks, from clock 0 or from the
                                   write that disables the sync
 reference loss                    the synthesis stops at the loss clock and
                                   every mode is muted from there. The model
                                   mutes at once, and the hardware must mute by
-                                  625 clocks (10 us) after the loss
+                                  625 clocks (10 us) after the loss. A commit
+                                  event whose cutoff has passed is lost with
+                                  the run
 restart                           frame 0 of the new run starts 64 clocks after
                                   the first synchronized sync edge at or after
                                   relock, with or without SYNC_CONTROL. Every
                                   tone starts from the active host table, and
-                                  every i and o is cleared. The mute holds
+                                  every loop starts afresh. The mute holds
                                   until output frame 11 of the new run
 single-tone mode                  switches take effect at sample 4t of the
                                   write at clock t. The phase is 0 at the
@@ -137,24 +116,21 @@ single-tone mode                  switches take effect at sample 4t of the
                                   A limited word counts as a clip
 ================================  =============================================
 
-A window that opens while the synthesis is in reset, or whose cutoff falls in
-the reset, gives no event. A waiting host request then stays for the next
-window.
-
-Note that two validated frames can fall between two events when a frame
-misses a cutoff, and then the event moves o by up to 2^20 (1/16 bin). The
-specification calls a loop update an ordinary step, and the model applies
-this larger step the same way.
-
-With 125 kHz syncs (500 clocks), the delay plus the 416-clock minimum
-window must stay below 500 clocks. Otherwise every other edge falls inside
-a window and is ignored, so SYNC_DELAY must be below 84 clocks.
+A scenario's ``commit FRAME`` with the sync enabled is a COMMIT write at clock
+32 * FRAME. The result of ``run_card()`` lists every event
+(``events``: cutoff clock, frame, whether it carried a host request, and its
+targets) and every validated frame (``validations``: clock, integrators,
+targets and updated flags), which is what a unit testbench of the tracking
+unit compares.
 
 For example, tracking.scn syncs at clock 100 and every 500 after it, with
-SYNC_DELAY 20. The first window opens at 122, ends at 538 and commits at frame
-10, with its cutoff at 128, and its outbound frame leaves at 570. An error word
-of 1000 with Kp = 256 and Ki = 64 first gives i = 4000 and o = 20000, and
-each later update adds 4000.
+SYNC_DELAY 20. The first window opens at 122 and ends at 476, its cutoff is
+at 127 and its event lands at frame 9, and its outbound frame leaves at 508.
+The host table of ``commit 30`` is offered at 1216 and lands with the event
+at frame 56 (cutoff 1631). The frame with its CRC event at 2300 is the first
+whose header (2126) sees the loops enabled, and it commits at frame 87. An
+error word of 1000 with Kp = 256 and Ki = 64 first gives i = 4000 and
+t = 20000, and each later frame adds 4000 to both.
 
 Headroom checks
 ---------------
@@ -393,7 +369,7 @@ Tests
 -----
 
 ``python3 -m unittest discover -s model/tests -t .`` runs the model's own
-tests in about 15 s.
+tests in about 17 s.
 
 =====================  ========================================================
 Test file              Checks
@@ -424,13 +400,18 @@ test_output            gain, rounding, saturation, clip flag, mute of frames 0
                        to 10, patterns and format
 test_scenario          grammar, ranges, unknown command with its line, register
                        writes
-test_control           CRC check value, loop equations and clamps, window
-                       start, minimum and commit frame at all 32 phases,
-                       bad CRC hold, a boundary inside the next frame, the
-                       cutoff, host commits with the link down, link loss,
-                       updates during a crossing, host steps, far-retune
-                       clearing and freeze, mute and restart, single tone,
-                       outbound frames without sync
+test_control           CRC check value, loop equations and clamps, the guard
+                       from the measured settling, window start, minimum
+                       and commit frame at all 32 phases, an event for
+                       every window, bad CRC hold, validation 8 clocks
+                       after the CRC, a frame across a cutoff, two frames
+                       between events, the latest frame's targets,
+                       settings latched at the header, host requests
+                       (offer, replacement, bank release), the slew and
+                       fade rules of the tone stage, the freeze with its
+                       six-frame lag and three edges, the switch clear,
+                       mute and restart, single tone, outbound frames
+                       without sync
 test_vectors           file layout, line counts, exponent columns, 26-bit
                        filter values, DAC alignment header, spacing rule, zero
                        output before the first commit, failing command
@@ -478,13 +459,14 @@ headroom.scn   722     128 tones at A = 65535, gamma 32767, delta a quarter
                        turn, in phase in one bin, then the same tones on the
                        e = 6 threshold with every part real
 far_retune     230     two tracked tones, a far retune of one while it carries
-                       an offset (it lands on exactly 0x0A000000) and an
-                       ordinary step of the other, which keeps its offset
+                       an offset (it lands on exactly 0x0A000000 and resumes
+                       tracking at frame 197) and an ordinary step of the
+                       other, which keeps its offset
 link_down      200     host commits landing at windows while the link is down,
                        a frame dropped during the loss and one after linkup
 link_errors    190     a bad CRC with -32768 on tone 0 that changes nothing,
-                       and two commit boundaries inside the next inbound
-                       frame, one good and one with a bad CRC
+                       and two cutoffs inside the next inbound frame, one
+                       good and one with a bad CRC
 refloss        300     tracking, a reference loss at clock 3000, relock at
                        4000 and the restart at 4166
 single_tone    150     single-tone mode in and out over a running comb, a

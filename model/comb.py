@@ -203,6 +203,7 @@ class ToneStage:
         self.gen = np.full(TONES, GEN_INVALID, dtype=np.int64)
         self.centre = zeros()
         self.offset = zeros()
+        self.committed = zeros()
         self.frame_phi = zeros()
         self.frame_freq = zeros()
         self.frame_fade = zeros()
@@ -220,25 +221,34 @@ class ToneStage:
         self.delta[mask] = table.delta[mask]
         self.gen[mask] = generation
 
-    def step(self, table, generation, frame=0, offset=None):
+    def step(self, table, generation, frame=0, targets=None):
         """Run one frame and return its tone-to-bins beats.
 
-        offset holds the current loop offsets. A change reaches a running tone
-        at once as an ordinary step, also while it crosses, but never while it
-        fades, and a tone that is not running takes it at its next start.
+        targets, when a commit event lands in this frame, is the pair (t,
+        updated) of the event's bank. Every tone with updated set that does not
+        fade at the start of the frame moves its committed offset towards t by
+        at most one ordinary step. A running tone that does not fade follows
+        its committed offset at once, also while it crosses, and a stopped tone
+        takes it at its next start.
         """
+        # Commit event
+        if targets is not None:
+            target, updated = (np.asarray(part, dtype=np.int64) for part in targets)
+            take = (updated == 1) & (self.fade == FADE_NONE)
+            change = np.clip(target - self.committed, -ORDINARY_STEP, ORDINARY_STEP)
+            self.committed[take] += change[take]
+
         # Loop offsets
-        if offset is not None:
-            offset = signed(offset, 32)
-            follow = (self.en == 1) & (self.fade == FADE_NONE)
-            self.freq[follow] = signed(self.freq[follow] + offset[follow] - self.offset[follow], 32)
-            idle = follow | (self.en == 0)
-            self.offset[idle] = offset[idle]
+        follow = (self.en == 1) & (self.fade == FADE_NONE)
+        self.freq[follow] = signed(self.freq[follow] + self.committed[follow] - self.offset[follow], 32)
+        idle = follow | (self.en == 0)
+        self.offset[idle] = self.committed[idle]
 
         # Far-retune switch, which also clears the loop offset
         switch = (self.fade == FADE_OUT) & (self.fcount == SWITCH_PENDING)
         self.switched = switch.copy()
         self.offset[switch] = 0
+        self.committed[switch] = 0
         stop = switch & (table.en == 0)
         self.en[stop] = 0
         self.fade[stop] = FADE_NONE

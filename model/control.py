@@ -16,16 +16,24 @@ from model import comb, link
 FRAME_CLOCKS = 32
 SAMPLES_PER_CLOCK = comb.HOP // FRAME_CLOCKS
 SYNCHRONIZER_CLOCKS = 2
-GUARD_CLOCKS = 6 * FRAME_CLOCKS
+# Settling guard measured by model/measure/settling.py, in control clocks
+SETTLING_SAMPLES = 641
+GUARD_CLOCKS = -(-SETTLING_SAMPLES // SAMPLES_PER_CLOCK)
 MINIMUM_WINDOW = FRAME_CLOCKS + 2 * GUARD_CLOCKS
-UPDATE_CLOCKS = 130
+# Inbound frame: header event ahead of the CRC event, CRC to validated
+HEADER_LEAD = 174
+VALIDATE_CLOCKS = 8
+STATUS_LAG = 6
+SETTLED_EDGES = 3
+# Host commit with the sync enabled: copy time, and bank release after a landing
+HOST_COPY_CLOCKS = 256
+HOST_RELEASE_CLOCKS = 128
 OUTBOUND_DELAY = 32
 FREE_RUNNING_PERIOD = 500
 RESTART_CLOCKS = 64
 LINK_ACQUIRE_CLOCKS = 256
-FROZEN_PERIODS = 2
 MUTE_BOUND_CLOCKS = 625
-SLEW = 1 << 19
+SLEW = comb.ORDINARY_STEP
 
 REGISTERS = {
     "OUT_CONTROL": (0x0002, 0, (1 << 32) - 1),
@@ -38,8 +46,8 @@ REGISTERS = {
 }
 
 # Order of events that fall on one control clock
-(ORDER_WRITE, ORDER_REFERENCE, ORDER_LINK_STATE, ORDER_SYNC, ORDER_INBOUND, ORDER_REQUEST, ORDER_READY,
- ORDER_OPEN, ORDER_CUTOFF, ORDER_OUTBOUND, ORDER_TIMER) = range(11)
+(ORDER_WRITE, ORDER_REFERENCE, ORDER_LINK_STATE, ORDER_STATUS, ORDER_SYNC, ORDER_INBOUND, ORDER_VALIDATE,
+ ORDER_REQUEST, ORDER_OPEN, ORDER_CUTOFF, ORDER_OFFER, ORDER_OUTBOUND, ORDER_TIMER) = range(13)
 
 
 class ScheduleError(ValueError):
@@ -50,18 +58,12 @@ def clamp(value, low, high):
     return np.minimum(np.maximum(value, low), high)
 
 
-def loop_update(integrator, committed, error, kp, ki, limit):
-    """One update of the proportional-integral loops, all arrays of 128 tones.
-
-    The slew limit counts from the offset that the latest commit event took, so
-    that every commit is an ordinary step even when two validated frames fall
-    between events.
-    """
+def loop_update(integrator, error, kp, ki, limit):
+    """Integrator and unslewed target of the proportional-integral loops, all arrays of 128 tones."""
     error = comb.signed(error, 16)
     integrator = clamp(integrator + ((comb.signed(ki, 16) * error) >> 4), -limit, limit)
     target = clamp(integrator + ((comb.signed(kp, 16) * error) >> 4), -limit, limit)
-    offset = committed + clamp(target - committed, -SLEW, SLEW)
-    return integrator, offset
+    return integrator, target
 
 
 def commit_boundary(start, end, origin):
@@ -98,18 +100,24 @@ class Card:
 
         # Loops
         zeros = lambda: np.zeros(comb.TONES, dtype=np.int64)
-        self.staged_i = zeros()
-        self.staged_o = zeros()
-        self.current_o = zeros()
-        self.taken_o = zeros()
-        self.loop_settings = {name: zeros() for name in ("kp", "ki", "limit", "loop", "enable")}
-        self.fade_end = np.full(comb.TONES, -1, dtype=np.int64)
+        self.integrator = zeros()
+        self.target = zeros()
+        self.updated = zeros()
+        self.validated = False
+        self.settings_log = [(0, {name: zeros() for name in ("kp", "ki", "limit", "loop", "enable")})]
+        self.fade_log = {}
+        self.fade_in_ends = []
         self.link_down = []
         self.link_up = []
         self.inbound = []
+        self.validations = []
+        self.events = []
 
         # Commits
         self.request = None
+        self.copy_serial = 0
+        self.copying = False
+        self.release = 0
         self.landings = []
         self.timed = {}
         self.events_at = {}
@@ -123,7 +131,6 @@ class Card:
         self.stage = None
         self.origin = None
         self.frame = 0
-        self.run_frames = []
         self.record = None
         self.active = comb.HostTable()
         self.generation = 0
@@ -174,9 +181,10 @@ class Card:
         self.record = comb.BeatRecord(frames)
         self.runs.append((origin, self.record))
         self.stepped.append(0)
-        for name in ("staged_i", "staged_o", "current_o", "taken_o"):
-            getattr(self, name)[:] = 0
-        self.fade_end[:] = -1
+        self.integrator[:] = 0
+        self.validated = False
+        self.fade_log = {}
+        self.fade_in_ends = [[] for _ in range(comb.TONES)]
         self.events_at = {}
 
     def frame_time(self, frame):
@@ -187,32 +195,32 @@ class Card:
 
     def step_frame(self):
         frame = self.frame
-        time = self.frame_time(frame)
         landed = False
+        targets = None
         event = self.events_at.pop(frame, None)
         if event is not None:
-            self.current_o = event["offset"].copy()
             if event["shadow"] is not None:
                 self.land(event["shadow"], frame)
+            targets = event["targets"]
             landed = True
         if frame in self.timed:
             self.land(self.timed.pop(frame), frame)
             landed = True
 
         stage = self.stage
-        beats = stage.step(self.active, self.generation, frame, self.current_o)
+        beats = stage.step(self.active, self.generation, frame, targets)
         self.record.record(frame, stage, beats)
         self.stepped[-1] = frame + 1
 
-        # Loops of a tone that switches are cleared, and pending events follow
-        switched = stage.switched
-        for array in (self.staged_i, self.staged_o, self.current_o, self.taken_o):
-            array[switched] = 0
-        for pending in self.events_at.values():
-            pending["offset"][switched] = 0
-
+        # Status as the control domain learns it, STATUS_LAG frames later
+        self.fade_log[frame] = stage.frame_fade.copy()
         ended = (stage.frame_fade == comb.FADE_IN) & (stage.frame_fcount == comb.CROSSFADE_FRAMES)
-        self.fade_end[ended] = time + FRAME_CLOCKS
+        for tone in np.flatnonzero(ended):
+            self.fade_in_ends[tone].append(frame)
+        if stage.switched.any():
+            self.post(self.frame_time(frame + STATUS_LAG), ORDER_STATUS, "switch",
+                      (len(self.runs), stage.switched.copy()))
+
         if landed or (frame == 0):
             self.latest = (frame, stage.frame_freq.copy())
         self.frame += 1
@@ -220,25 +228,36 @@ class Card:
     def land(self, shadow, frame):
         self.active = comb.HostTable.from_shadow(shadow)
         self.generation = (self.generation + 1) & 0xFF
-        for name in self.loop_settings:
-            self.loop_settings[name] = np.asarray(shadow[name], dtype=np.int64).copy()
+        settings = {name: np.asarray(shadow[name], dtype=np.int64).copy() for name in self.settings_log[0][1]}
+        self.settings_log.append((self.frame_time(frame), settings))
         self.landings.append((len(self.runs) - 1, frame, shadow))
 
     # Loops
 
-    def frozen(self, time):
-        """Tones whose loop ignores error words that complete at this time."""
-        frame = (time - self.origin - 1) // FRAME_CLOCKS if self.stage is not None else -1
-        fading = np.zeros(comb.TONES, dtype=bool)
-        if self.running() and 0 <= frame < self.frame:
-            fading = self.record_fade(frame)
-        edges = np.array(self.sync_edges, dtype=np.int64)
-        settled = np.array([(edges > end).sum() >= FROZEN_PERIODS + 1 if end >= 0 else True
-                            for end in self.fade_end])
-        return fading | ~settled
+    def settings_at(self, time):
+        return [settings for when, settings in self.settings_log if when <= time][-1]
 
-    def record_fade(self, frame):
-        return self.fade_log[frame] != comb.FADE_NONE
+    def frozen(self, header):
+        """Tones whose loop ignores the words of a frame whose header arrives at this clock.
+
+        The control domain sees the fade state of frame f from the start of
+        frame f + STATUS_LAG, and the end of a fade-in at frame f from the end
+        of frame f + STATUS_LAG. Sync edges count from that clock on, up to the
+        clock before the header.
+        """
+        frame = (header - self.origin) // FRAME_CLOCKS
+        fading = np.zeros(comb.TONES, dtype=bool)
+        if frame - STATUS_LAG in self.fade_log:
+            fading = self.fade_log[frame - STATUS_LAG] != comb.FADE_NONE
+        edges = np.array(self.sync_edges, dtype=np.int64)
+        settled = np.ones(comb.TONES, dtype=bool)
+        for tone, ends in enumerate(self.fade_in_ends):
+            known = [self.frame_time(end + 1 + STATUS_LAG) for end in ends]
+            known = [time for time in known if time <= header]
+            if known:
+                count = ((edges >= known[-1]) & (edges < header)).sum()
+                settled[tone] = count >= SETTLED_EDGES
+        return fading | ~settled
 
     def link_is_down(self, time):
         down = [t for t in self.link_down if t <= time]
@@ -251,7 +270,6 @@ class Card:
     # Main loop
 
     def run(self):
-        self.fade_log = {}
         self.load()
         self.start_run(0)
         while True:
@@ -261,7 +279,6 @@ class Card:
                 break
             if next_event is None or (next_frame is not None and next_frame < next_event):
                 self.step_frame()
-                self.fade_log[self.frame - 1] = self.stage.frame_fade.copy()
                 continue
             time, _, _, kind, data = heapq.heappop(self.queue)
             if time >= self.end_time:
@@ -273,7 +290,7 @@ class Card:
         name, value = data
         if name == "SYNC_CONTROL":
             if value == 0 and self.registers[name] == 1:
-                if self.request is not None:
+                if self.request is not None or self.copying:
                     raise ScheduleError(f"SYNC_CONTROL is cleared at {time} while a host commit waits for a window")
                 self.timer_origin = time
                 self.post(time + FREE_RUNNING_PERIOD, ORDER_TIMER, "timer", time)
@@ -306,40 +323,67 @@ class Card:
         if not self.running() or window.run != len(self.runs) - 1:
             window.frame = None
             return
-        shadow = self.request[1] if self.request is not None else None
+        shadow = self.request
         self.request = None
-        self.events_at[window.frame] = {"offset": self.staged_o.copy(), "shadow": shadow}
-        self.taken_o = self.staged_o.copy()
+        targets = (self.target.copy(), self.updated.copy()) if self.validated else None
+        self.validated = False
+        self.events_at[window.frame] = {"targets": targets, "shadow": shadow}
+        self.events.append((time, window.frame, shadow is not None, targets))
+        if shadow is not None:
+            self.release = self.frame_time(window.frame) + HOST_RELEASE_CLOCKS
 
     def on_request(self, time, data):
         frame, shadow = data
         if self.register_at("SYNC_CONTROL", time):
-            self.request = data
+            # A new request replaces a waiting one, whose bank the copy overwrites
+            self.request = None
+            self.copying = True
+            self.copy_serial += 1
+            start = max(time, self.release)
+            self.post(start + HOST_COPY_CLOCKS, ORDER_OFFER, "offer", (self.copy_serial, shadow))
             return
         if len(self.runs) > 1 or self.lost_at is not None:
             raise ScheduleError(f"timed commit at frame {frame} after a reference loss; use the sync")
         self.timed[frame] = shadow
 
+    def on_offer(self, time, data):
+        serial, shadow = data
+        if serial == self.copy_serial:
+            self.request = shadow
+            self.copying = False
+
     def on_inbound(self, time, data):
         index, kind, words = data
         accepted = kind == "good" and not self.link_is_down(time)
         self.inbound.append((time, index, kind, accepted))
-        if not accepted:
+        header = time - HEADER_LEAD
+        if not accepted or not self.running() or header < self.origin:
             return
-        settings = self.loop_settings
-        active = (settings["loop"] == 1) & (settings["enable"] == 1) & ~self.frozen(time)
+        settings = self.settings_at(header)
+        active = (settings["loop"] == 1) & (settings["enable"] == 1) & ~self.frozen(header)
         gains = {name: settings[name].copy() for name in ("kp", "ki", "limit")}
-        self.post(time + UPDATE_CLOCKS, ORDER_READY, "ready",
-                  (active, gains, np.asarray(words, dtype=np.int64), len(self.runs)))
+        self.post(time + VALIDATE_CLOCKS, ORDER_VALIDATE, "validate",
+                  (len(self.runs), active, gains, np.asarray(words, dtype=np.int64)))
 
-    def on_ready(self, time, data):
-        active, gains, words, run = data
-        if run != len(self.runs):
+    def on_validate(self, time, data):
+        run, active, gains, words = data
+        if run != len(self.runs) or not self.running():
             return
-        integrator, offset = loop_update(self.staged_i, self.taken_o, words, gains["kp"], gains["ki"],
-                                         gains["limit"])
-        self.staged_i = np.where(active, integrator, self.staged_i)
-        self.staged_o = np.where(active, offset, self.staged_o)
+        integrator, target = loop_update(self.integrator, words, gains["kp"], gains["ki"], gains["limit"])
+        self.integrator = np.where(active, integrator, self.integrator)
+        self.target = np.where(active, target, 0)
+        self.updated = active.astype(np.int64)
+        self.validated = True
+        self.validations.append((time, self.integrator.copy(), self.target.copy(), self.updated.copy()))
+
+    def on_switch(self, time, data):
+        """A far-retune switch reaches the control domain: clear i, and drop a validated frame that updated the tone."""
+        run, switched = data
+        if run != len(self.runs) or not self.running():
+            return
+        self.integrator[switched] = 0
+        if self.validated and (self.updated[switched] == 1).any():
+            self.validated = False
 
     def on_linkloss(self, time, data):
         self.link_down.append(time)
@@ -360,7 +404,7 @@ class Card:
     def on_restart(self, time, data):
         self.outages[-1][1] = time
         self.lost_at = None
-        self.fade_log = {}
+        self.release = time
         self.start_run(time)
 
     def on_outbound(self, time, window):
@@ -431,6 +475,8 @@ class Card:
         card.i_word, card.q_word, card.clip = i_word, q_word, clip
         card.outbound = self.outbound
         card.inbound = self.inbound
+        card.validations = self.validations
+        card.events = self.events
         card.windows = self.windows
         card.landings = self.landings
         card.outages = self.outages
