@@ -79,7 +79,10 @@ $(BUILD)/pack/summary.txt: $(BUILD)/pack/inputs
 
 pnr: $(BUILD)/pnr-seed$(SEED)/summary.txt
 
-ROUTED_CLOCKS := --clock clk_125 --clock clk_62m5 --clock dac_slow_clk --clock osc_clk
+# The DAC edge clock drives only ODDRX2F cells, so nextpnr reports no path
+# on it and it is not listed.
+ROUTED_CLOCKS := --clock eth_clk --clock ctrl_clk --clock dac_slow_clk --clock osc_clk \
+                 --clock rgmii_rx_clk --clock link_rx_clk
 
 $(BUILD)/pnr-seed%/inputs: $(BUILD)/synth-p2/comb_top.json FORCE
 	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE) seed $*" $< $(LPF)

@@ -65,76 +65,107 @@ Status      Meaning
 Register map
 ------------
 
-==========  ===============  ======  ======  ========================================
-Address     Name             Access  Reset   Fields and effect
-==========  ===============  ======  ======  ========================================
-0x0000      ID               R       see     0x434D4253
-0x0001      BUILD            R       see     [7:0] P, [15:8] register map version (1)
-0x0002      OUT_CONTROL      RW      0       [1:0] mode: 0 comb, 1 single tone,
-                                             2 test pattern, 3 mute; [2] offset
-                                             binary; [5:4] pattern: 0 ramp,
-                                             1 alternating, 2 fixed word
-0x0003      OUT_GAIN         RW      4096    [15:0] G (see Output stage in the specification)
-0x0004      TEST_WORD        RW      0       [13:0] I word, [29:16] Q word
-0x0005      CLIP_COUNT       R,      W       0       samples with I or Q limited; any
-                                             write clears it
-0x0006      STATUS           R       --      [0] PLL locked, [1] reference present,
-                                             [2] output muted, [3] link up
-0x0007      FRAME_COUNT      R       0       first frame of the superframe the tone
-                                             stage is computing
-0x0008      COMMIT           W       --      [23:0] target frame, [31] timed;
-                                             a write starts a commit
-0x0009      COMMIT_STATUS    R       0       [0] busy, [1] last commit was late,
-                                             [15:8] generation of the last commit
-0x000A      COMMIT_FRAME     R       0       frame at which the last commit landed
-0x000B      SCRATCH          RW      0       no effect
-0x1000+8t   TONE_FREQ(t)     RW      0       F, 32-bit two's complement
-0x1001+8t   TONE_PHASE(t)    RW      0       initial phase
-0x1002+8t   TONE_AMP(t)      RW      0       [15:0] A
-0x1003+8t   TONE_IQ(t)       RW      0       [31:16] delta, [15:0] gamma
-0x1004+8t   TONE_CONTROL(t)  RW      0       [0] enable
-==========  ===============  ======  ======  ========================================
+==========  ================  ======  ======  ========================================
+Address     Name              Access  Reset   Fields and effect
+==========  ================  ======  ======  ========================================
+0x0000      ID                R       see     0x434D4253
+0x0001      BUILD             R       see     [7:0] P, [15:8] register map version (1)
+0x0002      OUT_CONTROL       RW      0       [1:0] mode: 0 comb, 1 single tone,
+                                              2 test pattern, 3 mute; [2] offset
+                                              binary; [5:4] pattern: 0 ramp,
+                                              1 alternating, 2 fixed word
+0x0003      OUT_GAIN          RW      4096    [15:0] G (see Output stage in the specification)
+0x0004      TEST_WORD         RW      0       [13:0] I word, [29:16] Q word
+0x0005      CLIP_COUNT        R, W    0       samples with I or Q limited; any
+                                              write clears it
+0x0006      STATUS            R       --      [0] PLL locked, [1] reference present,
+                                              [2] output muted, [3] link up
+0x0007      FRAME_COUNT       R       0       first frame of the superframe the tone
+                                              stage is computing
+0x0008      COMMIT            W       --      [23:0] target frame, [31] timed;
+                                              a write starts a commit
+0x0009      COMMIT_STATUS     R       0       [0] busy, [1] last commit was late,
+                                              [15:8] generation of the last commit
+0x000A      COMMIT_FRAME      R       0       frame at which the last commit landed
+0x000B      SCRATCH           RW      0       no effect
+0x0010      SINGLE_FREQ       RW      0       single-tone F
+0x0011      SINGLE_AMP        RW      0       [15:0] A
+0x0012      SINGLE_IQ         RW      0       [31:16] delta, [15:0] gamma
+0x0020      SYNC_CONTROL      RW      0       [0] sync enable
+0x0021      SYNC_DELAY        RW      0       [15:0] control clocks
+0x0022      WINDOW_LENGTH     RW      354     [15:0] control clocks; a smaller value
+                                              is stored as 354
+0x0030      LINK_STATUS       R       0       [0] aligned, [1] up
+0x0031      LINK_CRC_ERRORS   R, W    0       inbound frames with a bad CRC; any
+                                              write clears it
+0x0032      LINK_ALIGN_LOST   R, W    0       losses of alignment; any write
+                                              clears it
+0x0033      LINK_FRAMES       R       0       good inbound frames
+0x0040      SNAP_CONTROL      RW      0       [1:0] point: 0 tone, 1 bin, 2 DAC;
+                                              [5:4] trigger: 0 software, 1 sync,
+                                              2 CRC error, 3 clip; writing [8] = 1
+                                              arms, writing [9] = 1 with [8] = 0
+                                              aborts; [9:8] read as 0
+0x0041      SNAP_SELECT       RW      0       [6:0] first tone, [15:8] tone count
+0x0042      SNAP_STATUS       R       0       [0] armed, [1] done, [2] capturing,
+                                              [30:16] entries of the finished capture
+0x0043      SNAP_FRAME        R       0       first frame of the finished capture
+                                              (tone and bin points)
+0x1000+8t   TONE_FREQ(t)      RW      0       F, 32-bit two's complement
+0x1001+8t   TONE_PHASE(t)     RW      0       initial phase
+0x1002+8t   TONE_AMP(t)       RW      0       [15:0] A
+0x1003+8t   TONE_IQ(t)        RW      0       [31:16] delta, [15:0] gamma
+0x1004+8t   TONE_CONTROL(t)   RW      0       [0] enable, [1] loop enable
+0x1005+8t   TONE_LOOP(t)      RW      0       [15:0] Kp, [31:16] Ki, both signed
+0x1006+8t   TONE_LIMIT(t)     RW      0       [26:0] offset limit L
+0x10000+2e  SNAP_DATA(e)      R       --      entry e of the capture buffer, two
+                                              words (see below)
+==========  ================  ======  ======  ========================================
 
 Writes to read-only registers (ID, BUILD, STATUS, FRAME_COUNT, COMMIT_STATUS,
-COMMIT_FRAME) and to reserved tone words are ignored with status 0, and
-COMMIT reads as 0. Unused bits of a register read as 0.
+COMMIT_FRAME, LINK_STATUS, LINK_FRAMES, SNAP_STATUS, SNAP_FRAME, SNAP_DATA)
+and to the reserved tone word 0x1007+8t are ignored with status 0. COMMIT
+and the reserved tone word read as 0. Unused bits of a register read as 0.
+Any address not in the table answers with status 3, and so does a block that
+runs out of the range it starts in.
 
 Tone registers t = 0 to 127 write the shadow table and read it back. They
-reach the tones only through a commit. Output settings take effect in the DAC
-slow clock domain within 1 us of the write, at a sample boundary, and both
-words of a sample always use one setting.
+reach the tones only through a commit, which also copies the loop settings
+(TONE_LOOP, TONE_LIMIT and the loop enable) to the tracking loops. Output
+settings, the single-tone settings included, take effect in the DAC slow
+clock domain within 1 us of the write, at a sample boundary, and both words
+of a sample always use one setting.
 
-The registers below belong to units that are not built yet. Until they are,
-their addresses are unmapped and answer with status 3.
+The minimum window of 354 control clocks is one frame plus twice the settling
+guard of 161 clocks (see Sync window and commit events in the specification).
+It is a parameter of the register file, and BUILD does not report it.
 
-==========  ===============  ======  ======  ========================================
-Address     Name             Access  Reset   Fields and effect
-==========  ===============  ======  ======  ========================================
-0x0010      SINGLE_FREQ      RW      0       single-tone F
-0x0011      SINGLE_AMP       RW      0       [15:0] A
-0x0012      SINGLE_IQ        RW      0       [31:16] delta, [15:0] gamma
-0x0020      SYNC_CONTROL     RW      0       [0] sync enable
-0x0021      SYNC_DELAY       RW      0       [15:0] control clocks
-0x0022      WINDOW_LENGTH    RW      min     [15:0] control clocks, raised to the
-                                             minimum of one frame plus 2G
-0x0030      LINK_STATUS      R       0       [0] aligned, [1] up
-0x0031      LINK_CRC_ERRORS  R,      W       0       count; any write clears it
-0x0032      LINK_ALIGN_LOST  R,      W       0       count; any write clears it
-0x0033      LINK_FRAMES      R       0       good inbound frames
-0x0040      SNAP_CONTROL     RW      0       [1:0] point: 0 tone, 1 bin, 2 DAC;
-                                             [5:4] trigger: 0 software, 1 sync,
-                                             2 CRC error, 3 clip; [8] arm
-0x0041      SNAP_SELECT      RW      0       [6:0] first tone, [14:8] tone count
-0x0042      SNAP_STATUS      R       0       [0] armed, [1] done, [29:16] entries
-0x10000+2e  SNAP_DATA(e)     R       --      entry e: [31:0] low bits, next word
-                                             [3:0] high bits
-==========  ===============  ======  ======  ========================================
+Snapshot read-out
+~~~~~~~~~~~~~~~~~
 
-The tracking loop settings will be TONE_LOOP(t) at 0x1005+8t ([15:0] Kp,
-[31:16] Ki), TONE_LIMIT(t) at 0x1006+8t ([26:0] offset limit L) and bit 1 of
-TONE_CONTROL (loop enable). Until the loops are built these read as 0 and
-ignore writes, so that a block transfer can cover the whole tone table, and
-0x1007+8t stays reserved the same way.
+A capture is set up in SNAP_SELECT and SNAP_CONTROL and started by a write
+with the arm bit. SNAP_STATUS then shows armed until the trigger comes,
+capturing until the buffer is full, and done afterwards. The point, trigger
+and tone range are taken at the arm, so later writes to SNAP_CONTROL or
+SNAP_SELECT without the arm bit change only what the registers read. The
+specification (section Snapshots) says which value lands in which entry.
+
+Entry e is read as two words. Word 0x10000+2e holds bits 31 to 0 of the
+36-bit entry, and word 0x10001+2e holds bits 35 to 32 in [3:0] and, at the
+bin point, the exponent e of the entry's frame in [12:8] (5-bit signed). A
+block read of 256 words returns 128 entries. Until a capture is done, every
+SNAP_DATA word reads as 0 with status 0.
+
+=================  =============================================================
+Point              Entry bits
+=================  =============================================================
+tone, bin          [35:18] real part, [17:0] imaginary part, 18-bit signed
+DAC                [31:18] I word, [13:0] Q word, as sent on the pins (offset
+                   binary when OUT_CONTROL[2] is set), other bits 0
+=================  =============================================================
+
+For example, a tone-point entry with u = (-3, 5) is 0xFFFF40005, so word 0
+reads 0xFFF40005 and word 1 reads 0x0000000F.
 
 Where requests meet
 -------------------
@@ -148,8 +179,26 @@ shadow write while a commit copies         the copy takes the shadow as it is
                                            before COMMIT and wait for busy = 0
 COMMIT while busy                          the request is held and the last one
                                            wins; it starts when busy clears
+COMMIT with SYNC_CONTROL[0] set            the copy starts at once and the
+                                           request lands at the first commit
+                                           event whose cutoff comes after the
+                                           copy has finished; a later COMMIT
+                                           replaces one that waits
 two writes to one register in one block    applied in address order
 register access while ctrl is in reset     status 4, nothing done
+SNAP_DATA read while not done              0, status 0; the buffer is read only
+                                           after the synchronized done flag
+arm while armed, capturing or done         the capture in progress stops, the
+                                           new settings are taken and the unit
+                                           is armed again; the buffer contents
+                                           are lost
+abort while armed, capturing or done       the capture stops and nothing is
+                                           armed; abort while idle has no effect
+arm and abort in one write                 arm
+trigger while capturing or done            ignored
+WINDOW_LENGTH written below the minimum    the minimum is stored and read back
+LINK_CRC_ERRORS cleared as an error comes  the order is free; the count is then
+                                           0 or 1
 =========================================  ====================================
 
 Pins

@@ -84,7 +84,12 @@ dir         1       crossing direction, 0 up (home+1), 1 down (home-1)
 fade        2       0 none, 1 fading out, 2 fading in
 fcount      5       fade frame 1 to 16
 gen         8       generation of the host table last applied, or invalid
+offset      29      loop offset that the latest commit event gave the tone
 ==========  ======  ===========================================================
+
+The offset always equals the committed offset of Tracking loops, because
+both change only for a tone that does not fade and both are cleared at a
+far-retune switch, so the tone stage keeps one field.
 
 After a reset of the synthesis domain every tone has ``en`` = 0 and ``gen``
 invalid, so every tone applies the active host table at frame 0 as a fresh
@@ -438,6 +443,63 @@ amplitude of about 32768 and w of about 2048, so a gain of 4 (G = 16384)
 brings one tone to full scale. A comb of 128 such tones in random phase peaks
 near 1.3 million in y and wants a gain near 0.1 (G about 400).
 
+DAC gearing
+~~~~~~~~~~~
+
+Every dac_slow clock hands one pair of samples, 2m and 2m+1, to 15 ODDRX2F
+cells, one per data bit and one for the DAC clock. A cell sends D0 and D1 in
+the first 250 MHz edge-clock period and D2 and D3 in the second. With I of
+sample 2m on D0, Q on D1 and sample 2m+1 on D2 and D3, each I word leaves on
+a rising edge of the DAC clock and its Q word on the falling edge after it.
+At P=3 the 3:2 gearbox starts only on an even filter beat, so that a pair
+always begins on an even sample as at P=2, also after a dac_slow reset. A
+lone sample left at the end of a stream has no partner and never leaves.
+
+Bits 0 to 6 sit in bank 7 and the rest in bank 6, each bank with its own
+ECLKSYNCB on the same PLL output, and dac_slow comes from one CLKDIVF on the
+bank 6 edge clock. An ODDRX2F divides its edge clock by two on its own, so it
+agrees with CLKDIVF on the word boundary only when both left reset while the
+edge clock was stopped. A sequencer in the osc domain therefore stops both
+edge clocks, resets CLKDIVF and all 15 cells together, releases them and then
+restarts the edge clocks. It runs at power-up, on a dac_slow reset request
+and whenever the reference is lost or a PLL is out of lock:
+
+==========  ===================  ===========  =============  =======================
+Step        osc clocks           Edge clocks  Gearing reset  dac_slow reset and mute
+==========  ===================  ===========  =============  =======================
+muting      8                    running      released       asserted
+stopping    4                    stopped      released       asserted
+halted      4 after the cause    stopped      asserted       asserted
+releasing   4                    stopped      released       asserted
+starting    4                    running      released       asserted
+running     until a cause        running      released       released
+==========  ===================  ===========  =============  =======================
+
+Power-up starts in halted. Each output is registered a clock behind the
+step, and a cause that appears while releasing or starting goes back to
+halted through stopping.
+
+The DAC keeps the last word it latched while its clock is stopped, which is
+why the muting step gives mid-scale words about 200 ns (25 dac_slow clocks)
+to reach it. In reset the data pins are low, which is full scale negative in
+offset binary, but the DAC clock pin is low as well and makes no edge. After
+the restart the first two edge-clock periods carry the cells' cleared words,
+again with the clock pin low, so the first DAC clock edge comes with the first
+pair that the output stage sent, which is mid-scale.
+
+The mute from the osc domain (mute_async) clears the register in front of the
+ODDRX2F cells asynchronously and is released on a dac_slow edge through a
+two-flop synchronizer. That register holds two's complement words, and the
+format bit is applied after it, so a cleared word is mid-scale in either
+format. Mute codes thus reach the pins within two dac_slow clocks of the
+mute, at whatever frequency the PLL runs.
+
+Note that each ECLKSYNCB resynchronizes its STOP input to its own edge clock.
+Both STOP inputs come from one osc register, but if their routed delays
+straddle an edge-clock edge, bank 7 starts one edge-clock period (one sample)
+away from bank 6. The chance per restart is the routed skew between the two
+STOP nets divided by 4 ns, and the release must bound that skew.
+
 Headroom
 --------
 
@@ -514,9 +576,10 @@ permanent only when its landing superframe has been read; a syn reset before
 that undoes it, and the request, which ctrl still holds, lands again against
 the restarted frame numbers. A ctrl reset drops a request that has not
 landed and clears the commit status; a request that has landed completes in
-syn without a commit_done. Table writes are ignored during the ctrl reset. The
-tracking commit inside the sync window (see Tracking) is the third kind and
-is not built yet.
+syn without a commit_done. Table writes are ignored during the ctrl reset.
+With the sync enabled, host commits land only with the commit events of the
+sync windows (see Sync window and commit events), which are timed commits
+that the control domain computes.
 
 Clock plan
 ----------
@@ -549,8 +612,8 @@ below exists once per engine e (0 to P-1), and engine e always carries frame
 S+e of superframe S. A unit must accept a new frame every 128 clocks without
 gaps. The tone path reads tone t's state and host-table entries on clock t of its
 superframe (clock 0 is the first after syn_rst falls), writes the state back
-at clock 4 + 4P and registers u, v and tone_first at clock 22 + 4P (30 at
-P = 2, 34 at P = 3). The top level counts superframes from the first
+at clock 5 + 4P and registers u, v and tone_first at clock 23 + 4P (31 at
+P = 2, 35 at P = 3). The status of tone t leaves at clock t + 5 + 4P. The top level counts superframes from the first
 tone_first after the reset and gives each bin assembler its frame number.
 The tone stage always sends its frames back to back after the first,
 and every unit keeps that spacing with a fixed latency, so the gaps of 1 to 4
@@ -583,6 +646,12 @@ filter to output       128 beats per superframe on consecutive clocks, beat j
                        rises with the beat holding sample 1408 (the first of
                        output frame 11) and stays high until reset. Samples
                        below 1408 are zero.
+tone status            once per superframe, tones 0 to 127 on consecutive
+                       clocks, for each frame S+e of the superframe: the
+                       fade state, the far-retune switch, the last fade-in
+                       frame, whether a commit landed at that frame (or it
+                       is frame 0) and the applied frequency. The tracking
+                       unit and the link transmitter read it.
 =====================  =======================================================
 
 Tracking loops
@@ -590,52 +659,91 @@ Tracking loops
 
 Each tone has a proportional-integral loop on the control clock that steers
 its applied frequency from the error words of the demodulator link. The
-applied frequency is the host's centre plus the loop's offset o. Positive
-error words raise the frequency.
+applied frequency is the host's centre plus the tone's committed offset c.
+Positive error words raise the frequency. For every error word e of a tone
+whose loop runs, the control domain computes
 
 .. code-block:: text
 
    i' = clamp(i + ((Ki * e) >> 4), -L, L)
    t  = clamp(i' + ((Kp * e) >> 4), -L, L)
-   o' = oc + clamp(t - oc, -2^19, 2^19)
 
-e is the tone's 16-bit signed error word, Kp and Ki are 16-bit signed gains
-and L is the tone's offset limit (27 bits, at most 8 bins). oc is the offset
-that the latest commit event took. The slew limit of 2^19 is 1/32 bin and
-counts from oc rather than from the last update, so every commit is an
-ordinary step even when two validated frames fall between commit events. A
-tone whose loop is disabled, whose tone is off, or whose loop is frozen keeps
-i and o. Kp, Ki, L and the loop enable are those of the host table active
-when the CRC passes.
+Kp and Ki are 16-bit signed gains, L is the tone's offset limit (27 bits, at
+most 8 bins), i is the integrator of the newest validated frame and t is the
+unslewed target (29-bit signed). The control domain never forms the offset
+itself. A commit event hands t to the tone stage, which moves c by at most
+one ordinary step:
 
-A loop update reaches a crossing tone at its commit frame as an ordinary
-step, and the crossfade goes on. A fading tone ignores offset changes. An
-ordinary host step of the centre keeps i and o, so the tone moves to the new
-centre plus o. Whether a host change is a far retune is decided on the new
-centre against the applied frequency.
+.. code-block:: text
 
-Staging. The words of an inbound frame are written into one of two word
-buffers as they arrive. Only when the frame's CRC has passed does its buffer
-become the validated one, and only then are the 128 loop updates computed,
-starting from the newest validated loop state (the staged table), in about
-130 control clocks. A bad CRC, lost alignment or a lost link drops the buffer
-that was filling and changes nothing else, so a corrupted word never reaches
-an integrator, and a frame that arrives while the previous one waits for its
-commit never overwrites validated words. The commit makes the staged offsets
-current. If two validated frames fall between commits, the second builds on
-the first.
+   c' = c + clamp(t - c, -2^19, 2^19)
 
-Far retune. From the first fade-out frame of a far retune until two complete
-flux-ramp periods after its fade-in has ended, the tone's loop is frozen and
-its error words are ignored, because they measure a faint or absent tone.
-Exactly, a frame whose CRC passes while the tone fades (a CRC on a frame
-boundary belongs to the frame before) is ignored for that tone, and so is
-every frame until the third synchronized sync edge after the fade-in has
-ended. At the switch frame i and o are cleared, also in a commit event that
-is still pending, so the tone appears at exactly the commanded centre and
-starts tracking there. The tone stage reports the fade
-state of every tone to the control domain with the applied frequencies (see
-Demodulator link).
+The slew limit counts from c, so every commit is an ordinary step even when
+two validated frames fall between events. A tone's loop runs when its enable
+and loop enable are set and it is not frozen, all as they stand when the
+frame's header arrives, and the gains and L are latched then too. A tone
+whose loop does not run keeps i.
+
+Validated table
+~~~~~~~~~~~~~~~
+
+The loop engine computes i' and t as the words arrive and writes them into a
+filling side, starting from the newest validated i. The link's CRC event
+makes the filling side the validated one 8 control clocks later, and from
+then on it is visible to a cutoff. A bad CRC, a truncated frame, lost
+alignment or a lost link drops the filling side, so a corrupted word never
+reaches an integrator and every tone holds.
+
+Every validated frame writes every tone's entry of the validated table: t
+with updated = 1 for a tone whose loop ran, and updated = 0 for any other
+tone. When two frames are validated between events, the second builds on
+the first's integrators and its targets replace the first's, so a tone that
+is frozen or disabled in the second frame commits nothing at that event. We
+chose this over keeping the first frame's target because the filling side is
+then always a whole table, and no entry written before a cutoff can carry a
+stale target across it.
+
+Commit at the tone stage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An event with a validated table names one of four banks of the tone path's
+offset-target table (4 banks of 128 entries, t and updated). In the event's
+landing frame the tone stage first takes c' as above for every tone with
+updated = 1 whose fade state is none at the start of the frame. It then
+applies the offset rule: a running tone that does not fade steps its
+frequency by c - o and sets o = c, where o is the offset it applied so far,
+a stopped tone sets o = c, and a fading tone keeps both. The host change
+rule, the far retune and the crossing rule follow. At the far-retune switch
+c = o = 0, so the tone appears at exactly the commanded centre. An event
+without a validated table changes no offset.
+
+A committed step reaches a crossing tone at once as an ordinary step, and the
+crossfade goes on. An ordinary host step of the centre keeps i and c, so the
+tone moves to the new centre plus c. Whether a host change is a far retune
+is decided on the new centre against the applied frequency.
+
+Freeze
+~~~~~~
+
+The tone stage reports every tone's fade state per frame on its status
+stream, and the control domain takes it STATUS_LAG = 6 frames late: the
+status of frame f is in force from control clock 32(f + 6) on. A tone is
+frozen for an inbound frame whose header arrives at clock h, in frame fh,
+when
+
+* the status of frame fh - 6 shows it fading out or in, or
+* fewer than three synchronized sync edges have come at clocks from
+  32(fe + 7) to h - 1, where fe is the last fade-in frame of its latest
+  fade-in with 32(fe + 7) <= h.
+
+So a tone's error words are ignored from the first fade-out frame of a far
+retune until two complete flux-ramp periods after its fade-in has ended,
+because they measure a faint or absent tone.
+
+The far-retune switch at frame s becomes known to the control domain at
+clock 32(s + 6). The tone's i is cleared then, and the validated table is
+dropped if it has updated = 1 for that tone. No frame in flight can update
+the tone at that time, because it has been frozen since frame s - 10.
 
 Sync window and commit events
 -----------------------------
@@ -644,88 +752,419 @@ The flux-ramp sync input is synchronized into the control domain, and its
 rising edge starts a delay of SYNC_DELAY control clocks, after which the
 window is open for WINDOW_LENGTH control clocks (16 ns each). The demodulator
 discards its data in the window, and SYNC_DELAY is set so that the window
-seen at the DAC covers that stretch after the commit-to-DAC latency.
+seen at the DAC covers that stretch after the commit-to-DAC latency. Every
+window produces exactly one commit event, with or without a validated
+inbound frame and with the link up or down.
 
-Every window produces exactly one commit event, with or without a validated
-inbound frame. It lands at the first frame boundary b with b - G at or after
-the window's start and b + G at or before its end, where G is the settling
-guard. The event makes the staged loop offsets current (only those that a
-good CRC validated since the last event) and applies a pending host commit.
-With the sync running, host commits therefore land at the next window, and
-one outbound frame reports every change. With the sync off, host commits are
-timed or immediate as in Tone control.
+Clock rules
+~~~~~~~~~~~
 
-Timing in control clocks. The sync edge counts two clocks after the pin,
-when it leaves the synchronizer, and SYNC_DELAY and WINDOW_LENGTH are sampled
-then. The window is [edge + 2 + SYNC_DELAY, edge + 2 + SYNC_DELAY +
-max(WINDOW_LENGTH, 416)). A sync edge that arrives during the delay or an open
-window is ignored. Frame b starts at control clock 32b after the synthesis
-start. A commit event at frame b takes the staged offsets and any host
-request as they stand at clock 32b - 192, its cutoff. A loop update is in the
-staged table 130 clocks after its CRC has passed. The outbound frame leaves
-32 clocks after the window closes. With the sync enabled, a COMMIT write only
-requests, and the request lands at the first event whose cutoff is at or
-after it. A later request replaces a waiting one. With the sync disabled
-there are no commit events, loop updates stay staged, and outbound frames
-leave every 500 clocks (8 us).
+Times are control clocks on the control domain's frame grid, on which frame
+b of the current synthesis run starts at clock 32b.
 
-The settling guard comes from the prototype. The 1535-tap filter spreads a
+================================  ===========================================
+Rule                              Value
+================================  ===========================================
+sync edge e                       2 clocks after the pin edge (two-flop
+                                  synchronizer). SYNC_CONTROL, SYNC_DELAY and
+                                  WINDOW_LENGTH are sampled at e
+window                            [e + SYNC_DELAY, e + SYNC_DELAY +
+                                  max(WINDOW_LENGTH, 354)). An edge during the
+                                  delay or the window is ignored, and one at
+                                  its end clock starts the next
+commit frame b                    the first with 32b - G at or after the
+                                  window start, G = 161
+cutoff                            clock 32b - 161, always the last clock of a
+                                  frame, six frames before b
+validated table in the event      validated at or before the cutoff (CRC
+                                  event at or before 32b - 169)
+host request in the event         offered at or before the clock before the
+                                  cutoff
+outbound frame, sync enabled      32 clocks after the window ends
+outbound frame, sync disabled     every 500 clocks from the end of the
+                                  control reset, or from the clock at which
+                                  SYNC_CONTROL is cleared
+================================  ===========================================
+
+The settling guard G comes from the prototype. The 1535-tap filter spreads a
 frequency step over twelve frames and is symmetric, so only half the step
 has happened at the nominal instant. G is the time from the nominal instant
-after which the instantaneous frequency of a 1/32-bin step stays within 0.1 %
-of its final value, and the same time before it. The measurement script
-``model/measure/settling.py`` derives it as 641 samples (5.01 frames), and the
-rule uses G = 6 frames (192 control clocks), which keeps the commit boundary
-on the frame grid with margin. The shortest window is one frame plus 2G, 416
-control clocks (6.66 us), and a shorter WINDOW_LENGTH is raised to it. At
-125 kHz flux-ramp frames (500 control clocks) SYNC_DELAY must therefore stay
-below 84 clocks, or every other sync edge falls into an open window and is
-ignored.
+after which the instantaneous frequency of a 1/32-bin step stays within
+0.1 % of its final value, and the same time before it. The measurement
+script ``model/measure/settling.py`` derives it as 641 samples, which is
+160.25 control clocks at 4 samples per clock, so G = 161 clocks (2.58 us).
+The shortest window is one frame plus 2G, 354 control clocks (5.66 us), and
+a shorter WINDOW_LENGTH is raised to it. The window always contains
+32b + 161, because 32b - 161 lies less than one frame after its start. At
+125 kHz flux-ramp frames (500 clocks) SYNC_DELAY must be at most 146, or
+every other sync edge falls into an open window and is ignored. Events are
+at least 11 frames (352 clocks) apart.
+
+The event takes what it carries in the cutoff clock and goes to the tone
+path as a timed commit at frame b, with commit_host set when it carries a
+host request, and commit_offsets and commit_offset_bank set when it carries
+a validated table. An event that carries neither is still sent and lands,
+so the outbound frame always reports the latest event's frame. A window
+that opens while the synthesis is held in reset, or whose cutoff falls in
+that time, gives no event, and a waiting host request then waits for the
+next window.
+
+The request leaves two clocks after the cutoff (see Tracking unit below),
+while the model hands the event over in the cutoff clock itself. A
+testbench therefore allows the request those two clocks and checks what it
+carries against the cutoff. The request is still on the tone path's ports
+at least 127 control clocks before the landing superframe starts at P=2,
+and 95 at P=3.
+
+The control domain takes its frame grid from the tone path's frame count:
+the clock in which FRAME_COUNT changes to S is clock 4 of frame S. It
+accepts the grid once two changes one superframe apart agree, and follows a
+change that misses the grid by more than one clock. After a reference loss
+the grid is set by the restart instead, with frame 0 starting 64 clocks after
+the first synchronized sync edge (see Reference loss). The loops start
+afresh in that first clock of frame 0: every i is cleared, the filling side
+and the validated table are dropped, and no tone is fading or frozen. An
+inbound frame whose header arrives in that clock or later belongs to the new
+run, and one whose header came earlier is dropped even when its CRC is good.
+For example, a synchronized edge at clock 4102 starts frame 0 at 4166, so a
+header at 4166 opens the first inbound frame of the new run and a header at
+4165 is lost.
+
+Host commits
+~~~~~~~~~~~~
+
+With the sync enabled, a COMMIT write starts the copy of the shadow table
+into the inactive host-table bank at once, and the copier offers the
+request 256 clocks after the write (one tone per two clocks). The request
+counts for the first event whose cutoff comes after the offer. A COMMIT
+during a copy or while an offered request waits restarts the copy and
+replaces the waiting request. From the cutoff that takes a request until
+clock 32b + 128 of its landing frame b, the host bank is in use, so a COMMIT
+in that time starts its copy at 32b + 128. The register file sees the
+commit done at that clock, and the loop settings of the new bank apply to
+headers from clock 32b on.
+
+With the sync disabled, host commits go to the tone path at once as timed or
+immediate commits, as in Tone control, and loop updates stay in the
+validated table. The loop settings then switch at the timed frame, or when
+the tone path reports the landing of an immediate or late commit.
+
+Tracking unit
+~~~~~~~~~~~~~
+
+The module ``tracking`` holds the sync window, the commit events and their
+arbiter, the loop engine and the freeze, all on the control clock, and the
+writer of the status RAM on the synthesis clock. Its ports:
+
+=========================================  =====  ========  ========================================
+Port                                       Dir    Clock     Meaning
+=========================================  =====  ========  ========================================
+flux_sync                                  in     async     flux-ramp sync pin
+sync_enable, sync_delay[15:0],             in     ctrl      SYNC_CONTROL[0], SYNC_DELAY and
+window_length[15:0]                                         WINDOW_LENGTH
+sync_tick, sync_enabled                    out    ctrl      one pulse per synchronized edge (clock
+                                                            e), and sync_enable, for the link
+send                                       out    ctrl      one-clock pulse: send an outbound frame
+loop_write, loop_bank, loop_tone[6:0],     in     ctrl      loop settings from the commit copier,
+loop_kp[15:0], loop_ki[15:0],                               with the host-table write of the same
+loop_limit[26:0], loop_enable,                              tone and bank
+tone_enable
+rx_valid, rx_kind[1:0], rx_index[6:0],     in     ctrl      link events: 0 header, 1 word, 2 good
+rx_value[15:0]                                              CRC, 3 frame dropped
+host_commit_valid, host_commit_timed,      in     ctrl      host request from the copier, a
+host_commit_frame[23:0]                                     one-clock pulse
+host_commit_ready, host_commit_done,       out    ctrl      to the copier, with the meaning that the
+host_commit_active_bank,                                    tone path's ports have for it
+host_commit_late,
+host_commit_landed_frame[31:0],
+host_commit_generation[7:0]
+commit_valid, commit_timed,                out    ctrl      request to the tone path
+commit_frame[23:0], commit_host,
+commit_offsets, commit_offset_bank[1:0]
+commit_ready, commit_active_bank,          in     ctrl      the tone path's answer, and its frame
+commit_landed, commit_done, commit_late,                    count
+commit_landed_frame[31:0],
+commit_generation[7:0], frame_count[31:0]
+target_write, target_bank[1:0],            out    ctrl      offset-target table writes
+target_tone[6:0], target_value[28:0],
+target_updated
+reference_lost                             in     ctrl      synchronized reference loss
+syn_hold                                   out    ctrl      holds the synthesis in reset
+status_late                                out    ctrl      pulse: a frame's status came too late
+status_valid, status_tone[6:0],            in     syn       the tone path's status stream
+status_frame[31:0],
+status_fade[P-1:0][1:0],
+status_switched[P-1:0],
+status_fade_in_end[P-1:0]
+=========================================  =====  ========  ========================================
+
+Its timing, in control clocks, beyond the clock rules above:
+
+=============================================  ==========================================
+Case                                           Timing
+=============================================  ==========================================
+synchronized edge e                            sync_tick is high in clock e
+error word in clock w                          its target_write is high in clock w + 6,
+                                               with target_updated = 0 for a tone whose
+                                               loop does not run
+cutoff in clock c                              commit_valid in clock c + 2 when
+                                               commit_ready is high in clock c + 1, else
+                                               in the clock after commit_ready rises,
+                                               with commit_timed = 1 and commit_frame = b
+host request, sync enabled                     host_commit_ready is high unless a request
+                                               is between its cutoff and its release. A
+                                               loop_write of tone 0 starts a copy and
+                                               cancels a waiting request.
+                                               host_commit_done is high in clock 32b + 128
+host request, sync disabled                    host_commit_ready follows commit_ready.
+                                               The request reaches the tone path in the
+                                               second clock after host_commit_valid, and
+                                               host_commit_done follows commit_done by one
+                                               clock
+outbound frame                                 send is high in clock end + 32, or every 500
+                                               clocks with the sync disabled, the first in
+                                               the 500th clock after the control reset or
+                                               after sync_enable falls
+status of frame f                              must be in the RAM and announced to the
+                                               control side by clock 32(f + 5) + 8. If not,
+                                               status_late is high in clock 32(f + 6) and
+                                               every loop is frozen for headers in frame
+                                               f + 6
+reference loss                                 syn_hold is high while reference_lost is
+                                               high, and after it falls until clock
+                                               e + 64 - SYN_START_CLOCKS of the next
+                                               synchronized edge e. Frame 0 of the new run
+                                               starts at e + 64
+=============================================  ==========================================
+
+SYN_START_CLOCKS (9 at P=2, 14 at P=3) is the number of control clocks from
+the first clock with syn_hold low to the first clock of frame 0 through the
+synthesis reset synchronizer. The grid follows the frame count either way.
+Windows give no event until the grid is first accepted, two superframes after
+the synthesis or the control domain leaves reset.
+
+The loop engine keeps i for both sides in one dual-port RAM (256 words of 28
+bits) and the settings of both host banks in another (256 words of 59 bits).
+The status RAM holds 16 frames of 16 words of 24 bits. The syn side writes a
+frame's words within a few clocks of the status beats, and the control side
+reads frame f during frame f + 5, while the writer reuses those words only 16
+frames after f. Bank reuse of the offset-target table is safe by order: a
+bank given to an event is written again only after a later event has landed.
+
+The integrator and settings RAMs are never cleared. A run flag per tone and
+settings bank, written with the settings and cleared by the control reset,
+gates every loop, and a tone's i reads as zero until a validated frame has
+written it. The unit therefore behaves the same whatever the RAMs held at
+power-up, and after a control reset no loop runs until a host commit has
+copied its settings again.
 
 Demodulator link
 ----------------
 
 Each direction has three LVDS data pairs and a forwarded clock at 125 MHz,
 double data rate, which carries one 6-bit symbol per clock. Lane 2 carries
-bits 5 and 4 (rising edge first), lane 1 bits 3 and 2, lane 0 bits 1 and 0.
-Symbols form a bit stream, most significant bit first. The transmitter sends
-the clock from the 90 degree PLL output, so the edge sits in the middle of
-the data eye.
+bits 5 and 4 of the symbol, lane 1 bits 3 and 2 and lane 0 bits 1 and 0, the
+higher bit of each pair on the rising edge. Symbols form a bit stream with
+bit 5 first. The transmitter sends the clock from the 90 degree PLL output
+through an ODDRX1F, so the edge sits in the middle of the data eye, and the
+receiver captures each lane with an IDDRX1F on the forwarded clock.
+
+Frames
+~~~~~~
 
 Between frames the line carries the idle symbol 0x15. A frame is a 32-bit
-start marker 0x1ACFFC1D, a 32-bit header, the payload and a 32-bit CRC, then
-idle bits to the next symbol boundary.
+start marker 0x1ACFFC1D, a 32-bit header, the payload and a 32-bit CRC, each
+sent most significant bit first. An inbound frame may begin at any bit of a
+symbol, and an outbound frame always begins at bit 5. The bits of a symbol
+that lie before the marker or after the CRC are those of the idle symbol in
+the same positions.
 
 =========  ==================================================================
 Field      Contents
 =========  ==================================================================
 header     [31:16] frame count, [15:8] type (1 error words, 2 frequencies),
            [7:0] number of words (128)
-payload    inbound: 128 error words of 16 bits (2,144 bits with framing,
-           2.86 us); outbound: 128 applied frequencies of 32 bits (4,192
-           bits, 5.59 us)
+payload    inbound: 128 error words of 16 bits, 2,144 bits in all, which
+           take 358 or 359 symbols (2.86 us); outbound: 128 applied
+           frequencies of 32 bits, 4,192 bits in 699 symbols (5.59 us)
 CRC        CRC-32 with polynomial 0x04C11DB7, initial value 0xFFFFFFFF,
            final inversion, not reflected, over header and payload
 =========  ==================================================================
 
-Alignment. After a reset or a loss, the receiver needs 64 consecutive idle
-symbols before it accepts a marker. It also finds the half-clock offset of
-the double-data-rate capture there, because 0x15 read one edge late is 0x2A.
-Any symbol between frames that is neither idle nor the start of a marker
-drops alignment, discards the frame in progress and is counted.
+For example, an outbound frame for frame 153 starts with the symbols 0x06
+0x2C 0x3F 0x3C 0x07 0x10 0x02 0x19, and its last symbol holds the last four
+CRC bits followed by the idle bits 0 and 1.
 
-Loss. The link is lost when the forwarded clock stops for 1 us, seen through a
-toggle synchronizer, or when no good frame arrives in four flux-ramp periods
-while the sync runs (64 us with the sync off). Frames are dropped from the
-loss until 256 control clocks after the link is back. A lost link holds every tone at
-its applied frequency, and the hold is phase-continuous because the tones
-keep running.
+Receiver
+~~~~~~~~
 
-Outbound frames. Exactly one frame leaves per flux-ramp period, 32 control
-clocks after the window closes, also when the inbound frame was discarded. Its
-header carries the low 16 bits of the frame number of the latest commit and
-its payload every tone's applied frequency after that commit. With the sync
-off a frame leaves every 8 us.
+Alignment. After link_rx_rst, and after the forwarded clock has stopped, the
+receiver needs 64 consecutive symbols that read 0x15, or 64 that read 0x2A,
+with each lane's rising and falling bit of one clock taken as a pair. 0x2A
+means that the capture is one edge late, and from then on a symbol is made of
+each lane's falling bit of one clock followed by its rising bit of the next.
+The symbol after the 64th can start a frame.
+
+Framing. Between frames, a symbol other than 0x15 must contain the first bit
+of a marker. The receiver looks at that symbol and the six after it and takes
+the smallest k (0 to 5) for which the marker begins k bits after bit 5 with
+the k bits in front of it equal to those of 0x15. If there is no such k,
+alignment is lost. The header must then read 0x0180 in bits [15:0] (type 1,
+128 words), or alignment is lost as well. Nothing else is checked inside a
+frame. After the CRC the rest of its symbol is ignored and the next symbol is
+between frames, so a marker may follow without idle symbols. Alignment lost
+in either of these ways is counted, and the receiver waits for 64 idle
+symbols again.
+
+Note that a frame cut short on the line is only noticed at its CRC. If the
+sender stops after word 60 and later sends a new frame, the receiver takes
+the new frame's bits as the rest of the old one, the CRC fails, and the new
+frame's remaining bits then arrive between frames and cost the alignment, so
+both frames are lost.
+
+Loss. The forwarded clock is divided by 16 in its own domain, without a
+reset, and the divided level reaches ctrl through a two-flop synchronizer.
+When that level has not changed for 64 control clocks (1.02 us) the clock is
+stopped. It is back at the next change, and the receiver is held unaligned
+for another 16 control clocks so that it realigns on the restarted line. The
+link is silent when no frame has passed its CRC (whether it was passed on or
+not) by the fourth sync_tick while sync_enabled is set, or for 4000 control
+clocks (64 us) while it is clear. Both counts restart at every frame that
+passes its CRC, at a ctrl reset and when a stopped clock comes back, so
+silence ends with the next frame that passes. link_up is 0 while the clock is
+stopped or the link is silent. A frame that passes its CRC goes on to the
+loops only if link_up has been 1 for the last 256 control clocks, and is
+dropped otherwise. After a ctrl reset the link counts as up and past those
+256 clocks. A lost link holds every tone at its applied frequency, and the
+hold is phase-continuous because the tones keep running.
+
+Events. The control domain receives one event per clock at most, in arrival
+order.
+
+=======  ===============================  ===========  ======================
+rx_kind  Event                            rx_index     rx_value
+=======  ===============================  ===========  ======================
+0        header accepted                  0            frame count
+1        error word                       word, 0-127  the word
+2        CRC passed and link up           0            0
+3        frame dropped                    0            1 CRC failed, 2 link
+                                                       down or back for less
+                                                       than 256 clocks,
+                                                       3 truncated
+=======  ===============================  ===========  ======================
+
+Every frame that gave a kind 0 ends with exactly one kind 2 or 3, and no
+event comes outside such a frame. A frame is truncated when it is still open
+256 control clocks after its header, when the clock is found stopped or
+link_rx is seen in reset while it is open, or when another header arrives
+before its end. The ctrl side then closes it at once and discards the late
+words and CRC result of that frame. The kind 2 or 3 of a complete frame
+comes 7 to 8 control clocks (about 120 ns) after the end of the frame's last
+symbol at the pins.
+
+=================  ===========================================================
+Counter            Counts
+=================  ===========================================================
+crc_errors         frames whose CRC failed, whether the link was up or not
+align_lost         alignment lost on a symbol between frames or on a header,
+                   not on a reset or a stopped clock
+frames_good        kind 2 events
+=================  ===========================================================
+
+The counters are 32 bits wide, wrap and are cleared by a ctrl reset. A clear
+pulse (clear_crc_errors, clear_align_lost) in the clock of a count leaves
+the counter at 1.
+
+Crossing. The link_rx side writes its events (header, word, CRC result and
+alignment lost) into a 16-entry gray-coded dual-clock FIFO in LUT RAM, whose
+pointers are never reset. The ctrl side reads one entry per clock and skips a
+clock only when it closes a frame by itself, at most once per frame. Events
+come at most once per 16-bit unit, three per eight link_rx clocks or 0.75 per
+control clock, so the FIFO holds only what is written while the write
+pointer passes its synchronizer and decoder (four control clocks, at most
+four events) and never fills. The write side also checks this in
+simulation. While ctrl is in reset the writer drops events, and while either
+side is in reset the reader drains the FIFO.
+
+Transmitter
+~~~~~~~~~~~
+
+The syn side fills a frequency buffer from the tone path's status stream. At
+tone 0 of a superframe in which status_landed is set for some engine, the
+last such engine e gives the landing frame S + e, and every beat of that
+superframe stores status_freq[e] for its tone. The landing is published two
+syn clocks after the beat of tone 127. A landing whose superframe is cut by a
+syn reset is not published, and before the first landing after
+configuration the frame number and every word are 0. The buffer is one block
+RAM with four banks of 128 words. A new landing goes into a bank that is
+neither published, granted to the transmitter nor still being stored by the
+previous landing, so a frame never mixes two landings and the writer never
+waits.
+
+A send pulse asks for one frame. It crosses into link_tx as a toggle, and the
+transmitter then raises a request to syn and receives the published bank and
+its frame number on a held bus with the grant. The bank stays granted until
+the frame has been read and the request has fallen. The frame carries the
+landing that was published when the request reached syn, with the low 16
+bits of S + e in its header and the 128 frequencies in tone order. On an idle
+line the first symbol is at the pins about 12 link_tx clocks (100 ns) after
+the pulse, depending on the phase of the synchronizers. A pulse during a
+frame waits for the end of that frame, and further pulses meanwhile merge
+with it. With the sync enabled, tracking sends at least 194 control clocks
+after the start of the landing frame (see Sync window and commit events),
+which leaves room for the landing's whole superframe of status beats at
+either P. With the sync off, a frame sent less than a superframe and the
+status latency after a landing may still carry the landing before it.
+
+Ports
+~~~~~
+
+=======================  =========  ==========================================
+link_receive port        Clock      Use
+=======================  =========  ==========================================
+link_rx_clk              --         forwarded clock pin (PCLKT3_1)
+link_rx_data[2:0]        link_rx    data pins
+link_rx_rst              link_rx    domain reset
+ctrl_clk, ctrl_rst       --         control clock and its domain reset
+rx_valid, rx_kind,       ctrl       events (table above)
+rx_index, rx_value
+link_aligned, link_up    ctrl       LINK_STATUS levels
+crc_errors, align_lost,  ctrl       counters
+frames_good
+clear_crc_errors,        ctrl       counter clear pulses
+clear_align_lost
+sync_enabled, sync_tick  ctrl       SYNC_CONTROL[0] and one pulse per
+                                    synchronized sync edge
+=======================  =========  ==========================================
+
+=======================  =========  ==========================================
+link_transmit port       Clock      Use
+=======================  =========  ==========================================
+syn_clk, syn_rst         --         synthesis clock and its domain reset
+status_valid,            syn        status stream of the tone path, one beat
+status_tone,                        per clock in tone order
+status_frame,
+status_landed[P-1:0],
+status_freq[P-1:0]
+ctrl_clk, ctrl_rst       --         control clock and its domain reset
+send                     ctrl       pulse, one frame
+link_tx_clock,           --         link_tx clock and its 90 degree copy
+link_tx_clock_shifted
+link_tx_rst              link_tx    domain reset
+link_tx_clk,             link_tx    forwarded clock and data pins
+link_tx_data[2:0]
+=======================  =========  ==========================================
+
+Domain resets
+~~~~~~~~~~~~~
+
+A link_rx reset alone drops alignment without counting it, and the ctrl side
+closes an open frame with kind 3. A link_tx reset alone sends idle symbols
+while it lasts, cuts off a frame on the line, drops a waiting send and
+releases the grant. A ctrl reset alone clears the counters, and events and
+sends are ignored while it lasts. The rest of a frame that was open then has
+no header and is ignored. A syn reset alone keeps the published landing, so
+frames sent while syn is held after a reference loss still carry it.
 
 Single-tone mode
 ----------------
@@ -741,37 +1180,199 @@ and advances by F per sample. With a and b formed as for a tone and (C1, S1),
    I = sat14((a * C1 + 2^18) >> 19)      Q = sat14((b * S2 + 2^18) >> 19)
 
 so A = 65535 with no correction is full scale. The output gain does not
-apply. The comb keeps running underneath, so switching back restores it with
-its phases intact.
+apply. A sample in which I or Q was limited raises its clip flag. The comb
+keeps running underneath, so switching back restores it with its phases
+intact.
+
+The settings of one DAC slow clock hold for both of its samples, so the pair
+of a clock sits at phases phi and phi + F, and the next clock starts at
+phi + 2F. The words of a clock leave the generator 16 DAC slow clocks after
+its settings and enable entered (SINGLE_LATENCY in the RTL). While enable is
+low, and in reset, the generator sends zero words with no clip flag.
+
+Each sample needs a cosine at phi and a sine at phi + delta, and each of
+these four lookups interpolates only the one table value its quadrant asks
+for (c1 for the cosine in quadrants 0 and 2 and for the sine in quadrants 1
+and 3, s1 otherwise). The four interpolation products are built in LUTs,
+because the grade-7 build is short of multipliers. The four amplitude
+products and the product A * gamma, from which a and b are formed, use five
+MULT18X18D. Every lookup reads both Q[i] and Q[2047 - i], so the four
+lookups take four copies of the quarter-wave table in eight block RAMs.
 
 Reference loss
 --------------
 
-A divide-by-16 toggle on the reference clock itself is synchronized into the
-osc domain, which runs from OSCG (DIV 8, about 38 MHz) and so does not depend
-on the reference. When no toggle arrives for 64 osc clocks (under 2 us even
-at the oscillator's slow limit) the reference is declared lost. The output
-stage is muted through a two-flop synchronizer within three more DAC slow
-clocks, far inside the specification's 10 us, and the synthesis domain is
-held in reset. This assumes the PLL keeps clocking while it drifts, which
-holds for the first tens of microseconds after the reference stops. When the
-PLL has relocked, the synthesis reset is released at the first flux-ramp sync
-edge, and frame 0 starts 64 control clocks after that edge leaves the
-synchronizer, whatever SYNC_CONTROL says. The comb restarts from its
-programmed initial phases, and every loop is cleared.
-The output stays muted until the filter is live at output frame 11.
+We watch the 125 MHz reference from the osc domain, which runs from OSCG
+(310 MHz divided by 8, about 38 MHz) and does not depend on it. A
+free-running divide-by-16 counter on the reference pin gives a toggle with an
+edge every 64 ns, which reaches osc through a two-flop synchronizer. The
+reference is declared lost when no toggle edge arrives for 64 osc clocks
+(1.7 us at the nominal rate). It counts as present again once edges have
+come for 64 osc clocks with no gap of 8 osc clocks or more, and the lost
+level (reference_lost) also stays high while either PLL reports no lock. The
+osc domain itself is reset only by configuration, so the monitor and the
+mute never depend on a PLL clock.
+
+On a loss three things happen:
+
+* the mute is raised three osc clocks later and clears the words in front of
+  the DAC gearing (see DAC gearing), so mid-scale reaches the pins about
+  2 us after the last reference edge, well inside the specification's 10 us;
+* the synthesis domain is held in reset, asynchronously;
+* the gearing sequence stops the DAC clock with the DAC at mid-scale and
+  keeps dac_slow in reset for as long as the reference is lost.
+
+The control, Ethernet and link domains keep running, so the registers, the
+tables and the link counters survive a loss. The control domain sees
+reference_lost through a two-flop synchronizer.
+
+When the reference is present and both PLLs are locked, reference_lost falls
+and the gearing restarts the DAC clock with mid-scale words. The synthesis
+domain stays in reset until the tracking unit lowers its hold (syn_hold), and
+its reset synchronizer releases syn_rst 19 synthesis clocks later (one more
+or less, because syn_hold comes from the control clock). The tracking unit
+raises the hold as soon as it sees the loss, and lowers it at the first
+flux-ramp sync edge after relock so that frame 0 starts 64 control clocks
+after that edge leaves the synchronizer, whatever SYNC_CONTROL says. The
+comb restarts from its programmed initial phases, every loop is cleared, and
+the output stays muted until the filter is live at output frame 11.
+
+We assume that the PLL keeps clocking while the reference is away, drifting
+towards the slow end of its VCO range because its charge pump sees only
+feedback edges, and that its outputs never give a runt pulse. If the outputs
+stop altogether instead, the DAC clock stops with them before the mute can
+reach the pins, and the DAC keeps the last comb word it latched. That is a
+constant level until the clocks return and no burst, because the DAC gets no
+clock edge. The control, Ethernet and link domains then pause with their
+clocks, and the restart after relock is the same as above.
+
+Checks
+~~~~~~
+
+The ECP5 model testbench (``make tb-ecp5``) runs the clocking and the output
+stage on the primitive models at P=2 and P=3, and once with the PLL outputs
+stopping. It sends the test ramp and requires at the pins:
+
+=============================================  =================================
+Check                                          Limit
+=============================================  =================================
+every captured pair                            mid-scale, or a ramp sample with
+                                               Q = ~I one above the sample before
+mute after the reference stops                 within 2.5 us
+ramp after a dac_slow reset request            ends within 200 ns
+DAC clock phases                               never shorter than 1.9 ns
+syn_rst after syn_hold falls                   17.5 to 21 synthesis clocks
+control domain                                 not reset by the loss or the
+                                               relock
+=============================================  =================================
 
 Snapshots
 ---------
 
 One 16K x 36-bit capture buffer can record the tone point (u of a chosen range
 of tones, every frame), the bin point (Xs of every bin with the frame's
-exponent e, every frame) or the
-DAC point (the output words). A capture starts on a software, sync,
-CRC-error or clip trigger after it has been armed, fills the buffer and
-stops. The buffer is a dual-clock block RAM written in the synthesis or DAC
-slow domain and read over Ethernet only after the synchronized done flag.
-Arming during a capture aborts it and starts over.
+exponent e, every frame) or the DAC point (the output words). A capture is
+armed by a write to SNAP_CONTROL, starts on a software, sync, CRC-error or
+clip trigger, fills the buffer and stops. The host then reads the entries
+through SNAP_DATA.
+
+The buffer is 32 block RAMs of 512 x 36, each with its own write port on the
+synthesis clock and a read port on the control clock. The control domain
+arms the capture, judges the trigger and then raises a level (go) with the
+point and tone range held beside it. The synthesis domain answers with its
+own level (active), writes the buffer and raises done. Both levels cross
+through two-flop synchronizers, and go only falls after active has risen, so
+neither side misses a change. The buffer is read only while the synchronized
+done flag is high. DAC words reach the synthesis domain through a gray-coded
+FIFO of 16 entries, each holding the four samples of two DAC slow clocks.
+
+Entries
+~~~~~~~
+
+The first captured frame F0 is the first frame of the first superframe that
+reaches the tap after the trigger, so F0 is a multiple of P. SNAP_FRAME
+reports it. Frame numbers count from the synthesis reset, as everywhere in
+this document.
+
+=====  ===================================================================
+Point  Contents of entry n
+=====  ===================================================================
+tone   With c tones from tone f on and stride s = c rounded up to an odd
+       number, entry j*s + i (0 <= i < c) holds u of tone f + i in frame
+       F0 + j. The capture holds floor(16384 / s) frames.
+bin    Entry 256j + 2k holds Xs[k] and entry 256j + 2k + 1 holds
+       Xs[k + 128] of frame F0 + j, for 64 frames. The frame's exponent e
+       is read with every entry of the frame.
+DAC    Entry n holds the I and Q words of the n-th sample of the capture,
+       as sent on the pins, for 16384 samples.
+=====  ===================================================================
+
+The tone range is c = SNAP_SELECT count, taken as 1 when it is 0 and cut
+at tone 127. The u of a tone is the u of its home-bin part plus the u of its
+other-bin part while it crosses, which is the whole u in ordinary and
+crossing frames, the weighted u in fade frames and 0 for a tone that is not
+running. For an even c, entry j*s + c of each frame is not written and keeps
+what it held.
+
+For example, with first tone 10 and count 4, c = 4 and s = 5. If the
+trigger gives F0 = 600, entries 0 to 3 hold tones 10 to 13 of frame 600,
+entry 4 is not written, entries 5 to 8 hold frame 601, and so on for 3276
+frames (16380 entries). Tone 12 of frame 1000 is entry 400 * 5 + 2 = 2002,
+read at words 0x10FA4 and 0x10FA5.
+
+``model/snapshot.py`` gives the expected entries of each point from the
+model's recorded tone beats, Xs and exponents, or DAC words, so that a
+testbench can compare a capture with the model.
+
+Triggers
+~~~~~~~~
+
+=========  ===============================================================
+Trigger    Fires on
+=========  ===============================================================
+software   at once, in the clock after the arm
+sync       the first synchronized sync edge after the arm
+CRC error  an increment of LINK_CRC_ERRORS (a clear is not a trigger)
+clip       an increment of CLIP_COUNT (a clear is not a trigger)
+=========  ===============================================================
+
+A trigger that comes while a capture runs or is done is ignored. The DAC
+point starts with the words that are in the FIFO when the capture begins, so
+its first samples may precede the trigger by up to 64 samples.
+
+Buffer layout
+~~~~~~~~~~~~~
+
+Up to 2P entries arrive in one synthesis clock, and each of them must go to
+a different block RAM. Block b takes its writes from lane b mod 8, and the
+entries of one clock always fall in different lanes.
+
+=====  ===========================  ===========================================
+Point  Block and row of entry n     Why the entries of a clock never meet
+=====  ===========================  ===========================================
+tone   n mod 32, n / 32             the P entries are n, n + s and n + 2s, and
+                                    s is odd, so they differ modulo 8
+bin    {j[3:0], h}, {j[5:4], k}     the 2P entries are frames j to j + P - 1
+                                    with h = 0 and 1, so j[1:0] and h differ
+DAC    n mod 32, n / 32             the four entries are n to n + 3 with n a
+                                    multiple of 4
+=====  ===========================  ===========================================
+
+Here n = 256j + 2k + h at the bin point. The unit's simulation assertion
+checks that no two entries of a clock share a lane.
+
+Special cases
+~~~~~~~~~~~~~
+
+Arming during a capture, or after one, stops it and arms again with the new
+settings, and the old contents are lost. An abort stops the capture and
+leaves nothing armed. A reset of the synthesis domain during a capture, or
+after one has finished, starts the capture again from the first superframe
+after the reset, and SNAP_STATUS shows capturing until it is done again. A
+ctrl reset stops any capture. A reset of the DAC slow domain during a DAC
+capture leaves a gap in the samples. Because the buffer is written on the
+synthesis clock, a DAC capture also waits while the synthesis domain is held
+in reset after a reference loss.
 
 Resets
 ------
@@ -789,21 +1390,34 @@ syn           Frame counter to 0 and every tone restarts from the active host
               COMMIT_FRAME and the generation report that second landing. Output muted until
               output frame 11. A commit request that arrives during the reset
               waits and is handled after it, a timed one that has become late
-              as immediate.
-dac_slow      FIFO emptied and refilled to half, output mid-scale meanwhile,
-              clip counter cleared. The comb continues underneath, so only
-              the latency of the DAC words changes.
+              as immediate. A snapshot capture in progress or done starts
+              again after the reset.
+dac_slow      The gearing start-up sequence runs, so the DAC clock stops for
+              about 0.3 us. FIFO emptied and refilled to half, output
+              mid-scale meanwhile, clip counter cleared. The comb continues
+              underneath, so only the latency of the DAC words changes. A
+              DAC snapshot continues with a gap.
 ctrl          Registers return to their reset values and are sent to the
               output stage, so gain, mode and format return to theirs. The
               shadow table reads as zero at once (a written flag per tone is
               cleared, with no sweep). The synthesis keeps the active tables
               and runs on. Ethernet requests get status 4 meanwhile, and a
               block during which the reset came gets status 4 with no data.
+              Any snapshot capture stops and the snapshot registers return
+              to 0. The tracking unit clears every loop, forgets a waiting
+              host request and makes no event until its frame grid is
+              accepted again (two superframes).
 eth           MAC, ARP and UDP state cleared. A register access already passed
               to ctrl completes there, but its reply is lost.
 rgmii_rx      The frame being received is dropped.
-osc           The reference monitor restarts and holds the mute until it has
-              seen the reference for 64 osc clocks.
+link_rx       Alignment is dropped without counting, and ctrl closes an open
+              inbound frame as dropped.
+link_tx       Idle symbols while in reset. A frame on the line is cut off and
+              a waiting send is dropped.
+osc           Reset only by configuration. An osc reset alone restarts the
+              reference monitor, which holds the mute until it has seen the
+              reference for 64 osc clocks, restarts the gearing and holds syn
+              until the tracking unit releases it. ctrl runs on.
 ============  ================================================================
 
 A register access in the first clock after a domain's reset ends is accepted
@@ -825,15 +1439,40 @@ syn to ctrl, frame        gray-coded counter
 ctrl to dac_slow          request-acknowledge handshake on a held bus
 dac_slow to ctrl, clips   gray-coded counter
 syn to dac_slow           gray-coded dual-clock FIFO of samples
-link_rx to ctrl           dual-clock block RAM word buffers, read after a
-                          synchronized validated flag (not built)
-ctrl to link_tx           dual-clock block RAM of frequencies, read after a
-                          synchronized start flag (not built)
-syn to ctrl, status       dual-clock block RAM, double-buffered per superframe
-                          (not built)
-syn, dac_slow to eth      snapshot buffer, read after a synchronized done flag
-                          (not built)
-osc to every domain       two-flop synchronizer on the mute and reset levels
+link_rx to ctrl, events   gray-coded dual-clock FIFO of 16 entries in LUT
+                          RAM, pointers never reset
+link_rx to ctrl, levels   two-flop synchronizers on aligned, the link_rx
+                          reset and the link_rx_clk/16 toggle
+ctrl to link_rx           two-flop synchronizers on the realign level and the
+                          ctrl reset
+ctrl to link_tx, send     toggle through a two-flop synchronizer
+syn and link_tx,          request-acknowledge on a held bus (bank, frame
+frequencies               number) and a dual-clock block RAM of four banks,
+                          read only while granted
+syn to ctrl, status       dual-clock block RAM of 16 frames, read after the
+                          number of the last complete frame, passed on a held
+                          bus with a toggle handshake, shows the frame
+                          complete; a read is dropped when the writer is more
+                          than 12 frames ahead
+ctrl to syn, offset       dual-clock block RAM of four banks, read only in the
+targets                   landing superframe of the request that names the
+                          bank; a bank is rewritten only after a later request
+                          has landed
+ctrl to syn, snapshot     two-flop synchronizer on go, with point and tone
+                          range held while go is high
+syn to ctrl, snapshot     two-flop synchronizers on active and done; buffer,
+                          entry count, first frame and exponents read only
+                          while the synchronized done flag is high
+dac_slow to syn,          gray-coded dual-clock FIFO of 16 entries of four
+snapshot                  samples
+ref_clk to osc            divide-by-16 toggle through a two-flop synchronizer
+osc to dac_slow, mute     asynchronous clear of the output register, release
+                          through two flops
+osc to the gearing        STOP resynchronized in ECLKSYNCB; CLKDIVF and ODDRX2F
+                          resets change only while the edge clocks are stopped
+osc to every domain       reset synchronizers on the domain resets
+osc to ctrl, loss         two-flop synchronizer
+ctrl to syn, hold         level into the syn reset synchronizer
 flux_sync to ctrl         two-flop synchronizer
 ========================  ===================================================
 
@@ -847,14 +1486,14 @@ first clock of the superframe that holds the commit frame:
 ======================================  ==========  ===========================
 Step                                    Clocks      Source
 ======================================  ==========  ===========================
-tone path, state read to u and v        30          22 + 4P
+tone path, state read to u and v        31          23 + 4P
 bin assembler, first beat to read-out   138         Bin assembler
 inverse FFT                             174         Inverse FFT
 filter, last input beat to output       84 + 128    Polyphase filter, one
                                                     superframe of input
 group delay of the prototype            384         768 samples at 2 per clock
 sample FIFO, output stage and gearing   about 16    half-full FIFO start
-total                                   about 954   7.6 us
+total                                   about 955   7.6 us
 ======================================  ==========  ===========================
 
 The transition of a step is centred on the DAC about 7.6 us after the start
@@ -864,40 +1503,38 @@ been measured on the top-level testbench. At P = 3 the same steps take a
 different number of 12 ns clocks, and equalizing the two grades is left to
 the grade-7 build.
 
-At 125 kHz flux-ramp frames (8 us) the delay from a measured frame to the
-resonator follows from these figures. Take t0 as the end of flux-ramp frame n,
-which is also the sync edge of frame n + 1, and SYNC_DELAY = 80 clocks, near
-the largest that 125 kHz allows:
+At 125 kHz flux-ramp frames (8 us, 500 control clocks) the delay from a
+measured frame to the resonator follows from these figures and the clock
+rules of Sync window and commit events. Take t0 as the pin edge of the sync
+that ends flux-ramp frame n, assume that the demodulator starts its inbound
+frame for frame n at t0, and take SYNC_DELAY = 0. The rows marked model are
+what ``model/control.py`` gives for every frame phase, and the last row adds
+the stated unit latencies above:
 
-==============================================  ===============
-Event                                           Time after t0
-==============================================  ===============
-inbound frame for frame n complete, CRC passed  2.86 us
-loop update in the staged table (130 clocks)    4.94 us
-window of frame n + 1 opens, its cutoff          1.31 us, too early
-window of frame n + 2 opens                     9.31 us
-cutoff and commit frame (guard 3.07 us)         about 12.4 us
-centre of the step at the DAC                   about 20 us
-==============================================  ===============
+==============================================  ======================  ======
+Event                                           Time after t0 (clocks)  Source
+==============================================  ======================  ======
+inbound frame for frame n complete, CRC event   2.86 us (179)           model
+validated table ready for a cutoff              2.99 us (187)           model
+cutoff of the window after t0, too early        0.03 to 0.53 us         model
+                                                (2 to 33)
+window after the next edge opens                8.03 us (502)           model
+its cutoff                                      8.03 to 8.53 us         model
+                                                (502 to 533)
+commit frame starts                             10.61 to 11.10 us       model
+                                                (663 to 694)
+centre of the step at the DAC, P = 2            18.2 to 18.7 us         units
+==============================================  ======================  ======
 
 A correction measured in frame n therefore reaches the resonator in frame
-n + 3, two and a half flux-ramp frames later, because the shortest window
-takes most of a period and the update misses the window that follows its
-own frame. The sync delay absorbs the fixed part of the delay at the
-demodulator.
-
-This misses the requirement that an error word takes effect within one
-flux-ramp frame: at 125 kHz the commit lands about 9.5 us after the CRC. The
-requirement is kept and the miss is listed. The sum that must fit in 8 us is
-the inbound frame (2.86 us), the loop update (2.08 us) and the guard on both
-sides of the commit frame (2 x 3.07 us). Updating the loops as the words
-arrive and using the measured guard of 5.01 frames (2.56 us) instead of six
-would bring it to 7.98 us, which is not yet done.
-
-Not yet built
--------------
-
-The demodulator link, tracking loops, sync window, snapshots, single-tone
-generator and reference monitor are specified above but not built. Their pins
-exist at the top level, driven to a safe idle state, and the README lists
-them.
+n + 3, because the window after t0 has cut off before the frame is
+validated. The commit lands 484 to 515 clocks (7.74 to 8.24 us) after the
+CRC event, depending on where the cutoff falls in its frame. This meets the
+requirement that an error word takes effect within one flux-ramp frame when
+the cutoff lies at most 16 clocks after the window opens, and misses it by
+up to 0.24 us otherwise. The requirement is kept and the miss is listed. The
+commit lands 502 + p + 161 clocks after t0, with p the cutoff's phase in its
+frame (0 to 31), and the inbound frame with its validation takes 187 of
+them. Note that the delay from the end of the
+measured frame to the step at the DAC does not depend on when the
+demodulator sends its frame, while the figure counted from the CRC does.

@@ -66,16 +66,16 @@ BANKS = {
 VCCIO = {"LVDS": "2.5", "LVCMOS25": "2.5", "LVCMOS33": "3.3"}
 LVDS_OUTPUT_BANKS = {2, 3, 6, 7}
 
-# Clock nets after synthesis at P=2, where syn, eth and link_tx share clk_125
+# Clock nets after synthesis at P=2, where syn, eth and link_tx share eth_clk
 CLOCKS = [
     ("PORT", "ref_clk", "125"),
-    ("NET", "clk_250", "250"),
+    ("NET", "clocks.clk_250", "250"),
     ("NET", "dac_edge_clk[0]", "250"),
     ("NET", "dac_edge_clk[1]", "250"),
     ("NET", "dac_slow_clk", "125"),
-    ("NET", "clk_125", "125"),
-    ("NET", "clk_125_shifted", "125"),
-    ("NET", "clk_62m5", "62.5"),
+    ("NET", "eth_clk", "125"),
+    ("NET", "eth_clk90", "125"),
+    ("NET", "ctrl_clk", "62.5"),
     ("NET", "osc_clk", "38.75"),
     ("PORT", "link_rx_clk", "125"),
     ("PORT", "rgmii_rx_clk", "125"),

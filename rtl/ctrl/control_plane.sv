@@ -4,7 +4,8 @@ module control_plane #(
   parameter int P = 2,
   parameter logic [47:0] MAC_ADDRESS = 48'h02_12_34_56_78_9a,
   parameter logic [31:0] IP_ADDRESS  = {8'd192, 8'd0, 8'd2, 8'd10},
-  parameter int PHY_RESET_CYCLES = 625_000  // 10 ms of ctrl_clk
+  parameter int PHY_RESET_CYCLES = 625_000,  // 10 ms of ctrl_clk
+  parameter logic [15:0] WINDOW_MINIMUM = 16'd354
 ) (
   input  logic eth_clk, eth_rst,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -28,6 +29,11 @@ module control_plane #(
   output logic        table_write, table_bank,
   output logic [6:0]  table_tone,
   output comb_pkg::tone_entry_t table_entry,
+  output logic        loop_write, loop_bank,
+  output logic [6:0]  loop_tone,
+  output logic [15:0] loop_kp, loop_ki,
+  output logic [26:0] loop_limit,
+  output logic        loop_enable, tone_enable,
   output logic        commit_valid, commit_timed,
   output logic [23:0] commit_frame,
   input  logic        commit_ready, commit_active_bank, commit_done, commit_late,
@@ -42,7 +48,26 @@ module control_plane #(
   output logic        out_clip_clear,
   input  logic [31:0] out_clip_count,
   input  logic        out_muted,
-  input  logic        pll_locked, reference_present, link_up
+  output logic [31:0] single_freq,
+  output logic [15:0] single_amp,
+  output logic [31:0] single_iq,
+  output logic        sync_enable,
+  output logic [15:0] sync_delay, window_length,
+  output logic        clear_crc_errors, clear_align_lost,
+  input  logic        link_aligned, link_up,
+  input  logic [31:0] crc_errors, align_lost, frames_good,
+  output logic [1:0]  snap_point, snap_trigger,
+  output logic [6:0]  snap_first,
+  output logic [7:0]  snap_count,
+  output logic        snap_arm, snap_abort,
+  input  logic        snap_armed, snap_capturing, snap_done,
+  input  logic [14:0] snap_entries,
+  input  logic [31:0] snap_frame,
+  output logic        snap_read,
+  output logic [14:0] snap_read_address,
+  input  logic        snap_read_done,
+  input  logic [31:0] snap_read_data,
+  input  logic        pll_locked, reference_present
 );
 
   localparam int FIFO_ADDRESS_WIDTH = 12;
@@ -74,7 +99,7 @@ module control_plane #(
   logic [10:0] transmit_length, transmit_address;
   logic [7:0]  transmit_data;
   logic        bus_request, bus_write, bus_acknowledge, bus_ready;
-  logic [12:0] bus_address;
+  logic [16:0] bus_address;
   logic [31:0] bus_write_data, bus_read_data;
 
   packet_engine #(.MAC_ADDRESS(MAC_ADDRESS), .IP_ADDRESS(IP_ADDRESS)) engine (
@@ -93,18 +118,31 @@ module control_plane #(
   );
 
   // registers
-  register_file #(.P(P)) registers (
+  register_file #(.P(P), .WINDOW_MINIMUM(WINDOW_MINIMUM)) registers (
     .ctrl_clk, .ctrl_rst,
     .bus_request, .bus_write, .bus_address, .bus_write_data,
     .bus_acknowledge, .bus_read_data, .bus_ready,
     .table_write, .table_bank, .table_tone, .table_entry,
+    .loop_kp, .loop_ki, .loop_limit, .loop_enable,
     .commit_valid, .commit_timed, .commit_frame,
     .commit_ready, .commit_active_bank, .commit_done, .commit_late,
     .commit_landed_frame, .commit_generation, .frame_count,
     .out_mode, .out_offset_binary, .out_pattern, .out_gain, .out_test_i, .out_test_q,
     .out_clip_clear, .out_clip_count, .out_muted,
-    .pll_locked, .reference_present, .link_up
+    .single_freq, .single_amp, .single_iq,
+    .sync_enable, .sync_delay, .window_length,
+    .clear_crc_errors, .clear_align_lost, .link_aligned, .link_up, .crc_errors, .align_lost, .frames_good,
+    .snap_point, .snap_trigger, .snap_first, .snap_count, .snap_arm, .snap_abort,
+    .snap_armed, .snap_capturing, .snap_done, .snap_entries, .snap_frame,
+    .snap_read, .snap_read_address, .snap_read_done, .snap_read_data,
+    .pll_locked, .reference_present
   );
+
+  // Loop settings travel with the table entry of their tone
+  assign loop_write = table_write;
+  assign loop_bank = table_bank;
+  assign loop_tone = table_tone;
+  assign tone_enable = table_entry.enable;
 
   // PHY reset and management
   logic [$clog2(PHY_RESET_CYCLES + 1)-1:0] phy_reset_count;

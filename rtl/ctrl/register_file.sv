@@ -5,13 +5,14 @@
 // the synchronized request and only while bus_ready is high, which it is not
 // during ctrl_rst.
 module register_file #(
-  parameter int P = 2
+  parameter int P = 2,
+  parameter logic [15:0] WINDOW_MINIMUM = 16'd354   // one frame plus twice the settling guard
 ) (
   input  logic        ctrl_clk, ctrl_rst,
 
   input  logic        bus_request,          // eth domain
   input  logic        bus_write,            // eth domain, held
-  input  logic [12:0] bus_address,          // eth domain, held
+  input  logic [16:0] bus_address,          // eth domain, held
   input  logic [31:0] bus_write_data,       // eth domain, held
   output logic        bus_acknowledge,
   output logic [31:0] bus_read_data,
@@ -20,6 +21,9 @@ module register_file #(
   output logic        table_write, table_bank,
   output logic [6:0]  table_tone,
   output comb_pkg::tone_entry_t table_entry,
+  output logic [15:0] loop_kp, loop_ki,
+  output logic [26:0] loop_limit,
+  output logic        loop_enable,
   output logic        commit_valid, commit_timed,
   output logic [23:0] commit_frame,
   input  logic        commit_ready, commit_active_bank, commit_done, commit_late,
@@ -36,35 +40,72 @@ module register_file #(
   input  logic [31:0] out_clip_count,
   input  logic        out_muted,
 
-  input  logic        pll_locked, reference_present, link_up
+  output logic [31:0] single_freq,
+  output logic [15:0] single_amp,
+  output logic [31:0] single_iq,
+
+  output logic        sync_enable,
+  output logic [15:0] sync_delay, window_length,
+
+  output logic        clear_crc_errors, clear_align_lost,
+  input  logic        link_aligned, link_up,
+  input  logic [31:0] crc_errors, align_lost, frames_good,
+
+  output logic [1:0]  snap_point, snap_trigger,
+  output logic [6:0]  snap_first,
+  output logic [7:0]  snap_count,
+  output logic        snap_arm, snap_abort,
+  input  logic        snap_armed, snap_capturing, snap_done,
+  input  logic [14:0] snap_entries,
+  input  logic [31:0] snap_frame,
+  output logic        snap_read,
+  output logic [14:0] snap_read_address,
+  input  logic        snap_read_done,
+  input  logic [31:0] snap_read_data,
+
+  input  logic        pll_locked, reference_present        // any domain
 );
 
   localparam logic [31:0] ID_VALUE = 32'h434D4253;
   localparam logic [7:0]  MAP_VERSION = 8'd1;
 
-  localparam logic [12:0] ADDRESS_ID = 13'h000;
-  localparam logic [12:0] ADDRESS_BUILD = 13'h001;
-  localparam logic [12:0] ADDRESS_OUT_CONTROL = 13'h002;
-  localparam logic [12:0] ADDRESS_OUT_GAIN = 13'h003;
-  localparam logic [12:0] ADDRESS_TEST_WORD = 13'h004;
-  localparam logic [12:0] ADDRESS_CLIP_COUNT = 13'h005;
-  localparam logic [12:0] ADDRESS_STATUS = 13'h006;
-  localparam logic [12:0] ADDRESS_FRAME_COUNT = 13'h007;
-  localparam logic [12:0] ADDRESS_COMMIT = 13'h008;
-  localparam logic [12:0] ADDRESS_COMMIT_STATUS = 13'h009;
-  localparam logic [12:0] ADDRESS_COMMIT_FRAME = 13'h00A;
-  localparam logic [12:0] ADDRESS_SCRATCH = 13'h00B;
+  localparam logic [16:0] ADDRESS_ID = 17'h00000;
+  localparam logic [16:0] ADDRESS_BUILD = 17'h00001;
+  localparam logic [16:0] ADDRESS_OUT_CONTROL = 17'h00002;
+  localparam logic [16:0] ADDRESS_OUT_GAIN = 17'h00003;
+  localparam logic [16:0] ADDRESS_TEST_WORD = 17'h00004;
+  localparam logic [16:0] ADDRESS_CLIP_COUNT = 17'h00005;
+  localparam logic [16:0] ADDRESS_STATUS = 17'h00006;
+  localparam logic [16:0] ADDRESS_FRAME_COUNT = 17'h00007;
+  localparam logic [16:0] ADDRESS_COMMIT = 17'h00008;
+  localparam logic [16:0] ADDRESS_COMMIT_STATUS = 17'h00009;
+  localparam logic [16:0] ADDRESS_COMMIT_FRAME = 17'h0000A;
+  localparam logic [16:0] ADDRESS_SCRATCH = 17'h0000B;
+  localparam logic [16:0] ADDRESS_SINGLE_FREQ = 17'h00010;
+  localparam logic [16:0] ADDRESS_SINGLE_AMP = 17'h00011;
+  localparam logic [16:0] ADDRESS_SINGLE_IQ = 17'h00012;
+  localparam logic [16:0] ADDRESS_SYNC_CONTROL = 17'h00020;
+  localparam logic [16:0] ADDRESS_SYNC_DELAY = 17'h00021;
+  localparam logic [16:0] ADDRESS_WINDOW_LENGTH = 17'h00022;
+  localparam logic [16:0] ADDRESS_LINK_STATUS = 17'h00030;
+  localparam logic [16:0] ADDRESS_LINK_CRC_ERRORS = 17'h00031;
+  localparam logic [16:0] ADDRESS_LINK_ALIGN_LOST = 17'h00032;
+  localparam logic [16:0] ADDRESS_LINK_FRAMES = 17'h00033;
+  localparam logic [16:0] ADDRESS_SNAP_CONTROL = 17'h00040;
+  localparam logic [16:0] ADDRESS_SNAP_SELECT = 17'h00041;
+  localparam logic [16:0] ADDRESS_SNAP_STATUS = 17'h00042;
+  localparam logic [16:0] ADDRESS_SNAP_FRAME = 17'h00043;
 
   // synchronizers
   logic request_meta, request_sync;
-  logic [2:0] status_meta, status_sync;
+  logic [1:0] status_meta, status_sync;
 
   // The request synchronizer is left out of reset so that a request still
   // high when ctrl_rst ends is seen as high and not taken for a new one.
   always_ff @(posedge ctrl_clk) begin
     request_meta <= bus_request;
     request_sync <= request_meta;
-    status_meta <= {link_up, reference_present, pll_locked};
+    status_meta <= {reference_present, pll_locked};
     status_sync <= status_meta;
   end
 
@@ -76,10 +117,11 @@ module register_file #(
 
   // shadow table
   logic        field_write, field_read, field_read_done, commit_request, commit_busy;
+  logic        reading_snapshot;
   logic [31:0] field_read_data;
   // The captured request and the read data have no reset, so that nothing
   // on either side of the held bus changes while the other side samples it.
-  logic [12:0] address;
+  logic [16:0] address;
   logic        write;
   logic [31:0] write_data;
 
@@ -92,7 +134,8 @@ module register_file #(
     .commit_busy,
     .table_write, .table_bank, .table_tone, .table_entry,
     .commit_valid, .commit_timed, .commit_frame,
-    .commit_ready, .commit_active_bank, .commit_done
+    .commit_ready, .commit_active_bank, .commit_done,
+    .loop_kp, .loop_ki, .loop_limit, .loop_enable
   );
 
   // register read mux
@@ -106,24 +149,42 @@ module register_file #(
       ADDRESS_OUT_GAIN:      register_value <= {16'd0, out_gain};
       ADDRESS_TEST_WORD:     register_value <= {2'd0, out_test_q, 2'd0, out_test_i};
       ADDRESS_CLIP_COUNT:    register_value <= out_clip_count;
-      ADDRESS_STATUS:        register_value <= {28'd0, status_sync[2], out_muted, status_sync[1:0]};
+      ADDRESS_STATUS:        register_value <= {28'd0, link_up, out_muted, status_sync};
       ADDRESS_FRAME_COUNT:   register_value <= frame_count;
       ADDRESS_COMMIT_STATUS: register_value <= {16'd0, commit_generation, 6'd0, commit_late, commit_busy};
       ADDRESS_COMMIT_FRAME:  register_value <= commit_landed_frame;
       ADDRESS_SCRATCH:       register_value <= scratch;
+      ADDRESS_SINGLE_FREQ:   register_value <= single_freq;
+      ADDRESS_SINGLE_AMP:    register_value <= {16'd0, single_amp};
+      ADDRESS_SINGLE_IQ:     register_value <= single_iq;
+      ADDRESS_SYNC_CONTROL:  register_value <= {31'd0, sync_enable};
+      ADDRESS_SYNC_DELAY:    register_value <= {16'd0, sync_delay};
+      ADDRESS_WINDOW_LENGTH: register_value <= {16'd0, window_length};
+      ADDRESS_LINK_STATUS:   register_value <= {30'd0, link_up, link_aligned};
+      ADDRESS_LINK_CRC_ERRORS: register_value <= crc_errors;
+      ADDRESS_LINK_ALIGN_LOST: register_value <= align_lost;
+      ADDRESS_LINK_FRAMES:   register_value <= frames_good;
+      ADDRESS_SNAP_CONTROL:  register_value <= {26'd0, snap_trigger, 2'd0, snap_point};
+      ADDRESS_SNAP_SELECT:   register_value <= {16'd0, snap_count, 1'b0, snap_first};
+      ADDRESS_SNAP_STATUS:   register_value <= {1'b0, snap_entries, 13'd0, snap_capturing, snap_done, snap_armed};
+      ADDRESS_SNAP_FRAME:    register_value <= snap_frame;
       default:               register_value <= '0;
     endcase
-    if (address[12])
-      register_value <= '0;
   end
 
   // bus handshake
-  wire tone_space = address[12];
-  wire tone_field = address[2:0] <= 3'd4;
+  wire tone_space = address[16:12] == 5'b00001;
+  wire tone_field = address[2:0] != 3'd7;
+  wire snap_space = address[16];
 
   assign field_write = state == ACCESS && tone_space && tone_field && write;
   assign field_read = state == ACCESS && tone_space && tone_field && !write;
-  assign commit_request = state == ACCESS && !tone_space && write && address == ADDRESS_COMMIT;
+  assign commit_request = state == ACCESS && write && address == ADDRESS_COMMIT;
+  assign snap_read = state == ACCESS && snap_space && !write;
+  assign snap_read_address = address[14:0];
+
+  // WINDOW_LENGTH never holds less than the minimum
+  wire [15:0] window_written = write_data[15:0] < WINDOW_MINIMUM ? WINDOW_MINIMUM : write_data[15:0];
 
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst) begin
@@ -139,9 +200,27 @@ module register_file #(
       out_test_q <= '0;
       out_clip_clear <= 1'b0;
       scratch <= '0;
+      single_freq <= '0;
+      single_amp <= '0;
+      single_iq <= '0;
+      sync_enable <= 1'b0;
+      sync_delay <= '0;
+      window_length <= WINDOW_MINIMUM;
+      clear_crc_errors <= 1'b0;
+      clear_align_lost <= 1'b0;
+      snap_point <= '0;
+      snap_trigger <= '0;
+      snap_first <= '0;
+      snap_count <= '0;
+      snap_arm <= 1'b0;
+      snap_abort <= 1'b0;
     end else begin
       bus_ready <= 1'b1;
       out_clip_clear <= 1'b0;
+      clear_crc_errors <= 1'b0;
+      clear_align_lost <= 1'b0;
+      snap_arm <= 1'b0;
+      snap_abort <= 1'b0;
 
       case (state)
         IDLE:
@@ -156,12 +235,13 @@ module register_file #(
           end
 
         ACCESS: begin
-          if (field_read)
+          reading_snapshot <= snap_read;
+          if (field_read || snap_read)
             state <= WAIT_READ;
           else
             state <= RESPOND;
 
-          if (write && !tone_space)
+          if (write)
             case (address)
               ADDRESS_OUT_CONTROL: begin
                 out_mode <= write_data[1:0];
@@ -175,6 +255,24 @@ module register_file #(
               end
               ADDRESS_CLIP_COUNT: out_clip_clear <= 1'b1;
               ADDRESS_SCRATCH:    scratch <= write_data;
+              ADDRESS_SINGLE_FREQ: single_freq <= write_data;
+              ADDRESS_SINGLE_AMP: single_amp <= write_data[15:0];
+              ADDRESS_SINGLE_IQ:  single_iq <= write_data;
+              ADDRESS_SYNC_CONTROL: sync_enable <= write_data[0];
+              ADDRESS_SYNC_DELAY: sync_delay <= write_data[15:0];
+              ADDRESS_WINDOW_LENGTH: window_length <= window_written;
+              ADDRESS_LINK_CRC_ERRORS: clear_crc_errors <= 1'b1;
+              ADDRESS_LINK_ALIGN_LOST: clear_align_lost <= 1'b1;
+              ADDRESS_SNAP_CONTROL: begin
+                snap_point <= write_data[1:0];
+                snap_trigger <= write_data[5:4];
+                snap_arm <= write_data[8];
+                snap_abort <= write_data[9] && !write_data[8];
+              end
+              ADDRESS_SNAP_SELECT: begin
+                snap_first <= write_data[6:0];
+                snap_count <= write_data[15:8];
+              end
               default: ;
             endcase
         end
@@ -186,8 +284,8 @@ module register_file #(
         end
 
         WAIT_READ:
-          if (field_read_done) begin
-            bus_read_data <= field_read_data;
+          if (reading_snapshot ? snap_read_done : field_read_done) begin
+            bus_read_data <= reading_snapshot ? snap_read_data : field_read_data;
             bus_acknowledge <= 1'b1;
             state <= HOLD;
           end

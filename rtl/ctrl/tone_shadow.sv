@@ -1,8 +1,9 @@
 // Shadow tone table and commit copier on ctrl_clk.
 //
-// The host's five words per tone live in block RAM. A commit copies all 128
+// The host's seven words per tone live in block RAM. A commit copies all 128
 // tones into the host-table bank that is not active, forming a and b from A
-// and gamma on one shared multiplier, and then asks the tone path to switch.
+// and gamma on one shared multiplier, with the loop settings of each tone on
+// the same clock, and then asks the tone path to switch.
 // The read port alternates between the copier (even clocks) and register
 // reads (odd clocks), so register reads are served during a copy without
 // slowing it down.
@@ -12,7 +13,7 @@ module tone_shadow (
   input  logic        field_write,
   input  logic        field_read,
   input  logic [6:0]  field_tone,
-  input  logic [2:0]  field_index,          // 0 freq, 1 phase, 2 amp, 3 iq, 4 control
+  input  logic [2:0]  field_index,          // 0 freq, 1 phase, 2 amp, 3 iq, 4 control, 5 loop, 6 limit
   input  logic [31:0] field_write_data,
   output logic        field_read_done,
   output logic [31:0] field_read_data,
@@ -27,7 +28,12 @@ module tone_shadow (
   output comb_pkg::tone_entry_t table_entry,
   output logic        commit_valid, commit_timed,
   output logic [23:0] commit_frame,
-  input  logic        commit_ready, commit_active_bank, commit_done
+  input  logic        commit_ready, commit_active_bank, commit_done,
+
+  // loop settings, copied with the table entry of the same tone
+  output logic [15:0] loop_kp, loop_ki,
+  output logic [26:0] loop_limit,
+  output logic        loop_enable
 );
 
   import comb_pkg::*;
@@ -37,21 +43,26 @@ module tone_shadow (
   localparam logic [2:0] FIELD_AMP = 3'd2;
   localparam logic [2:0] FIELD_IQ = 3'd3;
   localparam logic [2:0] FIELD_CONTROL = 3'd4;
+  localparam logic [2:0] FIELD_LOOP = 3'd5;
+  localparam logic [2:0] FIELD_LIMIT = 3'd6;
 
   // table memories
   // A tone's words read as 0 until the tone is first written after a reset,
-  // which saves clearing the memories. The first write zeroes the other four
+  // which saves clearing the memories. The first write zeroes the other six
   // words of its tone.
   logic [31:0] frequency_table [TONES];
   logic [31:0] phase_table [TONES];
   logic [15:0] amplitude_table [TONES];
   logic [31:0] correction_table [TONES];
   logic        enable_table [TONES];
+  logic [31:0] loop_table [TONES];
+  logic [26:0] limit_table [TONES];
+  logic        loop_enable_table [TONES];
   logic [TONES-1:0] tone_written;
 
   logic        stage, store;
   logic [7:0]  stage_written;
-  logic [4:0]  store_fields;
+  logic [6:0]  store_fields;
   logic [6:0]  stage_tone, store_tone;
   logic [2:0]  stage_index, store_index;
   logic [31:0] stage_data, store_data;
@@ -63,7 +74,7 @@ module tone_shadow (
     stage_index <= field_index;
     stage_data <= field_write_data;
 
-    store_fields <= 5'(1 << stage_index) | (stage_written[stage_tone[6:4]] ? 5'b00000 : 5'b11111);
+    store_fields <= 7'(1 << stage_index) | (stage_written[stage_tone[6:4]] ? 7'b0000000 : 7'b1111111);
     store_tone <= stage_tone;
     store_index <= stage_index;
     store_data <= stage_data;
@@ -91,8 +102,14 @@ module tone_shadow (
       amplitude_table[store_tone] <= store_index == FIELD_AMP ? store_data[15:0] : '0;
     if (store && store_fields[FIELD_IQ])
       correction_table[store_tone] <= store_index == FIELD_IQ ? store_data : '0;
-    if (store && store_fields[FIELD_CONTROL])
+    if (store && store_fields[FIELD_CONTROL]) begin
       enable_table[store_tone] <= store_index == FIELD_CONTROL && store_data[0];
+      loop_enable_table[store_tone] <= store_index == FIELD_CONTROL && store_data[1];
+    end
+    if (store && store_fields[FIELD_LOOP])
+      loop_table[store_tone] <= store_index == FIELD_LOOP ? store_data : '0;
+    if (store && store_fields[FIELD_LIMIT])
+      limit_table[store_tone] <= store_index == FIELD_LIMIT ? store_data[26:0] : '0;
   end
 
   // shared read port
@@ -105,14 +122,16 @@ module tone_shadow (
   logic [1:0]  register_valid;
   logic [6:0]  read_tone;
 
-  logic [31:0] frequency_fetch, phase_fetch, correction_fetch;
+  logic [31:0] frequency_fetch, phase_fetch, correction_fetch, loop_fetch;
   logic [15:0] amplitude_fetch;
-  logic        enable_fetch;
+  logic [26:0] limit_fetch;
+  logic        enable_fetch, loop_enable_fetch;
   logic [7:0]  written_fetch;
   logic [2:0]  group_fetch;
-  logic [31:0] frequency_word, phase_word, correction_word;
+  logic [31:0] frequency_word, phase_word, correction_word, loop_word;
   logic [15:0] amplitude_word;
-  logic        enable_word, written_word;
+  logic [26:0] limit_word;
+  logic        enable_word, loop_enable_word, written_word;
 
   wire register_issue = register_pending && port_phase;
 
@@ -124,6 +143,9 @@ module tone_shadow (
     amplitude_fetch <= amplitude_table[read_tone];
     correction_fetch <= correction_table[read_tone];
     enable_fetch <= enable_table[read_tone];
+    loop_fetch <= loop_table[read_tone];
+    limit_fetch <= limit_table[read_tone];
+    loop_enable_fetch <= loop_enable_table[read_tone];
     for (int group = 0; group < 8; group++)
       written_fetch[group] <= tone_written[{3'(group), read_tone[3:0]}];
     group_fetch <= read_tone[6:4];
@@ -133,6 +155,9 @@ module tone_shadow (
     amplitude_word <= amplitude_fetch;
     correction_word <= correction_fetch;
     enable_word <= enable_fetch;
+    loop_word <= loop_fetch;
+    limit_word <= limit_fetch;
+    loop_enable_word <= loop_enable_fetch;
     written_word <= written_fetch[group_fetch];
   end
 
@@ -159,7 +184,9 @@ module tone_shadow (
         FIELD_PHASE:   field_read_data <= phase_word;
         FIELD_AMP:     field_read_data <= {16'd0, amplitude_word};
         FIELD_IQ:      field_read_data <= correction_word;
-        FIELD_CONTROL: field_read_data <= {31'd0, enable_word};
+        FIELD_CONTROL: field_read_data <= {30'd0, loop_enable_word, enable_word};
+        FIELD_LOOP:    field_read_data <= loop_word;
+        FIELD_LIMIT:   field_read_data <= {5'd0, limit_word};
         default:       field_read_data <= '0;
       endcase
       if (!written_word)
@@ -169,7 +196,9 @@ module tone_shadow (
 
   // copier pipeline, one tone every two clocks
   logic [6:1]  copy_valid;
-  logic        copy_enable [2];
+  logic        copy_enable [2], copy_loop_enable [2];
+  logic [31:0] copy_loop [2];
+  logic [26:0] copy_limit [2];
   logic [31:0] copy_frequency [2], copy_phase [2];
   logic [15:0] copy_amplitude, copy_delta [2];
   logic signed [15:0] copy_gamma;
@@ -192,6 +221,9 @@ module tone_shadow (
       copy_amplitude <= written_word ? amplitude_word : '0;
       copy_delta[0] <= written_word ? correction_word[31:16] : '0;
       copy_gamma <= written_word ? correction_word[15:0] : '0;
+      copy_loop_enable[0] <= written_word && loop_enable_word;
+      copy_loop[0] <= written_word ? loop_word : '0;
+      copy_limit[0] <= written_word ? limit_word : '0;
     end
 
     if (copy_valid[3]) begin
@@ -207,6 +239,9 @@ module tone_shadow (
       copy_frequency[1] <= copy_frequency[0];
       copy_phase[1] <= copy_phase[0];
       copy_delta[1] <= copy_delta[0];
+      copy_loop_enable[1] <= copy_loop_enable[0];
+      copy_loop[1] <= copy_loop[0];
+      copy_limit[1] <= copy_limit[0];
     end
 
     product <= multiplier_left * multiplier_right;
@@ -221,6 +256,10 @@ module tone_shadow (
       table_entry.amp_i <= amplitude_i;
       table_entry.amp_q <= product_rounded;
       table_entry.delta <= copy_delta[1];
+      loop_kp <= copy_loop[1][15:0];
+      loop_ki <= copy_loop[1][31:16];
+      loop_limit <= copy_limit[1];
+      loop_enable <= copy_loop_enable[1];
     end
   end
 

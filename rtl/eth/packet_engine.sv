@@ -24,7 +24,7 @@ module packet_engine #(
 
   output logic        bus_request,
   output logic        bus_write,
-  output logic [12:0] bus_address,
+  output logic [16:0] bus_address,
   output logic [31:0] bus_write_data,
   input  logic        bus_acknowledge,      // ctrl domain
   input  logic [31:0] bus_read_data,        // ctrl domain, held while acknowledged
@@ -270,6 +270,11 @@ module packet_engine #(
 
   logic opcode_ok, writing, last_word, count_ok, mapped;
 
+  // A block is mapped when it lies inside one of the register ranges
+  function automatic logic range_holds(input logic [31:0] low, input logic [31:0] high);
+    return first_address >= low && last_address <= {1'b0, high};
+  endfunction
+
   // The command fields are stable long before they are used, so the checks
   // are simply registered every clock.
   always_ff @(posedge eth_clk) begin
@@ -280,7 +285,9 @@ module packet_engine #(
     last_address <= {1'b0, first_address} + 33'(word_count) - 33'd1;
     count_ok <= word_count != 16'd0 && word_count <= 16'd256
                 && (!writing || payload_length == 16'd12 + {word_count[13:0], 2'b00});
-    mapped <= last_address <= 33'h0000B || (first_address >= 32'h1000 && last_address <= 33'h013FF);
+    mapped <= range_holds(32'h00000, 32'h0000B) || range_holds(32'h00010, 32'h00012) || range_holds(32'h00020, 32'h00022)
+              || range_holds(32'h00030, 32'h00033) || range_holds(32'h00040, 32'h00043)
+              || range_holds(32'h01000, 32'h013FF) || range_holds(32'h10000, 32'h17FFF);
   end
 
   wire [10:0] word_offset = PAYLOAD_OFFSET + {word_index[7:0], 2'b00};
@@ -487,7 +494,7 @@ module packet_engine #(
             state <= REPLY_LENGTH;
           else if (!acknowledge_sync) begin
             bus_write <= writing;
-            bus_address <= first_address[12:0] + 13'(word_index);
+            bus_address <= first_address[16:0] + 17'(word_index);
             bus_write_data <= word;
             state <= WORD_REQUEST;
           end

@@ -1,9 +1,9 @@
 // The output stage takes filter samples from syn to dac_slow through a
 // 16-entry FIFO, which is read from half full on at two samples per clock
-// (through a 3:2 gearbox at P=3). An underflow mutes and is counted, and
-// reading starts again at half full. Each sample is scaled, rounded and
-// saturated, the mode picks the comb, a test pattern or mute, and ODDRX2F
-// cells send I and Q of both samples in every dac_slow clock.
+// (through a 3:2 gearbox at P=3). Each sample is scaled, rounded and
+// saturated, and the mode picks the comb, the single-tone generator, a test
+// pattern or mute. ODDRX2F cells send I and Q of both samples in every
+// dac_slow clock, and mute_async clears their input register at once.
 module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0) (
   input  logic syn_clk, syn_rst,
   input  logic               samp_valid, samp_live,
@@ -18,21 +18,30 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   output logic [31:0] ctrl_clip_count,
   output logic        ctrl_muted,
   output logic [15:0] ctrl_underflow_count,
-  input  logic        mute_request,
-  // The gearing cells take the reset asynchronously
-  /* verilator lint_off SYNCASYNCNET */
+  input  logic [31:0] ctrl_single_freq,
+  input  logic [15:0] ctrl_single_amp,
+  input  logic [31:0] ctrl_single_iq,
+  input  logic        mute_async,          // osc level
+  input  logic        gearing_reset,       // asynchronous, only while the edge clocks are stopped
   input  logic dac_slow_clk, dac_slow_rst,
-  /* verilator lint_on SYNCASYNCNET */
   input  logic [1:0]  dac_edge_clk,
   output logic [13:0] dac_data,
-  output logic        dac_clock
+  output logic        dac_clock,
+  output logic             snap_valid,
+  output logic [1:0][13:0] snap_i, snap_q
 );
 
-  localparam logic [1:0] MODE_COMB = 2'd0, MODE_PATTERN = 2'd2;
+  localparam logic [1:0] MODE_COMB = 2'd0, MODE_SINGLE = 2'd1, MODE_PATTERN = 2'd2;
   localparam logic [1:0] PATTERN_RAMP = 2'd0, PATTERN_ALTERNATING = 2'd1, PATTERN_FIXED = 2'd2;
   localparam int SAMPLE_WIDTH = 52;
-  localparam int ENTRY_WIDTH = 1 + P * SAMPLE_WIDTH;
+  localparam int ENTRY_WIDTH = 2 + P * SAMPLE_WIDTH;
   localparam int SCALE_DELAY = 9;
+
+  // Must equal SINGLE_LATENCY of single_tone. The comb path waits for the
+  // generator, so that a mode change lands on one pair in both.
+  localparam int SINGLE_LATENCY = 16;
+  localparam int SETTINGS_LEAD = SINGLE_LATENCY > SCALE_DELAY ? SINGLE_LATENCY - SCALE_DELAY : 0;
+  localparam int SINGLE_WAIT = SCALE_DELAY > SINGLE_LATENCY ? SCALE_DELAY - SINGLE_LATENCY : 0;
 
   if (P < 2 || P > 3) begin : unsupported
     $error("dac_output is built for P = 2 and P = 3");
@@ -47,29 +56,62 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     logic [13:0] test_i, test_q;
   } settings_t;
 
+  typedef struct packed {
+    logic [31:0] freq;
+    logic [15:0] amp;
+    logic [31:0] iq;
+  } single_settings_t;
+
   // mute, two's complement, unity gain
   localparam settings_t SETTINGS_RESET = {2'd3, 1'b0, 2'd0, 16'd4096, 14'd0, 14'd0};
 
-  settings_t ctrl_settings, settings;
+  settings_t        ctrl_settings, new_settings, settings;
+  single_settings_t ctrl_single, single;
   logic        clip_clear;
   logic [31:0] clip_count;
   logic [15:0] underflow_count;
 
   assign ctrl_settings = {ctrl_mode, ctrl_offset_binary, ctrl_pattern, ctrl_gain, ctrl_test_i, ctrl_test_q};
+  assign ctrl_single = {ctrl_single_freq, ctrl_single_amp, ctrl_single_iq};
 
-  dac_control_crossing #(.SETTINGS_WIDTH($bits(settings_t)), .SETTINGS_RESET(SETTINGS_RESET)) control (
-    .ctrl_clk, .ctrl_rst, .ctrl_settings, .ctrl_clip_clear, .ctrl_clip_count, .ctrl_underflow_count,
-    .dac_clk(dac_slow_clk), .dac_rst(dac_slow_rst), .dac_settings(settings), .dac_clip_clear(clip_clear),
-    .dac_clip_count(clip_count), .dac_underflow_count(underflow_count)
+  dac_control_crossing #(
+    .SETTINGS_WIDTH($bits(single_settings_t) + $bits(settings_t)),
+    .SETTINGS_RESET({$bits(single_settings_t)'(0), SETTINGS_RESET})
+  ) control (
+    .ctrl_clk, .ctrl_rst, .ctrl_settings({ctrl_single, ctrl_settings}), .ctrl_clip_clear, .ctrl_clip_count,
+    .ctrl_underflow_count,
+    .dac_clk(dac_slow_clk), .dac_rst(dac_slow_rst), .dac_settings({single, new_settings}),
+    .dac_clip_clear(clip_clear), .dac_clip_count(clip_count), .dac_underflow_count(underflow_count)
   );
 
-  // Sample FIFO, one filter beat per entry
+  // The comb side takes each setting SETTINGS_LEAD clocks after the generator
+  if (SETTINGS_LEAD == 0) begin : settings_now
+    assign settings = new_settings;
+  end else begin : settings_later
+    settings_t settings_delay [SETTINGS_LEAD];
+
+    always_ff @(posedge dac_slow_clk) begin
+      settings_delay[0] <= new_settings;
+      for (int d = 1; d < SETTINGS_LEAD; d++) settings_delay[d] <= settings_delay[d-1];
+    end
+
+    assign settings = settings_delay[SETTINGS_LEAD-1];
+  end
+
+  // Sample FIFO, one filter beat per entry. Each entry carries the parity of
+  // its beat, counted from the syn reset, for the gearbox below.
   logic [ENTRY_WIDTH-1:0] write_entry, entry;
   logic [4:0]             level;
   logic                   flush, pop;
+  logic                   beat_odd;
+
+  always_ff @(posedge syn_clk)
+    if (syn_rst) beat_odd <= 1'b0;
+    else if (samp_valid) beat_odd <= !beat_odd;
 
   always_comb begin
     write_entry[ENTRY_WIDTH-1] = samp_live;
+    write_entry[ENTRY_WIDTH-2] = beat_odd;
     for (int l = 0; l < P; l++)
       write_entry[l*SAMPLE_WIDTH +: SAMPLE_WIDTH] = {samp_re[l], samp_im[l]};
   end
@@ -81,20 +123,27 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   );
 
   // Stream control. At P=3 three clocks take two entries, in slots 0 and 1.
-  logic       running, pop_slot, underflow, emit;
+  // A start at P=3 drops an odd head entry first, so that every pair holds
+  // samples 2m and 2m+1 as at P=2, also after a dac_slow reset, and a lone
+  // sample left at the end of a stream has no partner and never leaves.
+  logic       running, pop_slot, underflow, emit, head_odd, skip, skipped;
   logic [1:0] slot;
 
+  assign head_odd = P == 3 && entry[ENTRY_WIDTH-2];
+  assign skip = !running && !flush && !skipped && level >= 5'd8 && head_odd;
   assign pop_slot = P == 2 || slot != 2'd2;
   assign underflow = running && pop_slot && level == '0;
   assign emit = running && !flush && !underflow;
-  assign pop = emit && pop_slot;
+  assign pop = (emit && pop_slot) || skip;
 
   always_ff @(posedge dac_slow_clk) begin
+    skipped <= skip;
     if (flush) begin
       running <= 1'b0;
       slot <= '0;
     end else if (!running) begin
-      if (level >= 5'd8) begin
+      // The head shows in entry a clock after a pop, hence the skipped wait
+      if (level >= 5'd8 && !skipped && !head_odd) begin
         running <= 1'b1;
         slot <= '0;
       end
@@ -151,6 +200,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   // Scaling, with the settings and flags of each pair carried alongside
   typedef struct packed {
+    logic        restarting;
     logic        valid;
     logic [1:0]  live;
     logic [13:0] ramp;
@@ -181,7 +231,9 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     end
   end
 
-  assign pair_tag = {pair_valid, pair[1][SAMPLE_WIDTH], pair[0][SAMPLE_WIDTH], ramp_restart ? 14'd0 : ramp,
+  // Pairs tagged during a dac_slow reset leave as mid-scale, because the
+  // pattern ramp and the tags behind them restart only when the reset ends
+  assign pair_tag = {dac_slow_rst, pair_valid, pair[1][SAMPLE_WIDTH], pair[0][SAMPLE_WIDTH], ramp_restart ? 14'd0 : ramp,
                      settings.mode, settings.offset_binary, settings.pattern, settings.test_i, settings.test_q};
 
   always_ff @(posedge dac_slow_clk) begin
@@ -236,28 +288,58 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   assign clip_i = {clip_delay[1][2], clip_delay[3][0]};
   assign clip_q = {scaled_clip[3], clip_delay[2][1]};
 
-  // Mode, mute and format
+  // Single-tone generator, aligned to the tags
+  logic [1:0][13:0] single_i, single_q;
+  logic [1:0]       single_clip;
+  logic [1:0][13:0] generator_i, generator_q;
+  logic [1:0]       generator_clip;
+
+  single_tone generator (
+    .clk(dac_slow_clk), .rst(dac_slow_rst), .enable(new_settings.mode == MODE_SINGLE),
+    .freq(single.freq), .amp(single.amp), .gamma(single.iq[15:0]), .delta(single.iq[31:16]),
+    .i_word(generator_i), .q_word(generator_q), .clip(generator_clip)
+  );
+
+  if (SINGLE_WAIT == 0) begin : single_now
+    assign {single_i, single_q, single_clip} = {generator_i, generator_q, generator_clip};
+  end else begin : single_later
+    logic [57:0] single_delay [SINGLE_WAIT];
+
+    always_ff @(posedge dac_slow_clk) begin
+      single_delay[0] <= {generator_i, generator_q, generator_clip};
+      for (int d = 1; d < SINGLE_WAIT; d++) single_delay[d] <= single_delay[d-1];
+    end
+
+    assign {single_i, single_q, single_clip} = single_delay[SINGLE_WAIT-1];
+  end
+
+  // Mode and mute
   logic             mute_seen;
   pair_tag_t        current;
   logic [1:0][13:0] out_i, out_q;
   logic [1:0]       comb_sent;
-  logic             muted;
+  logic             silent, single_sent, muted;
 
   comb_bit_synchronizer #(.RESET_VALUE(1'b1)) mute_sync (
-    .clk(dac_slow_clk), .in_level(mute_request), .out_level(mute_seen)
+    .clk(dac_slow_clk), .in_level(mute_async), .out_level(mute_seen)
   );
 
   assign current = tag[SCALE_DELAY];
+  assign silent = mute_seen || current.restarting;
+  assign single_sent = current.mode == MODE_SINGLE && !silent;
 
   for (genvar k = 0; k < 2; k++) begin : sample_select
     always_comb begin
-      comb_sent[k] = current.mode == MODE_COMB && current.valid && current.live[k] && !mute_seen;
+      comb_sent[k] = current.mode == MODE_COMB && current.valid && current.live[k] && !silent;
       out_i[k] = '0;
       out_q[k] = '0;
       if (comb_sent[k]) begin
         out_i[k] = word_i[k];
         out_q[k] = word_q[k];
-      end else if (current.mode == MODE_PATTERN && !mute_seen) begin
+      end else if (single_sent) begin
+        out_i[k] = single_i[k];
+        out_q[k] = single_q[k];
+      end else if (current.mode == MODE_PATTERN && !silent) begin
         case (current.pattern)
           PATTERN_RAMP: begin
             out_i[k] = current.ramp + 14'(k);
@@ -274,65 +356,94 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
           default: ;
         endcase
       end
-      if (current.offset_binary) begin
-        out_i[k][13] = !out_i[k][13];
-        out_q[k][13] = !out_q[k][13];
-      end
     end
   end
 
-  assign muted = mute_seen || !(comb_sent == 2'b11 || (current.mode == MODE_PATTERN && current.pattern != 2'd3));
+  assign muted = silent || !(comb_sent == 2'b11 || single_sent
+                             || (current.mode == MODE_PATTERN && current.pattern != 2'd3));
 
   // Clip counter, samples with I or Q limited
   logic [1:0] clip_step;
 
   always_ff @(posedge dac_slow_clk) begin
-    clip_step <= 2'(comb_sent[0] && (clip_i[0] || clip_q[0])) + 2'(comb_sent[1] && (clip_i[1] || clip_q[1]));
+    clip_step <= 2'(comb_sent[0] && (clip_i[0] || clip_q[0])) + 2'(comb_sent[1] && (clip_i[1] || clip_q[1]))
+               + 2'(single_sent && single_clip[0]) + 2'(single_sent && single_clip[1]);
     if (dac_slow_rst || clip_clear) clip_count <= '0;
     else if (clip_count <= 32'hffff_fffd) clip_count <= clip_count + 32'(clip_step);
     else if (clip_step != '0) clip_count <= '1;
   end
 
-  // Output words and the muted level for ctrl. During a dac_slow reset the
-  // words hold mid-scale in the format that ctrl asks for, which reaches this
-  // domain as a synchronized level because the settings bus is reset too.
-  logic [13:0] first_i, first_q, second_i, second_q, mid_scale;
-  logic        muted_level, format_level;
+  // Words sent, in two's complement. mute_async clears them at once and lets
+  // go on a dac_slow edge. The format bit is applied after this register so
+  // that a cleared word is mid-scale in either format. During a dac_slow reset
+  // the format comes from ctrl as a synchronized level, because the settings
+  // bus may not have been loaded yet.
+  logic             format_level, mute_clear, muted_level;
+
+  // Configuration clears them, as mute_async would, before the first clock
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0][13:0] sent_i = '0, sent_q = '0;
+  logic             sent_offset_binary = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign mute_clear = mute_async || mute_seen;
 
   comb_bit_synchronizer format_sync (
     .clk(dac_slow_clk), .in_level(ctrl_offset_binary), .out_level(format_level)
   );
 
-  assign mid_scale = {format_level, 13'd0};
+  always_ff @(posedge dac_slow_clk or posedge mute_clear) begin
+    if (mute_clear) begin
+      sent_i <= '0;
+      sent_q <= '0;
+    end else if (dac_slow_rst) begin
+      sent_i <= '0;
+      sent_q <= '0;
+    end else begin
+      sent_i <= out_i;
+      sent_q <= out_q;
+    end
+  end
 
   always_ff @(posedge dac_slow_clk) begin
     if (dac_slow_rst) begin
-      {first_i, first_q, second_i, second_q} <= {4{mid_scale}};
+      sent_offset_binary <= format_level;
       muted_level <= 1'b1;
+      snap_valid <= 1'b0;
     end else begin
-      first_i <= out_i[0];
-      first_q <= out_q[0];
-      second_i <= out_i[1];
-      second_q <= out_q[1];
+      sent_offset_binary <= current.offset_binary;
       muted_level <= muted;
+      snap_valid <= 1'b1;
     end
   end
+
+  assign snap_i = sent_i;
+  assign snap_q = sent_q;
 
   comb_bit_synchronizer #(.RESET_VALUE(1'b1)) muted_sync (
     .clk(ctrl_clk), .in_level(muted_level), .out_level(ctrl_muted)
   );
 
-  // DDR gearing, D0 leaves first. The data cells are never reset, because a
-  // reset would send all zeros, which is full scale negative in offset binary.
+  // DDR gearing, D0 leaves first. Every cell and the CLKDIVF are reset
+  // together while the edge clocks are stopped, which keeps one word boundary
+  // across both banks.
+  logic [1:0][13:0] pin_i, pin_q;
+
+  always_comb
+    for (int k = 0; k < 2; k++) begin
+      pin_i[k] = sent_i[k] ^ {sent_offset_binary, 13'd0};
+      pin_q[k] = sent_q[k] ^ {sent_offset_binary, 13'd0};
+    end
+
   for (genvar i = 0; i < 14; i++) begin : data_pin
     ODDRX2F data_gearing (
-      .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[i]]), .RST(1'b0),
-      .D0(first_i[i]), .D1(first_q[i]), .D2(second_i[i]), .D3(second_q[i]), .Q(dac_data[i])
+      .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[i]]), .RST(gearing_reset),
+      .D0(pin_i[0][i]), .D1(pin_q[0][i]), .D2(pin_i[1][i]), .D3(pin_q[1][i]), .Q(dac_data[i])
     );
   end
 
   ODDRX2F clock_gearing (
-    .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[14]]), .RST(dac_slow_rst),
+    .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[14]]), .RST(gearing_reset),
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(dac_clock)
   );
 

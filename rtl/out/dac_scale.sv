@@ -7,42 +7,50 @@ module dac_scale (
   output logic        clipped
 );
 
-  // w = (y*G + 2^15) >> 16 with y split at bit 9 and one multiplier per
-  // part. The low product's bits below 9 never change w, because 2^15 is a
-  // multiple of 2^9, so w = (high + (low >> 9) + 64) >> 7.
+  // w = (y*G + 2^15) >> 16 with y split at bit 8. The high part takes one
+  // MULT18X18D and the 8-bit low part is multiplied in fabric. The low
+  // product's bits below 8 never change w, because 2^15 is a multiple of
+  // 2^8, so w = (high + (low >> 8) + 128) >> 8.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [35:0] product_high, product_low;   // bits above 33 and 24 repeat the sign
+  logic signed [35:0] product_high;   // bits above 33 repeat the sign
+  logic [23:0]        product_low;    // bits 7 to 0 never reach w
   /* verilator lint_on UNUSEDSIGNAL */
+
+  dsp_multiply high_multiplier (
+    .clk, .a($signed(sample[25:8])), .b($signed({2'b0, gain})), .product(product_high)
+  );
+
+  // Low product in the block's two clocks
+  logic [3:0][17:0] partial;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++)
+      partial[k] <= (sample[2*k] ? {2'b0, gain} : 18'd0) + (sample[2*k+1] ? {1'b0, gain, 1'b0} : 18'd0);
+    product_low <= 24'(partial[0]) + 24'({partial[1], 2'b0}) + 24'({partial[2], 4'b0}) + {partial[3], 6'b0};
+  end
+
   logic signed [33:0] high;
   logic [16:0]        low_rounded;
 
-  dsp_multiply high_multiplier (
-    .clk, .a(18'($signed(sample[25:9]))), .b($signed({2'b0, gain})), .product(product_high)
-  );
-
-  dsp_multiply low_multiplier (
-    .clk, .a($signed({9'd0, sample[8:0]})), .b($signed({2'b0, gain})), .product(product_low)
-  );
-
   always_ff @(posedge clk) begin
     high <= product_high[33:0];
-    low_rounded <= 17'(product_low[24:9]) + 17'd64;
+    low_rounded <= 17'(product_low[23:8]) + 17'd128;
   end
 
   // w only needs its low 14 bits and whether it fits, so the sum is formed
-  // in 21 bits and the bits above follow a clock later from the carry.
+  // in 22 bits and the bits above follow a clock later from the carry.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [21:0]        low_sum;      // bits 6 to 0 only carry
+  logic [22:0]        low_sum;      // bits 7 to 0 only carry
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [12:0] high_top, top;
   logic [13:0]        low_word;
 
   always_ff @(posedge clk) begin
-    low_sum <= {1'b0, high[20:0]} + 22'(low_rounded);
-    high_top <= high[33:21];
+    low_sum <= {1'b0, high[21:0]} + 23'(low_rounded);
+    high_top <= 13'($signed(high[33:22]));
 
-    top <= high_top + $signed({12'd0, low_sum[21]});
-    low_word <= low_sum[20:7];
+    top <= high_top + $signed({12'd0, low_sum[22]});
+    low_word <= low_sum[21:8];
 
     clipped <= top != {13{low_word[13]}};
     if (top == {13{low_word[13]}}) word <= low_word;

@@ -1,18 +1,20 @@
 // Commit scheduling and the frame counter, with their ctrl/syn crossings.
 // The syn side counts tones and superframes, and at the last clock of every
-// superframe decides whether a waiting commit lands in the next one and at
-// which frame. It then hands the tone path the bank and generation of each of
-// the P frames. The acknowledgement goes back once the landing superframe has
-// been read, so ctrl never writes a bank that is still being read.
+// superframe decides whether a waiting request lands in the next one and at
+// which frame. It then hands the tone path the host bank, generation and
+// flags of each of the P frames. A request that switches the host bank is
+// acknowledged once its landing superframe has been read, so ctrl never
+// writes a host bank that is still being read.
 //
 // Crossings, every one between flops:
 //   request            ctrl to syn, level through two flops. Its bus (timed,
-//                      frame, bank) is loaded with the rise and held until syn
-//                      is idle again, because ctrl accepts nothing before that.
-//   engaged, done      syn to ctrl, levels through two flops each. The result
-//                      bus (late, landed frame, generation) is loaded at the
-//                      landing, at least 128 syn clocks before done rises, and
-//                      held until the next landing.
+//                      frame, host, offsets, banks) is loaded with the rise and
+//                      held until syn is idle again, because ctrl accepts
+//                      nothing before that.
+//   engaged, landed,   syn to ctrl, levels through two flops each. The result
+//   done               bus (late, landed frame, generation) is loaded one syn
+//                      clock before landed rises and held until the next
+//                      landing.
 //   active_bank        syn to ctrl, level through two flops. It changes on the
 //                      clock that raises done, so it has settled in ctrl long
 //                      before commit_ready returns.
@@ -25,8 +27,12 @@ module tone_commit_control #(
   input  logic        commit_valid,
   input  logic        commit_timed,
   input  logic [23:0] commit_frame,
+  input  logic        commit_host,
+  input  logic        commit_offsets,
+  input  logic [1:0]  commit_offset_bank,
   output logic        commit_ready,
   output logic        commit_active_bank,
+  output logic        commit_landed,
   output logic        commit_done,
   output logic        commit_late,
   output logic [31:0] commit_landed_frame,
@@ -35,7 +41,11 @@ module tone_commit_control #(
   input  logic syn_clk, syn_rst,
   output logic [6:0]        tone_index,
   output logic [P-1:0]      frame_bank,
-  output logic [P-1:0][7:0] frame_generation
+  output logic [P-1:0][7:0] frame_generation,
+  output logic [P-1:0]      frame_offsets,
+  output logic [P-1:0]      frame_landed,
+  output logic              offsets_read,
+  output logic [1:0]        offsets_bank
 );
 
   // Crossing registers
@@ -44,8 +54,11 @@ module tone_commit_control #(
   logic        request_timed;
   logic [23:0] request_frame;
   logic        request_bank;
+  logic        request_host;
+  logic        request_offsets;
+  logic [1:0]  request_offset_bank;
 
-  logic        syn_engaged, syn_done;
+  logic        syn_engaged, syn_landed, syn_done;
   logic        active_bank;
   logic        result_late;
   logic [31:0] result_frame;
@@ -54,6 +67,7 @@ module tone_commit_control #(
 
   logic request_meta, request_seen;
   logic engaged_meta, engaged_seen;
+  logic landed_meta, landed_seen;
   logic done_meta, done_seen;
   logic bank_meta, bank_seen;
   logic [31:0] gray_meta, gray_seen;
@@ -68,14 +82,16 @@ module tone_commit_control #(
 
   always_ff @(posedge ctrl_clk) begin
     {engaged_seen, engaged_meta} <= {engaged_meta, syn_engaged};
+    {landed_seen, landed_meta} <= {landed_meta, syn_landed};
     {done_seen, done_meta} <= {done_meta, syn_done};
     {bank_seen, bank_meta} <= {bank_meta, active_bank};
     {gray_seen, gray_meta} <= {gray_meta, frame_gray};
   end
 
-  // done_seen is checked as well because engaged and done fall on the same syn
-  // clock and their synchronizers may resolve a ctrl clock apart.
-  assign commit_ready = !ctrl_rst && !request && !engaged_seen && !done_seen;
+  // done_seen and landed_seen are checked as well because engaged, landed and
+  // done fall on the same syn clock and their synchronizers may resolve a ctrl
+  // clock apart.
+  assign commit_ready = !ctrl_rst && !request && !engaged_seen && !landed_seen && !done_seen;
   assign commit_active_bank = bank_seen;
 
   always_ff @(posedge ctrl_clk)
@@ -83,25 +99,42 @@ module tone_commit_control #(
       request_timed <= commit_timed;
       request_frame <= commit_frame;
       request_bank <= !bank_seen;
+      request_host <= commit_host;
+      request_offsets <= commit_offsets;
+      request_offset_bank <= commit_offset_bank;
     end
+
+  // landed and done rise together for a request without a host table, and the
+  // landing is then reported with done, whichever synchronizer resolves first.
+  logic landed_reported;
 
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst) begin
       request <= 1'b0;
+      landed_reported <= 1'b0;
+      commit_landed <= 1'b0;
       commit_done <= 1'b0;
       commit_late <= 1'b0;
       commit_landed_frame <= '0;
       commit_generation <= '0;
     end else begin
+      commit_landed <= 1'b0;
       commit_done <= 1'b0;
       if (commit_valid && commit_ready) begin
         request <= 1'b1;
-      end else if (request && done_seen) begin
-        request <= 1'b0;
-        commit_done <= 1'b1;
-        commit_late <= result_late;
-        commit_landed_frame <= result_frame;
-        commit_generation <= result_generation;
+        landed_reported <= 1'b0;
+      end else if (request) begin
+        if ((landed_seen || done_seen) && !landed_reported) begin
+          landed_reported <= 1'b1;
+          commit_landed <= 1'b1;
+          commit_late <= result_late;
+          commit_landed_frame <= result_frame;
+          commit_generation <= result_generation;
+        end
+        if (done_seen) begin
+          request <= 1'b0;
+          commit_done <= 1'b1;
+        end
       end
     end
   end
@@ -140,6 +173,9 @@ module tone_commit_control #(
   logic        pending_timed;
   logic [23:0] pending_frame;
   logic        pending_bank;
+  logic        pending_host;
+  logic        pending_offsets;
+  logic [1:0]  pending_offset_bank;
   logic        current_bank;
   logic [7:0]  generation;
   logic [31:0] superframe_count;
@@ -183,9 +219,10 @@ module tone_commit_control #(
   // reset before that leaves active_bank as it was, and the request, which
   // ctrl still holds, lands again after the reset.
   always_ff @(posedge syn_clk)
-    if (!syn_rst && last_tone && commit_state == LANDING)
+    if (!syn_rst && last_tone && commit_state == LANDING && pending_host)
       active_bank <= pending_bank;
 
+  // Frame 0 after a reset counts as a landing for the status stream.
   always_ff @(posedge syn_clk) begin
     if (syn_rst) begin
       tone_index <= '0;
@@ -197,6 +234,9 @@ module tone_commit_control #(
       current_bank <= active_bank;
       frame_bank <= {P{active_bank}};
       frame_generation <= '0;
+      frame_offsets <= '0;
+      frame_landed <= P'(1);
+      offsets_read <= 1'b0;
     end else begin
       tone_index <= tone_index + 7'd1;
       last_tone <= tone_index == 7'd126;
@@ -205,15 +245,18 @@ module tone_commit_control #(
         superframe_count <= next_count;
         frame_gray <= next_count ^ (next_count >> 1);
         for (int frame = 0; frame < P; frame++) begin
-          if (lands && 8'(frame) >= landing_offset) begin
+          if (lands && pending_host && 8'(frame) >= landing_offset) begin
             frame_bank[frame] <= pending_bank;
             frame_generation[frame] <= generation + 8'd1;
           end else begin
             frame_bank[frame] <= current_bank;
             frame_generation[frame] <= generation;
           end
+          frame_landed[frame] <= lands && 8'(frame) == landing_offset;
+          frame_offsets[frame] <= lands && pending_offsets && 8'(frame) == landing_offset;
         end
-        if (lands) begin
+        offsets_read <= lands && pending_offsets;
+        if (lands && pending_host) begin
           current_bank <= pending_bank;
           generation <= generation + 8'd1;
         end
@@ -221,12 +264,18 @@ module tone_commit_control #(
     end
   end
 
+  // The target bank is taken at the landing, because ctrl may send the next
+  // request while the landing superframe is still being read.
+  always_ff @(posedge syn_clk)
+    if (last_tone && lands)
+      offsets_bank <= pending_offset_bank;
+
   // Result bus, loaded at the landing and never reset
   always_ff @(posedge syn_clk)
     if (!syn_rst && last_tone && lands) begin
       result_late <= late;
       result_frame <= landing_frame;
-      result_generation <= generation + 8'd1;
+      result_generation <= pending_host ? generation + 8'd1 : generation;
     end
 
   // syn side: handshake
@@ -235,6 +284,7 @@ module tone_commit_control #(
     if (syn_rst) begin
       commit_state <= IDLE;
       syn_engaged <= 1'b0;
+      syn_landed <= 1'b0;
       syn_done <= 1'b0;
     end else begin
       unique case (commit_state)
@@ -243,6 +293,9 @@ module tone_commit_control #(
             pending_timed <= request_timed;
             pending_frame <= request_frame;
             pending_bank <= request_bank;
+            pending_host <= request_host;
+            pending_offsets <= request_offsets;
+            pending_offset_bank <= request_offset_bank;
             syn_engaged <= 1'b1;
             commit_state <= WAITING;
           end
@@ -254,16 +307,24 @@ module tone_commit_control #(
           end else if (last_tone && lands) begin
             commit_state <= LANDING;
           end
-        // done rises on the clock that samples the last host-table read of the
-        // landing superframe, and ctrl sees it two ctrl clocks later at the earliest
-        LANDING:
-          if (last_tone) begin
+        // landed rises one clock after the result bus has been loaded. A
+        // request without a host table is done at once, so that ctrl can send
+        // the next one within the landing superframe. Its target bank is still
+        // read until that superframe ends, which is why ctrl must not rewrite
+        // it before a later request has landed. A host request is done on the
+        // clock that samples the last host-table read of the landing
+        // superframe, which ctrl sees two ctrl clocks later at the earliest.
+        LANDING: begin
+          syn_landed <= 1'b1;
+          if (!pending_host || last_tone) begin
             syn_done <= 1'b1;
             commit_state <= DONE;
           end
+        end
         DONE:
           if (!request_seen) begin
             syn_engaged <= 1'b0;
+            syn_landed <= 1'b0;
             syn_done <= 1'b0;
             commit_state <= IDLE;
           end

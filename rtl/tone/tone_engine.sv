@@ -17,7 +17,8 @@ module tone_engine
 );
 
   // Signal names end in the clock at which they are registered, counted from
-  // frame_in. Every product takes three clocks in its MULT18X18D.
+  // frame_in. Every product takes three clocks. The interpolation products
+  // are built in LUTs, which keeps the engine at eight MULT18X18D.
 
   function automatic logic signed [35:0] rounded(input logic signed [35:0] value, input int shift);
     return (value + (36'sd1 <<< (shift - 1))) >>> shift;
@@ -81,16 +82,17 @@ module tone_engine
 
     // Table read and the angle t = (d*51472 + 2^17) >> 18
 
-    logic [16:0] sine_3, cosine_3;
+    logic [16:0] sine_4, cosine_4;
 
-    tone_sine_rom #(.TABLE_FILE(SINE_FILE)) rom (
-      .clk, .index(index_1), .sine(sine_3), .cosine(cosine_3)
+    tone_sine_rom #(.TABLE_FILE(SINE_FILE), .LATENCY(3)) rom (
+      .clk, .index(index_1), .sine(sine_4), .cosine(cosine_4)
     );
 
     // The constant product is built from shifts to save a multiplier
     // (51472 = 16 * 3217 and 3217 = 2^11 + 2^10 + 2^7 + 2^4 + 1).
     logic signed [28:0] angle_high_2, angle_low_2, angle_round_2, angle_sum;
-    logic signed [17:0] angle_3;
+    // |t| <= 6434, so 14 bits hold it
+    logic signed [13:0] angle_3, angle_4;
 
     always_ff @(posedge clk) begin
       angle_high_2 <= (29'(fraction_1) <<< 11) + (29'(fraction_1) <<< 10);
@@ -100,28 +102,30 @@ module tone_engine
 
     assign angle_sum = angle_high_2 + angle_low_2 + angle_round_2;
 
-    always_ff @(posedge clk)
-      angle_3 <= 18'(angle_sum >>> 14);
+    always_ff @(posedge clk) begin
+      angle_3 <= 14'(angle_sum >>> 14);
+      angle_4 <= angle_3;
+    end
 
     // Interpolation
 
-    logic signed [35:0] cosine_product_6, sine_product_6;
+    // Bits below 23 only carry into the bits that are used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [31:0] cosine_product_7, sine_product_7;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    dsp_multiply #(.LATENCY(3)) cosine_product (
-      .clk, .a(angle_3), .b($signed({1'b0, cosine_3})), .product(cosine_product_6)
+    lut_multiply cosine_product (
+      .clk, .a(angle_4), .b($signed({1'b0, cosine_4})), .product(cosine_product_7)
     );
 
-    dsp_multiply #(.LATENCY(3)) sine_product (
-      .clk, .a(angle_3), .b($signed({1'b0, sine_3})), .product(sine_product_6)
+    lut_multiply sine_product (
+      .clk, .a(angle_4), .b($signed({1'b0, sine_4})), .product(sine_product_7)
     );
 
-    logic [16:0] sine_4, cosine_4;
     logic [16:0] sine_at [5:7];
     logic [16:0] cosine_at [5:7];
 
     always_ff @(posedge clk) begin
-      sine_4 <= sine_3;
-      cosine_4 <= cosine_3;
       sine_at[5] <= sine_4;
       cosine_at[5] <= cosine_4;
       for (int stage = 6; stage <= 7; stage++) begin
@@ -130,18 +134,20 @@ module tone_engine
       end
     end
 
-    logic signed [11:0] sine_step_7, cosine_step_7;
-
-    always_ff @(posedge clk) begin
-      sine_step_7 <= 12'(rounded(cosine_product_6, 24));
-      cosine_step_7 <= 12'(rounded(sine_product_6, 24));
-    end
-
+    // With q = product >> 23, the rounded step (product + 2^23) >> 24 is
+    // (q + 1) >> 1. It is folded into one add: s0 + ((q + 1) >> 1) is
+    // (2*s0 + 1 + q) >> 1, and c0 - ((q + 1) >> 1) is (2*c0 - q) >> 1.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [18:0] sine_twice, cosine_twice;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic signed [17:0] sine_8, cosine_8;
 
+    assign sine_twice = $signed({1'b0, sine_at[7], 1'b1}) + 19'($signed(cosine_product_7[31:23]));
+    assign cosine_twice = $signed({1'b0, cosine_at[7], 1'b0}) - 19'($signed(sine_product_7[31:23]));
+
     always_ff @(posedge clk) begin
-      sine_8 <= $signed({1'b0, sine_at[7]}) + 18'(sine_step_7);
-      cosine_8 <= $signed({1'b0, cosine_at[7]}) - 18'(cosine_step_7);
+      sine_8 <= sine_twice[18:1];
+      cosine_8 <= cosine_twice[18:1];
     end
 
     // Quadrant

@@ -1,15 +1,18 @@
-// Tone stage: host-table banks, commit scheduling, the state RAM and P engines.
-// Tone t is read on clock t of every superframe, together with its entries in
-// both host-table banks. A chain of P frame rules takes it through the frames
-// S to S+P-1, engine e computes frame S+e, and the state after frame S+P-1 is
-// written back long before the next superframe reads it.
+// Tone stage: host-table banks, the offset-target table, commit scheduling,
+// the state RAM and P engines. Tone t is read on clock t of every superframe,
+// together with its entries in both host-table banks and, in a superframe that
+// applies offsets, its target. A chain of P frame rules takes it through the
+// frames S to S+P-1, engine e computes frame S+e, and the state after frame
+// S+P-1 is written back long before the next superframe reads it.
 //
 // Pipeline, counted in syn clocks from the clock that presents tone t to the
 // RAMs:
-//   3            state, entries and the bank of each frame selected
-//   3 + 4*(e+1)  frame rule e done, so the state is written back at 4 + 4*P
-//   3 + 4*P      every engine starts, engine e's frame having waited 4*(P-1-e)
-//   22 + 4*P     u and v on the outputs (30 at P=2, 34 at P=3)
+//   3            offset update against the target started
+//   4            state, entries, update and the bank of each frame selected
+//   4 + 4*(e+1)  frame rule e done, so the state is written back at 5 + 4*P
+//   4 + 4*P      every engine starts, engine e's frame having waited 4*(P-1-e)
+//   5 + 4*P      status of the tone's P frames on the outputs
+//   23 + 4*P     u and v on the outputs (31 at P=2, 35 at P=3)
 module tone_path
   import tone_pkg::*;
 #(
@@ -20,11 +23,20 @@ module tone_path
   input  logic        table_bank,
   input  logic [6:0]  table_tone,
   input  comb_pkg::tone_entry_t table_entry,
+  input  logic        target_write = 1'b0,
+  input  logic [1:0]  target_bank = 2'd0,
+  input  logic [6:0]  target_tone = 7'd0,
+  input  logic [28:0] target_value = '0,
+  input  logic        target_updated = 1'b0,
   input  logic        commit_valid,
   input  logic        commit_timed,
   input  logic [23:0] commit_frame,
+  input  logic        commit_host = 1'b1,
+  input  logic        commit_offsets = 1'b0,
+  input  logic [1:0]  commit_offset_bank = 2'd0,
   output logic        commit_ready,
   output logic        commit_active_bank,
+  output logic        commit_landed,
   output logic        commit_done,
   output logic        commit_late,
   output logic [31:0] commit_landed_frame,
@@ -35,29 +47,45 @@ module tone_path
   output logic [P-1:0][7:0]  bin_home, bin_other,
   output logic [P-1:0]       other_valid,
   output logic [P-1:0][17:0] u_home_re, u_home_im, v_home_re, v_home_im,
-  output logic [P-1:0][17:0] u_other_re, u_other_im, v_other_re, v_other_im
+  output logic [P-1:0][17:0] u_other_re, u_other_im, v_other_re, v_other_im,
+  output logic               status_valid,
+  output logic [6:0]         status_tone,
+  output logic [31:0]        status_frame,
+  output logic [P-1:0][1:0]  status_fade,
+  output logic [P-1:0]       status_switched,
+  output logic [P-1:0]       status_fade_in_end,
+  output logic [P-1:0]       status_landed,
+  output logic [P-1:0][31:0] status_freq
 );
 
-  localparam int SELECT_AT = 3;
+  localparam int UPDATE_AT = 3;
+  localparam int SELECT_AT = 4;
   localparam int WRITE_AT = SELECT_AT + RULE_LATENCY * P;
   localparam int OUTPUT_AT = WRITE_AT + ENGINE_LATENCY;
+  localparam int UPDATE_SPAN = RULE_LATENCY * (P - 1);
 
   // Commits and superframes
 
   logic [6:0]        tone_index;
   logic [P-1:0]      frame_bank;
   logic [P-1:0][7:0] frame_generation;
+  logic [P-1:0]      frame_offsets;
+  logic [P-1:0]      frame_landed;
+  logic              offsets_read;
+  logic [1:0]        offsets_bank;
 
   tone_commit_control #(.P(P)) commit_control (
     .ctrl_clk, .ctrl_rst,
     .commit_valid, .commit_timed, .commit_frame,
-    .commit_ready, .commit_active_bank, .commit_done, .commit_late,
+    .commit_host, .commit_offsets, .commit_offset_bank,
+    .commit_ready, .commit_active_bank, .commit_landed, .commit_done, .commit_late,
     .commit_landed_frame, .commit_generation, .frame_count,
     .syn_clk, .syn_rst,
-    .tone_index, .frame_bank, .frame_generation
+    .tone_index, .frame_bank, .frame_generation, .frame_offsets, .frame_landed,
+    .offsets_read, .offsets_bank
   );
 
-  // Host table
+  // Host table and target table
 
   comb_pkg::tone_entry_t bank0_entry, bank1_entry;
 
@@ -70,6 +98,21 @@ module tone_path
     .syn_clk,
     .read_tone(tone_index),
     .bank0_entry, .bank1_entry
+  );
+
+  tone_target_t target;
+
+  tone_target_table target_table (
+    .ctrl_clk,
+    .write(target_write && !ctrl_rst),
+    .write_bank(target_bank),
+    .write_tone(target_tone),
+    .write_target({target_updated, target_value}),
+    .syn_clk,
+    .read(offsets_read),
+    .read_bank(offsets_bank),
+    .read_tone(tone_index),
+    .target
   );
 
   // State RAM. Every tone is written back during the first superframe after a
@@ -103,6 +146,7 @@ module tone_path
   logic [6:0]         tone_at [1:SELECT_AT];
   logic [P-1:0]       bank_at [1:SELECT_AT-1];
   logic [P-1:0][7:0]  generation_at [1:SELECT_AT-1];
+  logic [P-1:0]       offsets_at [1:SELECT_AT-1];
   logic               stored_valid_at [1:SELECT_AT-1];
 
   always_ff @(posedge syn_clk) begin
@@ -116,30 +160,93 @@ module tone_path
     tone_at[1] <= tone_index;
     bank_at[1] <= frame_bank;
     generation_at[1] <= frame_generation;
+    offsets_at[1] <= frame_offsets;
     stored_valid_at[1] <= !first_superframe;
     for (int stage = 2; stage < SELECT_AT; stage++) begin
       bank_at[stage] <= bank_at[stage-1];
       generation_at[stage] <= generation_at[stage-1];
+      offsets_at[stage] <= offsets_at[stage-1];
       stored_valid_at[stage] <= stored_valid_at[stage-1];
     end
     for (int stage = 2; stage <= SELECT_AT; stage++)
       tone_at[stage] <= tone_at[stage-1];
   end
 
-  // Entry and generation of each frame
+  // Offset update from the state at the start of the superframe. It is right
+  // for the landing frame too, because the offset changes inside a superframe
+  // only at that frame or at a switch, and the rule takes the restarted value
+  // after a switch.
+
+  localparam logic [OFFSET_WIDTH-1:0] SLEW = OFFSET_WIDTH'(1 << 19);
+
+  tone_state_t               state_early;
+  comb_pkg::tone_entry_t     bank0_early, bank1_early;
+  logic [OFFSET_WIDTH:0]     difference_early;
+  logic [OFFSET_WIDTH-1:0]   target_early, above_early, below_early, restarted_early;
+  logic                      updated_early;
+  logic [OFFSET_WIDTH-1:0]   offset_stored;
+  logic [OFFSET_WIDTH-20:0]  target_high;
+
+  assign offset_stored = stored_valid_at[UPDATE_AT-1] ? state_stored.offset : '0;
+  assign target_high = target.value[OFFSET_WIDTH-1:19];
+
+  always_ff @(posedge syn_clk) begin
+    state_early <= stored_valid_at[UPDATE_AT-1] ? state_stored : '0;
+    bank0_early <= bank0_entry;
+    bank1_early <= bank1_entry;
+    difference_early <= {target.value[OFFSET_WIDTH-1], target.value} - {offset_stored[OFFSET_WIDTH-1], offset_stored};
+    target_early <= target.value;
+    above_early <= offset_stored + SLEW;
+    below_early <= offset_stored - SLEW;
+    if (target_high == '0 || target_high == '1)
+      restarted_early <= target.value;
+    else
+      restarted_early <= target.value[OFFSET_WIDTH-1] ? -SLEW : SLEW;
+    updated_early <= target.updated;
+  end
+
+  // Entry, generation and update of each frame
 
   tone_state_t                       state_selected;
   logic                              gen_valid_selected;
   comb_pkg::tone_entry_t [P-1:0]     entry_selected;
   logic [P-1:0][7:0]                 generation_selected;
+  logic [P-1:0]                      offsets_selected;
+  tone_update_t                      update_selected;
+  logic                              in_reach;
+  logic [OFFSET_WIDTH-19:0]          difference_high;
+
+  assign difference_high = difference_early[OFFSET_WIDTH:19];
+  assign in_reach = difference_high == '0 || difference_high == '1;
 
   always_ff @(posedge syn_clk) begin
-    state_selected <= stored_valid_at[SELECT_AT-1] ? state_stored : '0;
+    state_selected <= state_early;
     gen_valid_selected <= stored_valid_at[SELECT_AT-1];
     for (int e = 0; e < P; e++) begin
-      entry_selected[e] <= bank_at[SELECT_AT-1][e] ? bank1_entry : bank0_entry;
+      entry_selected[e] <= bank_at[SELECT_AT-1][e] ? bank1_early : bank0_early;
       generation_selected[e] <= generation_at[SELECT_AT-1][e];
+      offsets_selected[e] <= offsets_at[SELECT_AT-1][e];
     end
+    update_selected.apply <= updated_early;
+    update_selected.restarted <= restarted_early;
+    if (in_reach) begin
+      update_selected.step <= difference_early[STEP_WIDTH-1:0];
+      update_selected.moved <= target_early;
+    end else if (difference_early[OFFSET_WIDTH]) begin
+      update_selected.step <= -STEP_WIDTH'(1 << 19);
+      update_selected.moved <= below_early;
+    end else begin
+      update_selected.step <= STEP_WIDTH'(1 << 19);
+      update_selected.moved <= above_early;
+    end
+  end
+
+  tone_update_t update_line [1:UPDATE_SPAN];
+
+  always_ff @(posedge syn_clk) begin
+    update_line[1] <= update_selected;
+    for (int stage = 2; stage <= UPDATE_SPAN; stage++)
+      update_line[stage] <= update_line[stage-1];
   end
 
   // Frame rules and engines, one of each per frame of the superframe
@@ -155,26 +262,44 @@ module tone_path
     .clk(syn_clk), .in(chain_tone), .out(output_tone)
   );
 
+  tone_status_t [P-1:0] status_aligned;
+
   for (genvar frame = 0; frame < P; frame++) begin : rule
     tone_state_t           state_before, state_after;
     logic                  gen_valid_before;
+    logic                  cleared_before;
+    // the last frame's is not used
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                  cleared_after;
+    /* verilator lint_on UNUSEDSIGNAL */
     comb_pkg::tone_entry_t entry_delayed;
     logic [7:0]            generation_delayed;
+    logic                  offsets_delayed;
+    tone_update_t          update;
     tone_frame_t           frame_result, engine_input;
+    tone_status_t          status_result;
+
+    tone_update_t update_tap;
 
     if (frame == 0) begin : first
       assign state_before = state_selected;
       assign gen_valid_before = gen_valid_selected;
+      assign cleared_before = 1'b0;
+      assign update_tap = update_selected;
     end else begin : later
       assign state_before = rule[frame-1].state_after;
       assign gen_valid_before = 1'b1;
+      assign cleared_before = rule[frame-1].cleared_after;
+      assign update_tap = update_line[RULE_LATENCY * frame];
     end
 
-    tone_delay #(.WIDTH(comb_pkg::TONE_ENTRY_WIDTH + 8), .DEPTH(RULE_LATENCY * frame)) entry_delay (
+    tone_delay #(.WIDTH(comb_pkg::TONE_ENTRY_WIDTH + 9), .DEPTH(RULE_LATENCY * frame)) entry_delay (
       .clk(syn_clk),
-      .in({entry_selected[frame], generation_selected[frame]}),
-      .out({entry_delayed, generation_delayed})
+      .in({entry_selected[frame], generation_selected[frame], offsets_selected[frame]}),
+      .out({entry_delayed, generation_delayed, offsets_delayed})
     );
+
+    assign update = {offsets_delayed && update_tap.apply, update_tap.step, update_tap.moved, update_tap.restarted};
 
     tone_frame_rule frame_rule (
       .clk(syn_clk),
@@ -182,12 +307,18 @@ module tone_path
       .gen_valid_in(gen_valid_before),
       .entry_in(entry_delayed),
       .generation_in(generation_delayed),
+      .update_in(update),
+      .cleared_in(cleared_before),
       .frame_out(frame_result),
-      .state_out(state_after)
+      .state_out(state_after),
+      .status_out(status_result),
+      .cleared_out(cleared_after)
     );
 
-    tone_delay #(.WIDTH($bits(tone_frame_t)), .DEPTH(RULE_LATENCY * (P - 1 - frame))) align (
-      .clk(syn_clk), .in(frame_result), .out(engine_input)
+    tone_delay #(.WIDTH($bits(tone_frame_t) + $bits(tone_status_t)), .DEPTH(RULE_LATENCY * (P - 1 - frame))) align (
+      .clk(syn_clk),
+      .in({frame_result, status_result}),
+      .out({engine_input, status_aligned[frame]})
     );
 
     tone_engine arithmetic (
@@ -218,5 +349,34 @@ module tone_path
     write_tone <= chain_tone;
     write_state <= rule[P-1].state_after;
   end
+
+  // Status stream
+
+  logic [P-1:0] landed_aligned;
+  logic [31:0]  status_base;
+
+  tone_delay #(.WIDTH(P), .DEPTH(WRITE_AT)) landed_delay (
+    .clk(syn_clk), .in(frame_landed), .out(landed_aligned)
+  );
+
+  always_ff @(posedge syn_clk) begin
+    status_valid <= running[WRITE_AT] && !syn_rst;
+    for (int e = 0; e < P; e++) begin
+      status_fade[e] <= status_aligned[e].fade;
+      status_switched[e] <= status_aligned[e].switched;
+      status_fade_in_end[e] <= status_aligned[e].fade_in_end;
+      status_freq[e] <= status_aligned[e].freq;
+    end
+    status_landed <= landed_aligned;
+  end
+
+  assign status_tone = write_tone;
+  assign status_frame = status_base;
+
+  always_ff @(posedge syn_clk)
+    if (syn_rst)
+      status_base <= '0;
+    else if (status_valid && status_tone == 7'd127)
+      status_base <= status_base + 32'(P);
 
 endmodule

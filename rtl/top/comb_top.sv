@@ -1,9 +1,8 @@
-// Comb synthesizer top level. The main PLL turns the 125 MHz reference into
-// the DAC edge clock and the syn, eth, link_tx and ctrl clocks, and at P=3 a
-// second PLL makes the 83.333 MHz syn clock. Every domain gets its own reset,
-// asserted while a PLL is unlocked and released on its own clock. The units
-// are chained tone path, bin assembler, IFFT, polyphase filter, DAC output,
-// with the control plane on the ctrl side of the tone path and output stage.
+// Comb synthesizer top level. comb_clocking makes every clock and domain
+// reset, starts the DAC gearing and watches the reference. The comb path is
+// tone path, bin assembler, IFFT, polyphase filter and DAC output, with the
+// control plane and the tracking unit on the ctrl side of the tone path and
+// the demodulator link on the right-side pins.
 module comb_top #(
   parameter int P = 2,
   parameter bit SIMULATION = 0
@@ -12,13 +11,10 @@ module comb_top #(
   output logic [13:0] dac_data,
   output logic        dac_clock,
   input  logic        link_rx_clk,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // No link receiver or sync window yet
   input  logic [2:0]  link_rx_data,
   output logic        link_tx_clk,
   output logic [2:0]  link_tx_data,
   input  logic        flux_sync,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        rgmii_rx_clk,
   input  logic [3:0]  rgmii_rxd,
   input  logic        rgmii_rx_ctl,
@@ -40,140 +36,46 @@ module comb_top #(
     $error("comb_top: P must be 2 or 3");
   end
 
-  // Main PLL, VCO 500 MHz
-  logic clk_250, clk_125, clk_125_shifted, clk_62m5;
-  logic main_locked;
-
-  (* FREQUENCY_PIN_CLKI = "125", FREQUENCY_PIN_CLKOP = "250", FREQUENCY_PIN_CLKOS = "125",
-     FREQUENCY_PIN_CLKOS2 = "125", FREQUENCY_PIN_CLKOS3 = "62.5",
-     ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
-  EHXPLLL #(
-    .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
-    .DPHASE_SOURCE("DISABLED"),
-    .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
-    .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
-    .CLKI_DIV(1), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
-    .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(2), .CLKOP_CPHASE(1), .CLKOP_FPHASE(0),
-    .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(4), .CLKOS_CPHASE(3), .CLKOS_FPHASE(0),
-    .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(4), .CLKOS2_CPHASE(4), .CLKOS2_FPHASE(0),
-    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(8), .CLKOS3_CPHASE(7), .CLKOS3_FPHASE(0)
-  ) main_pll (
-    .CLKI(ref_clk), .CLKFB(clk_250),
-    .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
-    .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
-    .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-    .CLKOP(clk_250), .CLKOS(clk_125), .CLKOS2(clk_125_shifted), .CLKOS3(clk_62m5),
-    .LOCK(main_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
-  );
-
-  logic eth_clk, link_tx_clock, link_tx_clock_shifted, ctrl_clk;
-
-  assign eth_clk = clk_125;
-  assign link_tx_clock = clk_125;
-  assign link_tx_clock_shifted = clk_125_shifted;
-  assign ctrl_clk = clk_62m5;
-
-  // Synthesis clock
-  logic syn_clk, syn_locked;
-
-  if (P == 2) begin : syn_from_main
-    assign syn_clk = clk_125;
-    assign syn_locked = main_locked;
-  end else begin : syn_from_second
-    // The main PLL has no output left, so a second one makes 83.333 MHz
-    // from the same reference, again with a 500 MHz VCO.
-    logic second_locked;
-
-    (* FREQUENCY_PIN_CLKI = "125", FREQUENCY_PIN_CLKOP = "83.333333",
-       ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
-    EHXPLLL #(
-      .PLLRST_ENA("DISABLED"), .INTFB_WAKE("DISABLED"), .STDBY_ENABLE("DISABLED"),
-      .DPHASE_SOURCE("DISABLED"),
-      .OUTDIVIDER_MUXA("DIVA"), .OUTDIVIDER_MUXB("DIVB"),
-      .OUTDIVIDER_MUXC("DIVC"), .OUTDIVIDER_MUXD("DIVD"),
-      .CLKI_DIV(3), .CLKFB_DIV(2), .FEEDBK_PATH("CLKOP"),
-      .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(6), .CLKOP_CPHASE(5), .CLKOP_FPHASE(0)
-    ) syn_pll (
-      .CLKI(ref_clk), .CLKFB(syn_clk),
-      .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0), .PHASESTEP(1'b0), .PHASELOADREG(1'b0),
-      .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
-      .ENCLKOP(1'b0), .ENCLKOS(1'b0), .ENCLKOS2(1'b0), .ENCLKOS3(1'b0),
-      .CLKOP(syn_clk), .CLKOS(), .CLKOS2(), .CLKOS3(),
-      .LOCK(second_locked), .INTLOCK(), .REFCLK(), .CLKINTFB()
-    );
-
-    assign syn_locked = main_locked && second_locked;
-  end
-
-  // On-chip oscillator, 310 MHz / 8
-  logic osc_clk;
-
-  OSCG #(.DIV(8)) oscillator (.OSC(osc_clk));
-
-  logic osc_rst;
-
-  comb_reset_synchronizer osc_reset (.clk(osc_clk), .async_reset(!main_locked), .reset(osc_rst));
-
-  // DAC edge clocks and start-up
+  // Clocks and resets
+  logic syn_clk, syn_rst, ctrl_clk, ctrl_rst, eth_clk, eth_clk90, eth_rst;
+  logic link_tx_clock, link_tx_clock_shifted, link_tx_rst, link_rx_rst;
+  logic dac_slow_clk, dac_slow_rst, osc_clk;
   logic [1:0] dac_edge_clk;
-  logic dac_slow_clk;
-  logic edge_stop, divider_reset, edge_ready;
+  logic mute_async, gearing_reset, reference_lost_osc, pll_locked;
+  logic syn_hold;
 
-  ECLKSYNCB bank6_edge_sync (.ECLKI(clk_250), .STOP(edge_stop), .ECLKO(dac_edge_clk[0]));
-  ECLKSYNCB bank7_edge_sync (.ECLKI(clk_250), .STOP(edge_stop), .ECLKO(dac_edge_clk[1]));
-
-  CLKDIVF #(.DIV("2.0")) dac_slow_divider (
-    .CLKI(dac_edge_clk[0]), .RST(divider_reset), .ALIGNWD(1'b0), .CDIVX(dac_slow_clk)
+  comb_clocking #(.P(P)) clocks (
+    .ref_clk, .link_rx_clk,
+    .syn_hold, .dac_slow_reset_request(1'b0),
+    .syn_clk, .syn_rst, .ctrl_clk, .ctrl_rst, .eth_clk, .eth_clk90, .eth_rst,
+    .link_tx_clock, .link_tx_clock_shifted, .link_tx_rst, .link_rx_rst,
+    .dac_slow_clk, .dac_slow_rst, .dac_edge_clk, .osc_clk, .osc_rst(),
+    .mute_async, .gearing_reset, .reference_lost_osc, .pll_locked
   );
 
-  // The divider leaves reset while both edge clocks are stopped, and the
-  // edge clocks start together afterwards. That way dac_slow and the two
-  // edge clocks begin in the same phase in both banks.
-  logic [4:0] startup_count;
+  logic ctrl_pll_locked, ctrl_reference_lost;
 
-  always_ff @(posedge osc_clk) begin
-    if (osc_rst) begin
-      startup_count <= '0;
-      edge_stop <= 1'b1;
-      divider_reset <= 1'b1;
-      edge_ready <= 1'b0;
-    end else begin
-      if (!startup_count[4])
-        startup_count <= startup_count + 1'b1;
-      divider_reset <= startup_count < 5'd8;
-      edge_stop <= startup_count < 5'd12;
-      edge_ready <= startup_count[4];
-    end
-  end
-
-  // Domain resets
-  logic syn_rst, dac_slow_rst, eth_rst, ctrl_rst, link_tx_rst;
-
-  comb_reset_synchronizer syn_reset (.clk(syn_clk), .async_reset(!syn_locked), .reset(syn_rst));
-  comb_reset_synchronizer dac_slow_reset (
-    .clk(dac_slow_clk), .async_reset(!main_locked || !edge_ready), .reset(dac_slow_rst)
+  comb_bit_synchronizer lock_to_ctrl (
+    .clk(ctrl_clk), .in_level(pll_locked), .out_level(ctrl_pll_locked)
   );
-  comb_reset_synchronizer eth_reset (.clk(eth_clk), .async_reset(!main_locked), .reset(eth_rst));
-  comb_reset_synchronizer ctrl_reset (.clk(ctrl_clk), .async_reset(!main_locked), .reset(ctrl_rst));
-  comb_reset_synchronizer link_tx_reset (
-    .clk(link_tx_clock), .async_reset(!main_locked), .reset(link_tx_rst)
+  // The loss reads as present only once ctrl has seen it go
+  comb_bit_synchronizer #(.RESET_VALUE(1'b1)) reference_to_ctrl (
+    .clk(ctrl_clk), .in_level(reference_lost_osc), .out_level(ctrl_reference_lost)
   );
-  // link_rx_rst waits for the link receiver
-  /* verilator lint_off PINCONNECTEMPTY */
-  comb_reset_synchronizer link_rx_reset (
-    .clk(link_rx_clk), .async_reset(!main_locked), .reset()
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
 
   // Control plane
   logic        table_write, table_bank;
   logic [6:0]  table_tone;
   tone_entry_t table_entry;
-  logic        commit_valid, commit_timed;
-  logic [23:0] commit_frame;
-  logic        commit_ready, commit_active_bank, commit_done, commit_late;
-  logic [31:0] commit_landed_frame;
-  logic [7:0]  commit_generation;
+  logic        loop_write, loop_bank, loop_enable, tone_enable;
+  logic [6:0]  loop_tone;
+  logic [15:0] loop_kp, loop_ki;
+  logic [26:0] loop_limit;
+  logic        host_commit_valid, host_commit_timed;
+  logic [23:0] host_commit_frame;
+  logic        host_commit_ready, host_commit_active_bank, host_commit_done, host_commit_late;
+  logic [31:0] host_commit_landed_frame;
+  logic [7:0]  host_commit_generation;
   logic [31:0] frame_count;
   logic [1:0]  out_mode;
   logic        out_offset_binary;
@@ -183,37 +85,93 @@ module comb_top #(
   logic        out_clip_clear;
   logic [31:0] out_clip_count;
   logic        out_muted;
-  logic        ctrl_pll_locked, ctrl_link_up;
+  logic [31:0] single_freq, single_iq;
+  logic [15:0] single_amp;
+  logic        sync_enable;
+  logic [15:0] sync_delay, window_length;
+  logic        clear_crc_errors, clear_align_lost;
+  logic        link_aligned, link_up;
+  logic [31:0] crc_errors, align_lost, frames_good;
+  logic [1:0]  snap_point, snap_trigger;
+  logic [6:0]  snap_first;
+  logic [7:0]  snap_count;
+  logic        snap_arm, snap_abort, snap_armed, snap_capturing, snap_done;
+  logic [14:0] snap_entries;
+  logic [31:0] snap_frame;
+  logic        snap_read, snap_read_done;
+  logic [14:0] snap_read_address;
+  logic [31:0] snap_read_data;
   logic        mdio_out, mdio_oe;
-
-  comb_bit_synchronizer lock_to_ctrl (
-    .clk(ctrl_clk), .in_level(main_locked && syn_locked), .out_level(ctrl_pll_locked)
-  );
-
-  // The reference monitor and the link receiver are not built yet. STATUS
-  // reports the PLL lock as reference present, and link up only means that
-  // the forwarded link clock toggles.
-  comb_clock_monitor link_clock_monitor (
-    .watched_clk(link_rx_clk), .clk(ctrl_clk), .rst(ctrl_rst), .present(ctrl_link_up)
-  );
 
   // Simulation shortens the 10 ms PHY reset to 64 ctrl cycles
   control_plane #(.P(P), .PHY_RESET_CYCLES(SIMULATION ? 64 : 625_000)) control (
-    .eth_clk, .eth_rst, .eth_clk90(clk_125_shifted),
+    .eth_clk, .eth_rst, .eth_clk90,
     .rgmii_rx_clk, .rgmii_rxd, .rgmii_rx_ctl,
     .rgmii_tx_clk, .rgmii_txd, .rgmii_tx_ctl,
     .phy_reset_n, .mdc, .mdio_out, .mdio_oe, .mdio_in(mdio),
     .ctrl_clk, .ctrl_rst,
     .table_write, .table_bank, .table_tone, .table_entry,
-    .commit_valid, .commit_timed, .commit_frame,
-    .commit_ready, .commit_active_bank, .commit_done, .commit_late,
-    .commit_landed_frame, .commit_generation, .frame_count,
+    .loop_write, .loop_bank, .loop_tone, .loop_kp, .loop_ki, .loop_limit, .loop_enable, .tone_enable,
+    .commit_valid(host_commit_valid), .commit_timed(host_commit_timed),
+    .commit_frame(host_commit_frame),
+    .commit_ready(host_commit_ready), .commit_active_bank(host_commit_active_bank),
+    .commit_done(host_commit_done), .commit_late(host_commit_late),
+    .commit_landed_frame(host_commit_landed_frame), .commit_generation(host_commit_generation),
+    .frame_count,
     .out_mode, .out_offset_binary, .out_pattern, .out_gain, .out_test_i, .out_test_q,
     .out_clip_clear, .out_clip_count, .out_muted,
-    .pll_locked(ctrl_pll_locked), .reference_present(ctrl_pll_locked), .link_up(ctrl_link_up)
+    .single_freq, .single_amp, .single_iq,
+    .sync_enable, .sync_delay, .window_length,
+    .clear_crc_errors, .clear_align_lost,
+    .link_aligned, .link_up, .crc_errors, .align_lost, .frames_good,
+    .snap_point, .snap_trigger, .snap_first, .snap_count, .snap_arm, .snap_abort,
+    .snap_armed, .snap_capturing, .snap_done, .snap_entries, .snap_frame,
+    .snap_read, .snap_read_address, .snap_read_done, .snap_read_data,
+    .pll_locked(ctrl_pll_locked), .reference_present(!ctrl_reference_lost)
   );
 
   assign mdio = mdio_oe ? mdio_out : 1'bz;
+
+  // Tracking, sync window and commit events
+  logic        sync_tick, sync_enabled, send;
+  logic        rx_valid;
+  logic [1:0]  rx_kind;
+  logic [6:0]  rx_index;
+  logic [15:0] rx_value;
+  logic        commit_valid, commit_timed, commit_host, commit_offsets;
+  logic [23:0] commit_frame;
+  logic [1:0]  commit_offset_bank;
+  logic        commit_ready, commit_active_bank, commit_landed, commit_done, commit_late;
+  logic [31:0] commit_landed_frame;
+  logic [7:0]  commit_generation;
+  logic        target_write, target_updated;
+  logic [1:0]  target_bank;
+  logic [6:0]  target_tone;
+  logic [28:0] target_value;
+  logic        status_valid;
+  logic [6:0]  status_tone;
+  logic [31:0] status_frame;
+  logic [P-1:0][1:0]  status_fade;
+  logic [P-1:0]       status_switched, status_fade_in_end, status_landed;
+  logic [P-1:0][31:0] status_freq;
+
+  tracking #(.P(P)) track (
+    .ctrl_clk, .ctrl_rst,
+    .flux_sync, .sync_enable, .sync_delay, .window_length,
+    .sync_tick, .sync_enabled, .send,
+    .loop_write, .loop_bank, .loop_tone, .loop_kp, .loop_ki, .loop_limit, .loop_enable, .tone_enable,
+    .rx_valid, .rx_kind, .rx_index, .rx_value,
+    .host_commit_valid, .host_commit_timed, .host_commit_frame,
+    .host_commit_ready, .host_commit_active_bank, .host_commit_done, .host_commit_late,
+    .host_commit_landed_frame, .host_commit_generation,
+    .commit_valid, .commit_timed, .commit_frame, .commit_host, .commit_offsets, .commit_offset_bank,
+    .commit_ready, .commit_active_bank, .commit_landed, .commit_done, .commit_late,
+    .commit_landed_frame, .commit_generation, .frame_count,
+    .target_write, .target_bank, .target_tone, .target_value, .target_updated,
+    .reference_lost(ctrl_reference_lost), .syn_hold, .status_late(),
+    .syn_clk, .syn_rst,
+    .status_valid, .status_tone, .status_frame, .status_fade, .status_switched, .status_fade_in_end
+  );
 
   // Tone path
   logic [P-1:0]       tone_valid, tone_first, other_valid;
@@ -224,13 +182,16 @@ module comb_top #(
   tone_path #(.P(P)) tones (
     .ctrl_clk, .ctrl_rst,
     .table_write, .table_bank, .table_tone, .table_entry,
-    .commit_valid, .commit_timed, .commit_frame,
-    .commit_ready, .commit_active_bank, .commit_done, .commit_late,
+    .target_write, .target_bank, .target_tone, .target_value, .target_updated,
+    .commit_valid, .commit_timed, .commit_frame, .commit_host, .commit_offsets, .commit_offset_bank,
+    .commit_ready, .commit_active_bank, .commit_landed, .commit_done, .commit_late,
     .commit_landed_frame, .commit_generation, .frame_count,
     .syn_clk, .syn_rst,
     .tone_valid, .tone_first, .bin_home, .bin_other, .other_valid,
     .u_home_re, .u_home_im, .v_home_re, .v_home_im,
-    .u_other_re, .u_other_im, .v_other_re, .v_other_im
+    .u_other_re, .u_other_im, .v_other_re, .v_other_im,
+    .status_valid, .status_tone, .status_frame, .status_fade, .status_switched,
+    .status_fade_in_end, .status_landed, .status_freq
   );
 
   // Bin assembler and IFFT, one engine per frame of the superframe
@@ -292,8 +253,10 @@ module comb_top #(
     .out_valid(samp_valid), .out_live(samp_live), .out_re(samp_re), .out_im(samp_im)
   );
 
-  // Output stage. Reference-loss mute is not built yet, so mute_request is
-  // held low, and no register reads the FIFO underflow count yet.
+  // Output stage
+  logic             dac_snap_valid;
+  logic [1:0][13:0] dac_snap_i, dac_snap_q;
+
   dac_output #(.P(P), .EDGE_SELECT(DAC_EDGE_SELECT)) output_stage (
     .syn_clk, .syn_rst,
     .samp_valid, .samp_live, .samp_re, .samp_im,
@@ -302,27 +265,48 @@ module comb_top #(
     .ctrl_gain(out_gain), .ctrl_test_i(out_test_i), .ctrl_test_q(out_test_q),
     .ctrl_clip_clear(out_clip_clear), .ctrl_clip_count(out_clip_count), .ctrl_muted(out_muted),
     .ctrl_underflow_count(),
-    .mute_request(1'b0),
+    .ctrl_single_freq(single_freq), .ctrl_single_amp(single_amp), .ctrl_single_iq(single_iq),
+    .mute_async, .gearing_reset,
     .dac_slow_clk, .dac_slow_rst, .dac_edge_clk,
-    .dac_data, .dac_clock
+    .dac_data, .dac_clock,
+    .snap_valid(dac_snap_valid), .snap_i(dac_snap_i), .snap_q(dac_snap_q)
   );
 
-  // Link transmitter placeholder. The link, tracking loops and sync window
-  // are not built, so the data pairs idle low while the forwarded clock runs.
-  // The forwarded clock cell gets no reset, because link_tx_rst belongs to
-  // the unshifted clock and nothing would time that crossing.
-  ODDRX1F link_clock_out (
-    .SCLK(link_tx_clock_shifted), .RST(1'b0), .D0(1'b1), .D1(1'b0), .Q(link_tx_clk)
+  // Demodulator link
+  link_receive link_in (
+    .link_rx_clk, .link_rx_rst, .link_rx_data,
+    .ctrl_clk, .ctrl_rst,
+    .rx_valid, .rx_kind, .rx_index, .rx_value,
+    .link_aligned, .link_up, .crc_errors, .align_lost, .frames_good,
+    .clear_crc_errors, .clear_align_lost,
+    .sync_enabled, .sync_tick
   );
 
-  for (genvar i = 0; i < 3; i++) begin : link_lane
-    ODDRX1F link_data_out (
-      .SCLK(link_tx_clock), .RST(link_tx_rst), .D0(1'b0), .D1(1'b0), .Q(link_tx_data[i])
-    );
-  end
+  link_transmit #(.P(P)) link_out (
+    .syn_clk, .syn_rst,
+    .status_valid, .status_tone, .status_frame, .status_landed, .status_freq,
+    .ctrl_clk, .ctrl_rst, .send,
+    .link_tx_clock, .link_tx_clock_shifted, .link_tx_rst,
+    .link_tx_clk, .link_tx_data
+  );
 
-  // The inbound link data and the flux-ramp sync have no receiver yet and
-  // are left unread. Only the link clock is watched, for STATUS.
+  // Snapshots
+  snapshot #(.P(P)) capture (
+    .ctrl_clk, .ctrl_rst,
+    .point(snap_point), .trigger(snap_trigger), .first_tone(snap_first), .tone_count(snap_count),
+    .arm_capture(snap_arm), .abort_capture(snap_abort),
+    .sync_tick, .crc_errors, .clip_count(out_clip_count),
+    .armed(snap_armed), .capturing(snap_capturing), .done(snap_done),
+    .entries(snap_entries), .first_frame(snap_frame),
+    .read(snap_read), .read_address(snap_read_address),
+    .read_done(snap_read_done), .read_data(snap_read_data),
+    .syn_clk, .syn_rst,
+    .tone_valid, .tone_first, .bins_valid, .bins_first, .other_valid,
+    .u_home_re, .u_home_im, .u_other_re, .u_other_im,
+    .bins_exponent, .bins_a_re, .bins_a_im, .bins_b_re, .bins_b_im,
+    .dac_slow_clk, .dac_slow_rst,
+    .snap_valid(dac_snap_valid), .snap_i(dac_snap_i), .snap_q(dac_snap_q)
+  );
 
   // Status LEDs
   localparam int HEARTBEAT_BIT = SIMULATION ? 8 : 26;
@@ -341,7 +325,7 @@ module comb_top #(
   logic osc_pll_locked;
 
   comb_bit_synchronizer lock_to_osc (
-    .clk(osc_clk), .in_level(main_locked && syn_locked), .out_level(osc_pll_locked)
+    .clk(osc_clk), .in_level(pll_locked && !reference_lost_osc), .out_level(osc_pll_locked)
   );
 
   logic eth_receive_clock_present;

@@ -126,6 +126,8 @@ module tracking_loop (
       validating <= 1'b0;
       validate_count <= '0;
       has_valid <= 1'b0;
+      valid_bank <= 2'd0;
+      valid_side <= '0;
     end else begin
       // Filling side
       if (header) begin
@@ -166,11 +168,9 @@ module tracking_loop (
   // has landed, so the synthesis side never reads a bank that is being written.
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst) begin
-      valid_bank <= 2'd0;
       last_bank <= 2'd1;
       previous_bank <= 2'd2;
       previous_protected <= 1'b0;
-      valid_side <= '0;
     end else begin
       if (take && offsets_present) begin
         last_bank <= offsets_bank;

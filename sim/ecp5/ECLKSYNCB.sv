@@ -6,7 +6,9 @@ module ECLKSYNCB (
   timeunit 1ns;
   timeprecision 1ps;
 
-  // STOP is sampled while the clock is low so that ECLKO never glitches
+  // STOP is sampled while the clock is low, so ECLKO stops low and restarts
+  // with a whole high phase. The device's own few cycles of STOP latency
+  // are not modelled.
   logic enable = 1'b0;
 
   always @(negedge ECLKI)

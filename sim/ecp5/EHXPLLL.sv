@@ -52,6 +52,12 @@ module EHXPLLL #(
   // reference in a testbench drifts every output with it. Every output is
   // divided from one VCO tick, which keeps their edges in exact ratio. LOCK
   // rises after LOCK_CYCLES input periods and falls when CLKI stops.
+  //
+  // Without a reference the VCO keeps running and slows down towards the
+  // 400 MHz end of its range over about 12 us, as a charge pump that only
+  // sees feedback edges would make it. The plusarg
+  // +pll_stops_without_reference stops every output instead, for the case
+  // that the specification only assumes.
   initial begin
     if (FEEDBK_PATH != "CLKOP")
       $fatal(1, "EHXPLLL model: FEEDBK_PATH %s is not modelled", FEEDBK_PATH);
@@ -62,23 +68,32 @@ module EHXPLLL #(
   // Delays below are never zero once the model runs
   /* verilator lint_off ZERODLY */
 
+  localparam real     SLOWEST_VCO_HALF = 1.25;
+  localparam real     DRIFT_PER_HALF_TICK = 2.0e-5;
+
   realtime last_edge = 0.0;
   realtime input_period = 0.0;
   realtime vco_half = 0.0;
   int      input_cycles = 0;
   logic    clock_missing = 1'b0;
+  logic    started = 1'b0;
+  logic    stop_without_reference;
   logic    running;
   logic    vco = 1'b0;
+
+  initial stop_without_reference = $test$plusargs("pll_stops_without_reference");
 
   // Input period. A gap of more than three periods restarts the lock count.
   always @(posedge CLKI or posedge RST) begin
     if (RST) begin
       input_cycles <= 0;
       last_edge = 0.0;
+      started = 1'b0;
     end else begin
       if (last_edge > 0.0 && (input_cycles == 0 || $realtime - last_edge < 3.0 * input_period)) begin
         input_period = $realtime - last_edge;
         vco_half = input_period * CLKI_DIV / (2.0 * CLKFB_DIV * CLKOP_DIV);
+        started = 1'b1;
         if (input_cycles < LOCK_CYCLES)
           input_cycles <= input_cycles + 1;
       end else begin
@@ -98,14 +113,16 @@ module EHXPLLL #(
     end
   end
 
-  assign running = !RST && !clock_missing && input_cycles > 0;
-  assign LOCK = running && input_cycles >= LOCK_CYCLES;
+  assign running = !RST && started && !(clock_missing && stop_without_reference);
+  assign LOCK = running && !clock_missing && input_cycles >= LOCK_CYCLES;
 
   // VCO
   always begin
     if (running) begin
       #(vco_half);
       vco = ~vco;
+      if (clock_missing && vco_half < SLOWEST_VCO_HALF)
+        vco_half = vco_half * (1.0 + DRIFT_PER_HALF_TICK);
     end else begin
       vco = 1'b0;
       @(posedge running);

@@ -93,6 +93,38 @@ module ecp5_models_tb;
     .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(serial_clock)
   );
 
+  // A second data cell with its own reset, released while ECLK runs
+  logic late_reset = 1'b1;
+  logic late_data;
+
+  ODDRX2F late_serializer (
+    .SCLK(slow_clk), .ECLK(edge_clk), .RST(late_reset),
+    .D0(slot_word[0]), .D1(slot_word[1]), .D2(slot_word[2]), .D3(slot_word[3]), .Q(late_data)
+  );
+
+  // Shortest high phase of ECLKO
+  realtime edge_rise = 0.0;
+  realtime shortest_edge_high = 1.0e9;
+
+  always @(posedge edge_clk) edge_rise = $realtime;
+  always @(negedge edge_clk)
+    if ($realtime - edge_rise < shortest_edge_high) shortest_edge_high = $realtime - edge_rise;
+
+  // Both data cells' slots, compared one ECLK edge apart
+  task automatic compare_cells(input int shift, output int differences);
+    logic [7:0] aligned, late;
+    differences = 0;
+    repeat (32) begin
+      @(posedge edge_clk);
+      #0.5 aligned = {aligned[6:0], serial_data};
+      late = {late[6:0], late_data};
+      @(negedge edge_clk);
+      #0.5 aligned = {aligned[6:0], serial_data};
+      late = {late[6:0], late_data};
+      if (shift == 0 ? aligned[0] != late[0] : aligned[0] != late[2]) differences++;
+    end
+  endtask
+
   // Single-rate DDR cells
   logic ddr_out;
   logic ddr_q0, ddr_q1;
@@ -288,6 +320,47 @@ module ecp5_models_tb;
       end
     end
 
+    // ODDRX2F word boundary. A cell released while ECLK runs, on the edge
+    // after a CDIVX rise, takes its words one ECLK period late. The start-up
+    // order (edge clock stopped, reset, release, start) brings it back.
+    begin
+      int differences;
+      @(posedge slow_clk);
+      #1 late_reset = 1'b0;
+      repeat (4) @(posedge slow_clk);
+      compare_cells(0, differences);
+      checks++;
+      if (differences == 0) begin
+        errors++;
+        $display("FAIL ODDRX2F released mid-word agrees with its neighbour");
+      end
+      compare_cells(1, differences);
+      checks++;
+      if (differences != 0) begin
+        errors++;
+        $display("FAIL ODDRX2F released mid-word is not one ECLK period late (%0d differences)", differences);
+      end
+
+      edge_stop = 1'b1;
+      repeat (4) @(posedge clk_125);
+      divider_reset = 1'b1;
+      late_reset = 1'b1;
+      repeat (4) @(posedge clk_125);
+      expect_bit("ODDRX2F output under reset", serial_data, 1'b0);
+      divider_reset = 1'b0;
+      late_reset = 1'b0;
+      repeat (4) @(posedge clk_125);
+      edge_stop = 1'b0;
+      repeat (4) @(posedge slow_clk);
+      compare_cells(0, differences);
+      checks++;
+      if (differences != 0) begin
+        errors++;
+        $display("FAIL ODDRX2F cells differ after the start-up order (%0d differences)", differences);
+      end
+      expect_near("shortest ECLKO high phase (ns)", shortest_edge_high, 2.0, 0.01);
+    end
+
     // ODDRX1F
     @(posedge clk_125);
     #1 expect_bit("ODDRX1F high half", ddr_out, 1'b1);
@@ -306,10 +379,21 @@ module ecp5_models_tb;
     expect_bit("IDDRX1F Q0", ddr_q0, 1'b1);
     expect_bit("IDDRX1F Q1", ddr_q1, 1'b0);
 
-    // Lost reference drops LOCK, and it comes back after relock
+    // Lost reference drops LOCK while the VCO slows down, and LOCK comes
+    // back after relock
     ref_running = 1'b0;
     #100;
     expect_bit("LOCK after the reference stops", main_locked, 1'b0);
+    #5us;
+    @(posedge clk_250);
+    rise_125 = $realtime;
+    repeat (16) @(posedge clk_250);
+    period = ($realtime - rise_125) / 16.0;
+    checks++;
+    if (period < 4.05 || period > 5.0) begin
+      errors++;
+      $display("FAIL CLKOP period %0.3f ns 5 us after the reference stopped", period);
+    end
     ref_running = 1'b1;
     #200;
     expect_bit("LOCK right after the reference returns", main_locked, 1'b0);

@@ -65,7 +65,12 @@ module dac_output_tb #(parameter int P = 2);
   logic [13:0]        dac_data;
   logic               dac_clock;
 
-  dac_output #(.P(P), .EDGE_SELECT(15'h007f)) dut (.*);
+  // The single-tone settings stay at zero and mute_request drives the asynchronous mute. The top level
+  // resets the gearing with every dac_slow reset, which this bench does without stopping the edge clock.
+  dac_output #(.P(P), .EDGE_SELECT(15'h007f)) dut (
+    .*, .ctrl_single_freq(32'd0), .ctrl_single_amp(16'd0), .ctrl_single_iq(32'd0), .mute_async(mute_request),
+    .gearing_reset(dac_slow_rst), .snap_valid(), .snap_i(), .snap_q()
+  );
 
   localparam string BENCH = "tb-unit-output";
   localparam string RUN_KIND = "tests";

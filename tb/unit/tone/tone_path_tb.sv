@@ -41,6 +41,20 @@ module tone_path_tb #(
   logic [P-1:0][17:0] u_home_re, u_home_im, v_home_re, v_home_im;
   logic [P-1:0][17:0] u_other_re, u_other_im, v_other_re, v_other_im;
 
+  // Offset targets and the status stream are checked by tone_offsets_tb
+  logic               target_write = 1'b0, target_updated = 1'b0;
+  logic [1:0]         target_bank = '0, commit_offset_bank = '0;
+  logic [6:0]         target_tone = '0;
+  logic [28:0]        target_value = '0;
+  logic               commit_host = 1'b1, commit_offsets = 1'b0;
+  logic               commit_landed;
+  logic               status_valid;
+  logic [6:0]         status_tone;
+  logic [31:0]        status_frame;
+  logic [P-1:0][1:0]  status_fade;
+  logic [P-1:0]       status_switched, status_fade_in_end, status_landed;
+  logic [P-1:0][31:0] status_freq;
+
   tone_path #(.P(P)) dut (.*);
 
   // Options and vectors

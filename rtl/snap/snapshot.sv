@@ -1,0 +1,519 @@
+// Snapshot unit with one 16K x 36 capture buffer at the tone, bin or DAC point.
+//
+// ctrl arms a capture, waits for its trigger and hands it to syn over a
+// four-phase handshake (go, active) with the settings held while go is high.
+// syn writes the buffer, 32 block RAMs of 512 x 36 with their own write ports,
+// so the up to 2P entries of one clock land in different blocks. DAC words
+// reach syn through a gray-coded FIFO, and ctrl reads only after done.
+module snapshot #(
+  parameter int P = 2
+) (
+  input  logic        ctrl_clk, ctrl_rst,
+  input  logic [1:0]  point,                // 0 tone, 1 bin, 2 DAC
+  input  logic [1:0]  trigger,              // 0 software, 1 sync, 2 CRC error, 3 clip
+  input  logic [6:0]  first_tone,
+  input  logic [7:0]  tone_count,
+  input  logic        arm_capture, abort_capture,   // pulses
+  input  logic        sync_tick,
+  input  logic [31:0] crc_errors, clip_count,
+  output logic        armed, capturing, done,
+  output logic [14:0] entries,
+  output logic [31:0] first_frame,
+  input  logic        read,                 // pulse, one at a time
+  input  logic [14:0] read_address,         // entry * 2 + word
+  output logic        read_done,
+  output logic [31:0] read_data,
+
+  input  logic syn_clk, syn_rst,
+  // The engines run in lockstep, so engine 0's flags mark every engine's beats
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [P-1:0]       tone_valid, tone_first, bins_valid, bins_first,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [P-1:0]       other_valid,
+  input  logic [P-1:0][17:0] u_home_re, u_home_im, u_other_re, u_other_im,
+  input  logic [P-1:0][4:0]  bins_exponent,
+  input  logic [P-1:0][17:0] bins_a_re, bins_a_im, bins_b_re, bins_b_im,
+
+  input  logic dac_slow_clk, dac_slow_rst,
+  input  logic              snap_valid,
+  input  logic [1:0][13:0]  snap_i, snap_q
+);
+
+  localparam int ENTRIES = 16384;
+  localparam int BLOCKS = 32;
+  localparam int LANES = 8;
+  localparam int SOURCES = 2 * P > 4 ? 2 * P : 4;
+  localparam int BIN_FRAMES = ENTRIES / 256;
+
+  localparam logic [1:0] POINT_TONE = 2'd0, POINT_BIN = 2'd1, POINT_DAC = 2'd2;
+  localparam logic [1:0] TRIGGER_SOFTWARE = 2'd0, TRIGGER_SYNC = 2'd1, TRIGGER_CRC = 2'd2;
+
+  if (P < 2 || P > 3) begin : unsupported
+    $error("snapshot is built for P = 2 and P = 3");
+  end
+
+  // ctrl side
+
+  typedef enum logic [2:0] {DRAIN, IDLE, ARMED, START, RUN, FINISHED} control_state_t;
+  typedef enum logic [1:0] {REQUEST_NONE, REQUEST_ARM, REQUEST_ABORT} request_t;
+
+  control_state_t control_state;
+  request_t       request;
+  logic           go;
+  logic           active_sync, done_sync;
+  logic           syn_active, syn_done;
+
+  // Held towards syn while go is high. They have no reset, so a ctrl reset
+  // cannot change them under a syn clock that samples them.
+  logic [1:0] held_point, held_trigger;
+  logic [6:0] held_first;
+  logic [7:0] held_count;
+
+  comb_bit_synchronizer active_to_ctrl (.clk(ctrl_clk), .in_level(syn_active), .out_level(active_sync));
+  comb_bit_synchronizer done_to_ctrl (.clk(ctrl_clk), .in_level(syn_done), .out_level(done_sync));
+
+  // triggers
+  logic [31:0] crc_previous, clip_previous;
+  logic        fired;
+
+  always_ff @(posedge ctrl_clk) begin
+    crc_previous <= crc_errors;
+    clip_previous <= clip_count;
+  end
+
+  // A clear takes a count back to 0, which is not a trigger
+  always_comb
+    case (held_trigger)
+      TRIGGER_SOFTWARE: fired = 1'b1;
+      TRIGGER_SYNC:     fired = sync_tick;
+      TRIGGER_CRC:      fired = crc_errors != crc_previous && crc_errors != '0;
+      default:          fired = clip_count != clip_previous && clip_count != '0;
+    endcase
+
+  wire syn_idle = !active_sync && !done_sync;
+
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst) begin
+      control_state <= DRAIN;
+      request <= REQUEST_NONE;
+      go <= 1'b0;
+    end else begin
+      if (arm_capture)
+        request <= REQUEST_ARM;
+      else if (abort_capture)
+        request <= REQUEST_ABORT;
+
+      case (control_state)
+        DRAIN:
+          if (syn_idle) begin
+            control_state <= request == REQUEST_ARM ? ARMED : IDLE;
+            if (request == REQUEST_ARM) begin
+              held_point <= point;
+              held_trigger <= trigger;
+              held_first <= first_tone;
+              held_count <= tone_count;
+            end
+            if (!arm_capture && !abort_capture)
+              request <= REQUEST_NONE;
+          end
+
+        IDLE, ARMED:
+          if (request != REQUEST_NONE && !arm_capture && !abort_capture)
+            control_state <= DRAIN;
+          else if (control_state == ARMED && fired && request == REQUEST_NONE) begin
+            go <= 1'b1;
+            control_state <= START;
+          end
+
+        // go stays high until syn has answered, so that syn never sees a
+        // pulse too short to take
+        START:
+          if (active_sync)
+            control_state <= RUN;
+
+        RUN:
+          if (done_sync)
+            control_state <= FINISHED;
+
+        FINISHED:
+          if (!done_sync)
+            control_state <= RUN;
+
+        default:
+          control_state <= DRAIN;
+      endcase
+
+      if ((control_state == RUN || control_state == FINISHED) && request != REQUEST_NONE) begin
+        go <= 1'b0;
+        control_state <= DRAIN;
+      end
+    end
+  end
+
+  assign armed = control_state == ARMED;
+  assign capturing = control_state == START || control_state == RUN;
+  assign done = control_state == FINISHED;
+
+  // syn side
+
+  typedef enum logic [1:0] {CAPTURE_IDLE, CAPTURE_WAIT, CAPTURE_RUN, CAPTURE_DONE} capture_state_t;
+
+  capture_state_t capture_state;
+  logic        go_sync;
+  logic [1:0]  capture_point;
+  logic [6:0]  capture_first;
+  logic [7:0]  capture_count, capture_stride;
+  logic [14:0] capture_entries;
+  logic [31:0] capture_frame;
+  logic [2:0]  finish_count;
+
+  comb_bit_synchronizer go_to_syn (.clk(syn_clk), .in_level(go), .out_level(go_sync));
+
+  // count = 0 is taken as 1, and the range ends at tone 127
+  logic [7:0] count_limit, count_clamped;
+
+  assign count_limit = 8'd128 - {1'b0, held_first};
+  assign count_clamped = held_count == '0 ? 8'd1 : held_count > count_limit ? count_limit : held_count;
+
+  // Frame numbers at the two taps, counted from the syn reset
+  logic [31:0] tone_superframe, bin_superframe;
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      tone_superframe <= '0;
+      bin_superframe <= '0;
+    end else begin
+      if (tone_valid[0] && tone_first[0])
+        tone_superframe <= tone_superframe + 32'(P);
+      if (bins_valid[0] && bins_first[0])
+        bin_superframe <= bin_superframe + 32'(P);
+    end
+  end
+
+  // Tap beats, one clock behind the inputs
+  logic               tone_beat, bin_beat;
+  logic [6:0]         tone_index, bin_index;
+  logic [P-1:0][35:0] tone_word, bin_word_a, bin_word_b;
+  logic [P-1:0][4:0]  bin_exponent;
+  logic               tone_start, bin_start;
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      tone_beat <= 1'b0;
+      bin_beat <= 1'b0;
+      tone_index <= '0;
+      bin_index <= '0;
+      tone_start <= 1'b0;
+      bin_start <= 1'b0;
+    end else begin
+      tone_beat <= tone_valid[0];
+      bin_beat <= bins_valid[0];
+      tone_start <= tone_valid[0] && tone_first[0];
+      bin_start <= bins_valid[0] && bins_first[0];
+      if (tone_valid[0])
+        tone_index <= tone_first[0] ? 7'd0 : tone_index + 1'b1;
+      if (bins_valid[0])
+        bin_index <= bins_first[0] ? 7'd0 : bin_index + 1'b1;
+    end
+    for (int e = 0; e < P; e++) begin
+      tone_word[e] <= {u_home_re[e] + (other_valid[e] ? u_other_re[e] : 18'd0),
+                       u_home_im[e] + (other_valid[e] ? u_other_im[e] : 18'd0)};
+      bin_word_a[e] <= {bins_a_re[e], bins_a_im[e]};
+      bin_word_b[e] <= {bins_b_re[e], bins_b_im[e]};
+      bin_exponent[e] <= bins_exponent[e];
+    end
+  end
+
+  // DAC words: two tap beats per FIFO entry, drained continuously
+  logic [55:0]  dac_pending;
+  logic         dac_half;
+  logic         dac_push;
+  logic [111:0] dac_entry, dac_read_data;
+  logic [4:0]   dac_level;
+  logic         dac_pop, dac_word_valid;
+
+  always_ff @(posedge dac_slow_clk) begin
+    if (dac_slow_rst) begin
+      dac_half <= 1'b0;
+      dac_push <= 1'b0;
+    end else begin
+      dac_push <= snap_valid && dac_half;
+      if (snap_valid)
+        dac_half <= !dac_half;
+    end
+    if (snap_valid && !dac_half)
+      dac_pending <= {snap_i[0], snap_q[0], snap_i[1], snap_q[1]};
+    if (snap_valid && dac_half)
+      dac_entry <= {dac_pending, snap_i[0], snap_q[0], snap_i[1], snap_q[1]};
+  end
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  dac_sample_fifo #(.WIDTH(112)) dac_crossing (
+    .write_clk(dac_slow_clk), .write_rst(dac_slow_rst),
+    .write_valid(dac_push), .write_data(dac_entry),
+    .read_clk(syn_clk), .read_rst(syn_rst),
+    .read_pop(dac_pop), .read_data(dac_read_data), .read_level(dac_level), .read_flush()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign dac_pop = dac_level != '0;
+
+  always_ff @(posedge syn_clk)
+    dac_word_valid <= !syn_rst && dac_pop;
+
+  // Capture sequencing. At a frame start, frame_index and frame_base move to
+  // the superframe that begins, and the capture ends when engine 0's frame no
+  // longer fits.
+  logic [6:0]  frame_index;
+  logic [14:0] frame_base, dac_base;
+  logic        superframe_on;
+  logic [4:0]  exponent_table [BIN_FRAMES];
+
+  wire frame_start = capture_point == POINT_TONE ? tone_start : bin_start;
+  wire capture_begin = capture_state == CAPTURE_WAIT
+                       && (capture_point == POINT_DAC ? dac_word_valid : frame_start);
+  wire [6:0]  next_index = capture_begin ? 7'd0 : frame_index + 7'(P);
+  wire [14:0] next_base = capture_begin ? 15'd0 : frame_base + 15'(P) * 15'(capture_stride);
+  wire [6:0]  index_now = frame_start ? next_index : frame_index;
+  wire [14:0] base_now = frame_start ? next_base : frame_base;
+  wire [14:0] dac_base_now = capture_begin ? 15'd0 : dac_base;
+
+  logic [P-1:0] frame_fits;
+  logic         running;
+  logic [14:0]  fitted_end;
+
+  always_comb begin
+    fitted_end = capture_entries;
+    for (int e = 0; e < P; e++) begin
+      logic [15:0] tone_end;
+      logic [6:0]  bin_frame;
+      tone_end = 16'(base_now) + 16'(e + 1) * 16'(capture_stride);
+      bin_frame = index_now + 7'(e);
+      frame_fits[e] = capture_point == POINT_TONE ? tone_end <= 16'(ENTRIES) : bin_frame < 7'(BIN_FRAMES);
+      if (frame_fits[e])
+        fitted_end = capture_point == POINT_TONE ? tone_end[14:0] : {bin_frame + 7'd1, 8'd0};
+    end
+  end
+
+  assign running = frame_start ? (capture_begin || capture_state == CAPTURE_RUN) && frame_fits[0]
+                               : superframe_on && capture_state == CAPTURE_RUN;
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      capture_state <= CAPTURE_IDLE;
+      capture_point <= POINT_TONE;
+      syn_active <= 1'b0;
+      syn_done <= 1'b0;
+      superframe_on <= 1'b0;
+    end else begin
+      case (capture_state)
+        CAPTURE_IDLE:
+          if (go_sync) begin
+            capture_point <= held_point;
+            capture_first <= held_first;
+            capture_count <= count_clamped;
+            capture_stride <= count_clamped | 8'd1;
+            capture_entries <= '0;
+            capture_frame <= '0;
+            superframe_on <= 1'b0;
+            syn_active <= 1'b1;
+            capture_state <= CAPTURE_WAIT;
+          end
+
+        CAPTURE_WAIT, CAPTURE_RUN:
+          if (capture_point == POINT_DAC) begin
+            if (capture_begin)
+              capture_state <= CAPTURE_RUN;
+            if (capture_begin || capture_state == CAPTURE_RUN && dac_word_valid && !dac_base[14])
+              dac_base <= dac_base_now + 15'd4;
+            if (capture_state == CAPTURE_RUN && dac_base[14]) begin
+              capture_entries <= 15'(ENTRIES);
+              capture_state <= CAPTURE_DONE;
+              finish_count <= '0;
+            end
+          end else if (frame_start && (capture_begin || capture_state == CAPTURE_RUN)) begin
+            frame_index <= next_index;
+            frame_base <= next_base;
+            superframe_on <= running;
+            if (capture_begin) begin
+              capture_state <= CAPTURE_RUN;
+              capture_frame <= (capture_point == POINT_TONE ? tone_superframe : bin_superframe) - 32'(P);
+            end
+            if (running)
+              capture_entries <= fitted_end;
+            else begin
+              capture_state <= CAPTURE_DONE;
+              finish_count <= '0;
+            end
+          end
+
+        // A few clocks for the last writes to land before done is raised
+        CAPTURE_DONE:
+          if (finish_count != 3'd7)
+            finish_count <= finish_count + 1'b1;
+          else
+            syn_done <= 1'b1;
+
+        default:
+          capture_state <= CAPTURE_IDLE;
+      endcase
+
+      if (capture_state != CAPTURE_IDLE && !go_sync) begin
+        capture_state <= CAPTURE_IDLE;
+        syn_active <= 1'b0;
+        syn_done <= 1'b0;
+      end
+    end
+  end
+
+  // Write sources
+
+  typedef struct packed {
+    logic        valid;
+    logic [4:0]  block;
+    logic [8:0]  row;
+    logic [35:0] data;
+  } write_t;
+
+  write_t [SOURCES-1:0] source;
+  write_t [LANES-1:0]   lane;
+
+  // Frame j of the tone point starts at entry j * stride. The stride is odd,
+  // so the P entries of one clock never share a block, nor a lane.
+  wire [6:0] tone_offset = tone_index - capture_first;
+  wire       tone_in_range = tone_index >= capture_first && {1'b0, tone_offset} < capture_count;
+
+  always_ff @(posedge syn_clk) begin
+    for (int m = 0; m < SOURCES; m++)
+      source[m] <= '0;
+
+    case (capture_point)
+      POINT_TONE:
+        for (int e = 0; e < P; e++) begin
+          logic [13:0] entry;
+          entry = 14'(base_now + 15'(e) * 15'(capture_stride) + 15'(tone_offset));
+          source[e] <= '{valid: running && tone_beat && tone_in_range && frame_fits[e],
+                         block: entry[4:0], row: entry[13:5], data: tone_word[e]};
+        end
+
+      // Frame j, beat k, half h is entry 256j + 2k + h, kept in block
+      // {j[3:0], h} at row {j[5:4], k}
+      POINT_BIN:
+        for (int e = 0; e < P; e++) begin
+          logic [5:0] frame;
+          frame = 6'(index_now + 7'(e));
+          source[2*e] <= '{valid: running && bin_beat && frame_fits[e], block: {frame[3:0], 1'b0},
+                           row: {frame[5:4], bin_index}, data: bin_word_a[e]};
+          source[2*e+1] <= '{valid: running && bin_beat && frame_fits[e], block: {frame[3:0], 1'b1},
+                             row: {frame[5:4], bin_index}, data: bin_word_b[e]};
+        end
+
+      default:
+        for (int m = 0; m < 4; m++) begin
+          logic [13:0] entry;
+          logic [13:0] i_word, q_word;
+          entry = 14'(dac_base_now + 15'(m));
+          {i_word, q_word} = dac_read_data[111 - 28*m -: 28];
+          source[m] <= '{valid: (capture_begin || capture_state == CAPTURE_RUN) && dac_word_valid
+                                && !dac_base_now[14],
+                         block: entry[4:0], row: entry[13:5], data: {4'd0, i_word, 4'd0, q_word}};
+        end
+    endcase
+
+    if (syn_rst)
+      for (int m = 0; m < SOURCES; m++)
+        source[m].valid <= 1'b0;
+  end
+
+  // Frame exponents of the bin point
+  always_ff @(posedge syn_clk)
+    if (capture_point == POINT_BIN && bin_start && running)
+      for (int e = 0; e < P; e++)
+        if (frame_fits[e])
+          exponent_table[6'(index_now + 7'(e))] <= bin_exponent[e];
+
+  // Lanes. Block b takes lane b mod 8, and the entries of one clock always
+  // fall in different lanes.
+  always_ff @(posedge syn_clk)
+    for (int l = 0; l < LANES; l++) begin
+      lane[l] <= '0;
+      for (int m = 0; m < SOURCES; m++)
+        if (source[m].valid && source[m].block[2:0] == 3'(l))
+          lane[l] <= source[m];
+    end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge syn_clk)
+    for (int m = 0; m < SOURCES; m++)
+      for (int n = m + 1; n < SOURCES; n++)
+        assert (!(source[m].valid && source[n].valid && source[m].block[2:0] == source[n].block[2:0]))
+          else $error("snapshot: sources %0d and %0d meet in lane %0d", m, n, source[m].block[2:0]);
+`endif
+
+  // Capture buffer
+
+  logic [8:0]              read_row;
+  logic [BLOCKS-1:0][35:0] read_word;
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : block
+    logic [35:0] storage [512];
+    logic [35:0] word;
+    write_t      feed;
+
+    assign feed = lane[b % LANES];
+
+    always_ff @(posedge syn_clk)
+      if (feed.valid && feed.block[4:3] == 2'(b / LANES))
+        storage[feed.row] <= feed.data;
+
+    always_ff @(posedge ctrl_clk)
+      word <= storage[read_row];
+
+    assign read_word[b] = word;
+  end
+
+  // Read-out
+
+  logic [3:0]  read_stage;
+  logic        read_allowed, read_high;
+  logic [4:0]  read_block;
+  logic [5:0]  read_frame;
+  logic [35:0] read_selected;
+  logic [4:0]  read_exponent;
+
+  wire [13:0] read_entry = read_address[14:1];
+
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst)
+      read_stage <= '0;
+    else
+      read_stage <= {read_stage[2:0], read};
+
+    if (read) begin
+      read_allowed <= control_state == FINISHED;
+      read_high <= read_address[0];
+      read_frame <= read_entry[13:8];
+      if (held_point == POINT_BIN) begin
+        read_block <= {read_entry[11:8], read_entry[0]};
+        read_row <= {read_entry[13:12], read_entry[7:1]};
+      end else begin
+        read_block <= read_entry[4:0];
+        read_row <= read_entry[13:5];
+      end
+    end
+
+    read_selected <= read_word[read_block];
+    read_exponent <= held_point == POINT_BIN ? exponent_table[read_frame] : 5'd0;
+
+    if (read_stage[2])
+      read_data <= !read_allowed ? 32'd0
+                   : read_high ? {19'd0, read_exponent, 4'd0, read_selected[35:32]} : read_selected[31:0];
+  end
+
+  assign read_done = read_stage[3];
+
+  // Capture facts, held by syn once done has risen
+  assign entries = done ? capture_entries : '0;
+  assign first_frame = done ? capture_frame : '0;
+
+endmodule
