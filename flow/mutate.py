@@ -30,6 +30,8 @@ DEFAULT_SOURCES = ["rtl/bins/*.sv", "rtl/fft/*.sv", "rtl/ctrl/*.sv", "rtl/eth/*.
 # Check that must catch a fault, by file. The first match wins.
 CHECKS = [
     ("rtl/bins/*", "tb-unit-bins"),
+    ("rtl/link/*", "tb-unit-link"),
+    ("rtl/out/single_tone.sv", "tb-unit-single-tone"),
     ("rtl/fft/*", "tb-unit-ifft"),
     ("rtl/ctrl/*", "tb-top-regs"),
     ("rtl/eth/*", "tb-top-regs"),
