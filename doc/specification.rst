@@ -1404,9 +1404,10 @@ ctrl          Registers return to their reset values and are sent to the
               and runs on. Ethernet requests get status 4 meanwhile, and a
               block during which the reset came gets status 4 with no data.
               Any snapshot capture stops and the snapshot registers return
-              to 0. The tracking unit clears every loop, forgets a waiting
-              host request and makes no event until its frame grid is
-              accepted again (two superframes).
+              to 0. The tracking unit clears every loop and its run flags,
+              so no loop runs until a host commit has copied its settings
+              again, forgets a waiting host request and makes no event until
+              its frame grid is accepted again (two superframes).
 eth           MAC, ARP and UDP state cleared. A register access already passed
               to ctrl completes there, but its reply is lost.
 rgmii_rx      The frame being received is dropped.

@@ -350,6 +350,18 @@ class ReferenceLossTest(unittest.TestCase):
         np.testing.assert_array_equal(restart.q_word[:count], fresh.q_word[:count])
         self.assertTrue((fresh.i_word[:count] != 0).any())
 
+    def test_header_in_the_restart_clock_starts_the_new_run(self):
+        # The edge at 4100 restarts frame 0 at 4166, and the frame's header comes HEADER_LEAD before its CRC
+        base = "frames 200\n" + SYNC.format(count=10) + LOOP + "refloss 3000\nrelock 4000\n"
+        restart = 4166
+        kept = card(base + f"link {restart + control.HEADER_LEAD} good all 1000\n")
+        dropped = card(base + f"link {restart + control.HEADER_LEAD - 1} good all 1000\n")
+        self.assertEqual(kept.outages, [[3000, restart]])
+        (validation,) = kept.validations
+        self.assertEqual(validation[0], restart + control.HEADER_LEAD + control.VALIDATE_CLOCKS)
+        self.assertEqual(int(validation[1][0]), 4000)
+        self.assertEqual(dropped.validations, [])
+
     def test_loss_mutes_single_tone_too(self):
         result = card("frames 200\nset SINGLE_AMP 30000\nset SINGLE_FREQ 0x100000\nmode single\n"
                       "refloss 3000\nrelock 3500\nsync 3600\n")

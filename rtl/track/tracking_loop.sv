@@ -48,13 +48,19 @@ module tracking_loop (
   // Loop settings, two banks following the host table
 
   logic [58:0]  settings_memory [256];
-  logic [127:0] loop_runs [2];
+  logic [255:0] loop_runs;
 
   always_ff @(posedge ctrl_clk)
-    if (loop_write) begin
+    if (loop_write)
       settings_memory[{loop_bank, loop_tone}] <= {loop_kp, loop_ki, loop_limit};
-      loop_runs[loop_bank][loop_tone] <= loop_enable && tone_enable;
-    end
+
+  // The settings RAM is never cleared, so a loop runs only from a bank entry
+  // written since the control reset
+  always_ff @(posedge ctrl_clk)
+    if (ctrl_rst)
+      loop_runs <= '0;
+    else if (loop_write)
+      loop_runs[{loop_bank, loop_tone}] <= loop_enable && tone_enable;
 
   // Inbound frame
 
@@ -82,7 +88,7 @@ module tracking_loop (
   assign word = rx_valid && rx_kind == KIND_WORD && filling;
   assign good = rx_valid && rx_kind == KIND_GOOD && filling;
   assign dropped = rx_valid && rx_kind == KIND_DROPPED;
-  assign word_active = loop_runs[frame_bank][rx_index] && !frozen[rx_index];
+  assign word_active = loop_runs[{frame_bank, rx_index}] && !frozen[rx_index];
   assign validate_now = validating && validate_count == 4'(VALIDATE_CLOCKS);
 
   // Bank for a new frame: not the validated one, not one an event may still
@@ -109,7 +115,9 @@ module tracking_loop (
   always_ff @(posedge ctrl_clk) begin
     if (header) begin
       frame_bank <= settings_bank;
-      frozen <= fading | ~settled;
+      // The status side clears a clock after the restart, too late for a
+      // header in the restart clock
+      frozen <= restart ? '0 : fading | ~settled;
       fill_bank <= free_bank;
     end
     if (good) begin
@@ -118,10 +126,24 @@ module tracking_loop (
     end
   end
 
+  // A restart clears everything but a header of the same clock, which is the
+  // first of the new run
   always_ff @(posedge ctrl_clk) begin
-    if (ctrl_rst || restart) begin
+    if (ctrl_rst) begin
       filling <= 1'b0;
       written <= '0;
+    end else if (header) begin
+      filling <= 1'b1;
+      written <= '0;
+    end else if (restart || good || dropped) begin
+      filling <= 1'b0;
+    end else if (word && word_active) begin
+      written[rx_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ctrl_clk) begin
+    if (ctrl_rst || restart) begin
       zero <= '1;
       validating <= 1'b0;
       validate_count <= '0;
@@ -129,16 +151,6 @@ module tracking_loop (
       valid_bank <= 2'd0;
       valid_side <= '0;
     end else begin
-      // Filling side
-      if (header) begin
-        filling <= 1'b1;
-        written <= '0;
-      end else if (good || dropped) begin
-        filling <= 1'b0;
-      end else if (word && word_active) begin
-        written[rx_index] <= 1'b1;
-      end
-
       // Integrators: a good CRC flips every written tone to its new side, and
       // a far-retune switch clears the tone's integrator
       if (good)

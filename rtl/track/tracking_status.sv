@@ -42,11 +42,16 @@ module tracking_status #(
 
   assign slot = status_tone[2:0];
 
-  always_comb
-    for (int e = 0; e < P; e++) begin
-      group_word[e] = gather[e];
-      group_word[e][3*slot +: 3] = {status_fade_in_end[e], status_switched[e], status_fade[e] != 2'd0};
-    end
+  function automatic logic [23:0] place_flags(input logic [23:0] word, input logic [2:0] position,
+                                              input logic [2:0] flags);
+    place_flags = word;
+    place_flags[3*position +: 3] = flags;
+  endfunction
+
+  for (genvar e = 0; e < P; e++) begin : engine
+    assign group_word[e] = place_flags(gather[e], slot,
+                                       {status_fade_in_end[e], status_switched[e], status_fade[e] != 2'd0});
+  end
 
   always_ff @(posedge syn_clk)
     if (status_valid)
