@@ -1359,7 +1359,9 @@ DAC    n mod 32, n / 32             the four entries are n to n + 3 with n a
 =====  ===========================  ===========================================
 
 Here n = 256j + 2k + h at the bin point. The unit's simulation assertion
-checks that no two entries of a clock share a lane.
+checks that no two entries of a clock share a lane. It is not checked while
+the synthesis domain is in reset, because the write sources hold their
+power-up contents until the first reset clock.
 
 Special cases
 ~~~~~~~~~~~~~
@@ -1368,11 +1370,17 @@ Arming during a capture, or after one, stops it and arms again with the new
 settings, and the old contents are lost. An abort stops the capture and
 leaves nothing armed. A reset of the synthesis domain during a capture, or
 after one has finished, starts the capture again from the first superframe
-after the reset, and SNAP_STATUS shows capturing until it is done again. A
-ctrl reset stops any capture. A reset of the DAC slow domain during a DAC
-capture leaves a gap in the samples. Because the buffer is written on the
-synthesis clock, a DAC capture also waits while the synthesis domain is held
-in reset after a reference loss.
+after the reset, and SNAP_STATUS shows capturing until it is done again.
+A read accepted just before done falls still returns the old entry, because
+the control side reads the buffer at most 5 control clocks (80 ns) after the
+synthesis side drops done, and the synthesis side writes no entry earlier
+than 19 synthesis clocks after its reset begins (152 ns at P=2, 228 ns at
+P=3). Note that a host read-out which spans such a restart gets zeros from
+that point on, or entries of the new capture once it is done, and SNAP_STATUS
+read afterwards does not show it. A ctrl reset stops any capture. A reset of
+the DAC slow domain during a DAC capture leaves a gap in the samples. Because
+the buffer is written on the synthesis clock, a DAC capture also waits while
+the synthesis domain is held in reset after a reference loss.
 
 Resets
 ------

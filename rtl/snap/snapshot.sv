@@ -106,13 +106,14 @@ module snapshot #(
       case (control_state)
         DRAIN:
           if (syn_idle) begin
-            control_state <= request == REQUEST_ARM ? ARMED : IDLE;
             if (request == REQUEST_ARM) begin
+              control_state <= ARMED;
               held_point <= point;
               held_trigger <= trigger;
               held_first <= first_tone;
               held_count <= tone_count;
-            end
+            end else
+              control_state <= IDLE;
             if (!arm_capture && !abort_capture)
               request <= REQUEST_NONE;
           end
@@ -383,46 +384,51 @@ module snapshot #(
   wire [6:0] tone_offset = tone_index - capture_first;
   wire       tone_in_range = tone_index >= capture_first && {1'b0, tone_offset} < capture_count;
 
+  function automatic write_t buffer_write(input logic valid, input logic [4:0] block, input logic [8:0] row,
+                                          input logic [35:0] data);
+    buffer_write.valid = valid;
+    buffer_write.block = block;
+    buffer_write.row = row;
+    buffer_write.data = data;
+  endfunction
+
   always_ff @(posedge syn_clk) begin
     for (int m = 0; m < SOURCES; m++)
       source[m] <= '0;
 
-    case (capture_point)
-      POINT_TONE:
-        for (int e = 0; e < P; e++) begin
-          logic [13:0] entry;
-          entry = 14'(base_now + 15'(e) * 15'(capture_stride) + 15'(tone_offset));
-          source[e] <= '{valid: running && tone_beat && tone_in_range && frame_fits[e],
-                         block: entry[4:0], row: entry[13:5], data: tone_word[e]};
-        end
+    if (!syn_rst)
+      case (capture_point)
+        POINT_TONE:
+          for (int e = 0; e < P; e++) begin
+            logic [13:0] entry;
+            entry = 14'(base_now + 15'(e) * 15'(capture_stride) + 15'(tone_offset));
+            source[e] <= buffer_write(running && tone_beat && tone_in_range && frame_fits[e],
+                                      entry[4:0], entry[13:5], tone_word[e]);
+          end
 
-      // Frame j, beat k, half h is entry 256j + 2k + h, kept in block
-      // {j[3:0], h} at row {j[5:4], k}
-      POINT_BIN:
-        for (int e = 0; e < P; e++) begin
-          logic [5:0] frame;
-          frame = 6'(index_now + 7'(e));
-          source[2*e] <= '{valid: running && bin_beat && frame_fits[e], block: {frame[3:0], 1'b0},
-                           row: {frame[5:4], bin_index}, data: bin_word_a[e]};
-          source[2*e+1] <= '{valid: running && bin_beat && frame_fits[e], block: {frame[3:0], 1'b1},
-                             row: {frame[5:4], bin_index}, data: bin_word_b[e]};
-        end
+        // Frame j, beat k, half h is entry 256j + 2k + h, kept in block
+        // {j[3:0], h} at row {j[5:4], k}
+        POINT_BIN:
+          for (int e = 0; e < P; e++) begin
+            logic [5:0] frame;
+            frame = 6'(index_now + 7'(e));
+            source[2*e] <= buffer_write(running && bin_beat && frame_fits[e], {frame[3:0], 1'b0},
+                                        {frame[5:4], bin_index}, bin_word_a[e]);
+            source[2*e+1] <= buffer_write(running && bin_beat && frame_fits[e], {frame[3:0], 1'b1},
+                                          {frame[5:4], bin_index}, bin_word_b[e]);
+          end
 
-      default:
-        for (int m = 0; m < 4; m++) begin
-          logic [13:0] entry;
-          logic [13:0] i_word, q_word;
-          entry = 14'(dac_base_now + 15'(m));
-          {i_word, q_word} = dac_read_data[111 - 28*m -: 28];
-          source[m] <= '{valid: (capture_begin || capture_state == CAPTURE_RUN) && dac_word_valid
-                                && !dac_base_now[14],
-                         block: entry[4:0], row: entry[13:5], data: {4'd0, i_word, 4'd0, q_word}};
-        end
-    endcase
-
-    if (syn_rst)
-      for (int m = 0; m < SOURCES; m++)
-        source[m].valid <= 1'b0;
+        default:
+          for (int m = 0; m < 4; m++) begin
+            logic [13:0] entry;
+            logic [13:0] i_word, q_word;
+            entry = 14'(dac_base_now + 15'(m));
+            {i_word, q_word} = dac_read_data[111 - 28*m -: 28];
+            source[m] <= buffer_write((capture_begin || capture_state == CAPTURE_RUN) && dac_word_valid
+                                      && !dac_base_now[14],
+                                      entry[4:0], entry[13:5], {4'd0, i_word, 4'd0, q_word});
+          end
+      endcase
   end
 
   // Frame exponents of the bin point
@@ -442,11 +448,14 @@ module snapshot #(
           lane[l] <= source[m];
     end
 
+  // Not checked in reset, because the sources hold power-up contents until
+  // the first reset clock clears them
 `ifndef SYNTHESIS
-  always_ff @(posedge syn_clk)
+  always @(posedge syn_clk)
     for (int m = 0; m < SOURCES; m++)
-      for (int n = m + 1; n < SOURCES; n++)
-        assert (!(source[m].valid && source[n].valid && source[m].block[2:0] == source[n].block[2:0]))
+      for (int n = 0; n < SOURCES; n++)
+        assert (syn_rst || n <= m
+                || !(source[m].valid && source[n].valid && source[m].block[2:0] == source[n].block[2:0]))
           else $error("snapshot: sources %0d and %0d meet in lane %0d", m, n, source[m].block[2:0]);
 `endif
 
@@ -489,6 +498,9 @@ module snapshot #(
     else
       read_stage <= {read_stage[2:0], read};
 
+    // A read accepted just before done falls after a syn reset still gets the
+    // old entry, because syn writes nothing for 19 of its clocks after the
+    // reset begins and the buffer is read within 5 ctrl clocks
     if (read) begin
       read_allowed <= control_state == FINISHED;
       read_high <= read_address[0];
