@@ -175,12 +175,19 @@ tb-top-ci:
 	@test -f $(CI_CASE) || { echo "missing $(CI_CASE)" >&2; exit 1; }
 	$(MAKE) --no-print-directory tb-top-scenario CASE=$(CI_CASE)
 
+# Tracking over the link pins and the flux-ramp sync, every DAC and outbound word
+CI_SYSTEM_CASE := tests/cases/tracking.scn
+
+tb-top-tracking:
+	@test -f $(CI_SYSTEM_CASE) || { echo "missing $(CI_SYSTEM_CASE)" >&2; exit 1; }
+	$(MAKE) --no-print-directory tb-top-system CASE=$(CI_SYSTEM_CASE) TB_TOP_SYSTEM_PLUSARGS=+frame0_ctrl_offset=-1
+
 # CI runs every check, records each result and fails if any failed. The
 # groups run side by side and the checks of one group in order, because the
 # checks of a group share a build folder or a stage.
 CI_GROUP_quick := pinplan tb-ecp5 lint model-test tb-clocks
 CI_GROUP_units := tb-units
-CI_GROUP_top := tb-top-regs tb-top-ci
+CI_GROUP_top := tb-top-regs tb-top-ci tb-top-link tb-top-tracking
 CI_GROUP_implement := synth pack
 CI_GROUP_faults := mutation
 CI_GROUPS := quick units top implement faults

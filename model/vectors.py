@@ -1,6 +1,7 @@
 """Golden vectors of a scenario for the unit and top-level testbenches."""
 
 import argparse
+import copy
 import os
 import sys
 
@@ -224,29 +225,50 @@ def write_all(case, outdir, check_spacing=True):
     write_link_out(os.path.join(outdir, "link_out.txt"), card)
     write_link_in(os.path.join(outdir, "link_in.txt"), case, card)
     write_events(os.path.join(outdir, "events.txt"), case, card)
+    if any(name == "OUT_CONTROL" and time > 0 for time, name, _ in case.writes):
+        write_underlying_comb(os.path.join(outdir, "dac_comb.txt"), case)
     return card
 
 
-TIMED_COMMANDS = ("sync", "link", "linkloss", "linkup", "refloss", "relock", "set")
+TIMED_COMMANDS = ("sync", "link", "linkloss", "linkup", "refloss", "relock")
 
 
-def shifted_text(text, offset):
+def shifted_text(text, offset, move_events=False):
     """Scenario text with every commit and the run length moved by offset frames.
 
     The comb is exactly zero before the first commit, so the DAC stream only
     moves, except for the read-out dither, which follows the frame number; the
     top-level testbench therefore takes vectors made at the offset it uses.
+    With move_events, sync edges, link events, reference events and timed
+    register writes move by the same time. Register writes without a time
+    stay at clock 0, because the testbench sends them first.
     """
+    clocks = offset * control.FRAME_CLOCKS
     lines = []
     for number, line in enumerate(text.splitlines(), start=1):
-        words = line.split("#", 1)[0].split()
-        if words and words[0] in TIMED_COMMANDS and offset:
-            raise scenario.ScenarioError(f"line {number}: a frame offset only applies to scenarios "
-                                         f"without '{words[0]}' events")
-        if words and words[0] in ("commit", "frames") and len(words) == 2:
-            line = f"{words[0]} {scenario.parse_number(words[1]) + offset}"
+        code, _, comment = line.partition("#")
+        words = code.split()
+        timed = words and (words[0] in TIMED_COMMANDS or (words[0] in ("set", "mode") and "at" in words))
+        if timed and offset and not move_events:
+            raise scenario.ScenarioError(f"line {number}: '{words[0]}' events move only with --move-events")
+        if words and offset:
+            if words[0] in ("commit", "frames") and len(words) == 2:
+                words[1] = str(scenario.parse_number(words[1]) + offset)
+            elif words[0] in TIMED_COMMANDS and len(words) >= 2:
+                words[1] = str(scenario.parse_number(words[1]) + clocks)
+            elif words[0] in ("set", "mode") and len(words) >= 2 and words[-2] == "at":
+                words[-1] = str(scenario.parse_number(words[-1]) + clocks)
+            line = " ".join(words) + (f"  #{comment}" if comment else "")
         lines.append(line)
     return "\n".join(lines) + "\n"
+
+
+def write_underlying_comb(path, case):
+    """DAC words with every timed mode switch left out, for a testbench that finds the switch points itself."""
+    plain = copy.copy(case)
+    plain.writes = [write for write in case.writes if not (write[1] == "OUT_CONTROL" and write[0] > 0)]
+    card = plain.run_card()
+    write_dac(path, card)
 
 
 def main(argv=None):
@@ -257,11 +279,13 @@ def main(argv=None):
                         help="skip the top-level commit spacing rule (vectors for unit testbenches only)")
     parser.add_argument("--frame-offset", type=int, default=0,
                         help="move every commit and the run length by this many frames")
+    parser.add_argument("--move-events", action="store_true",
+                        help="with --frame-offset, move the timed events and register writes as well")
     args = parser.parse_args(argv)
     try:
         if args.frame_offset:
             with open(args.case) as handle:
-                case = scenario.parse(shifted_text(handle.read(), args.frame_offset), args.case)
+                case = scenario.parse(shifted_text(handle.read(), args.frame_offset, args.move_events), args.case)
         else:
             case = scenario.load(args.case)
         result = write_all(case, args.outdir, check_spacing=not args.no_spacing_check)

@@ -13,6 +13,12 @@ module dac_capture (
 
   bit enable;
   bit offset_binary;
+
+  // With stamped set, every sample is kept with the time of its rising edge
+  // and nothing is dropped, for a comparison made after the run.
+  bit stamped;
+  realtime rising_time;
+  realtime stamps[$];
   bit aligned;
   int skipped;
   int i_words[$];
@@ -28,6 +34,7 @@ module dac_capture (
   endfunction
 
   always @(posedge dac_clock) begin
+    rising_time = $realtime;
     #(sample_delay * 1ns);
     i_word = to_signed(dac_data);
   end
@@ -35,7 +42,11 @@ module dac_capture (
   // Words before the first non-zero one are counted and dropped.
   always @(negedge dac_clock) begin
     #(sample_delay * 1ns);
-    if (enable) begin
+    if (stamped) begin
+      stamps.push_back(rising_time);
+      i_words.push_back(i_word);
+      q_words.push_back(to_signed(dac_data));
+    end else if (enable) begin
       q_word = to_signed(dac_data);
       if (!aligned && (i_word != 0 || q_word != 0)) aligned = 1;
       if (aligned) begin

@@ -1,13 +1,28 @@
 #!/usr/bin/env python3
-"""Turn the model's host.txt and dac.txt into the top-level testbench's inputs."""
+"""Turn the model's vector files into the top-level testbench's inputs."""
 
 import argparse
 import os
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+
+from model import control  # noqa: E402
+
 MAX_BLOCK = 256
 OUT_CONTROL = 0x0002
 COMMIT = 0x0008
+SYNC_CONTROL = 0x0020
+FRAME_CLOCKS = 32
+SNAPSHOT_POINTS = {"tone": 0, "bin": 1, "dac": 2}
+RESET_DOMAINS = ("syn", "dac_slow", "ctrl", "eth", "rgmii_rx", "link_tx", "link_rx", "osc")
+PIN_EVENTS = ("sync", "linkloss", "linkup", "refloss", "relock", "restart")
+
+# The link clock drifts and crosses into ctrl through a FIFO, so a CRC can
+# land a few clocks either side of its model time. An Ethernet write lands
+# within about a microsecond of its aim.
+LINK_MARGIN = 6
+HOST_MARGIN = 100
 OFFSET_BINARY_BIT = 1 << 2
 SAMPLE_NS = 4
 DAC_LIMIT = 8192
@@ -118,10 +133,149 @@ def read_dac(path):
     return first, words
 
 
+def read_events(path):
+    """Timed register writes and pin events of events.txt, in time order."""
+    writes, pins = [], []
+    for where, fields in content_lines(path):
+        time = number(fields[0], where)
+        if fields[1] == "write":
+            if len(fields) != 4:
+                raise VectorError(f"{where}: expected 'TIME write ADDR DATA'")
+            writes.append((time, number(fields[2], where), number(fields[3], where) & 0xFFFFFFFF))
+        elif fields[1] in PIN_EVENTS:
+            pins.append((fields[1], time))
+    return writes, pins
+
+
+def window_cutoffs(vectors):
+    cutoffs = []
+    for where, fields in content_lines(os.path.join(vectors, "events.txt")):
+        if fields[1] == "window" and int(fields[4]) >= 0:
+            cutoffs.append(int(fields[4]) * FRAME_CLOCKS - control.GUARD_CLOCKS)
+    return sorted(cutoffs)
+
+
+def place_request(time, cutoffs, previous):
+    """Clock at which to write a commit request so that it lands where the model's does, with most margin.
+
+    A request counts for the first event whose cutoff comes after its copy, so
+    any time between the copy ending just after the previous cutoff and just
+    before the landing one gives the same result. The previous request's copy
+    must have ended first.
+    """
+    copied = time + control.HOST_COPY_CLOCKS
+    later = [cutoff for cutoff in cutoffs if cutoff >= copied]
+    if not later:
+        return time
+    earlier = [cutoff for cutoff in cutoffs if cutoff < copied]
+    low = earlier[-1] - control.HOST_COPY_CLOCKS + 1 if earlier else time
+    if previous is not None:
+        low = max(low, previous + control.HOST_COPY_CLOCKS + control.HOST_RELEASE_CLOCKS)
+    high = later[0] - control.HOST_COPY_CLOCKS
+    if high - low < 2 * HOST_MARGIN:
+        raise VectorError(f"a commit requested at clock {time} can only be written between clocks {low} and {high}")
+    return (low + high) // 2
+
+
+def check_margins(vectors, writes, pins):
+    """Every inbound CRC must keep clear of the commit cutoffs, and every timed write of the sync edges."""
+    cutoffs = window_cutoffs(vectors)
+    problems = []
+    for where, fields in content_lines(os.path.join(vectors, "link_in.txt")):
+        ready = number(fields[0], where) + control.VALIDATE_CLOCKS
+        near = [cutoff for cutoff in cutoffs if abs(ready - cutoff) < LINK_MARGIN]
+        if near:
+            problems.append(f"inbound frame validated at clock {ready} lies {ready - near[0]} clocks from the "
+                            f"cutoff at {near[0]}")
+    edges = [time + control.SYNCHRONIZER_CLOCKS for name, time in pins if name == "sync"]
+    for time, address, _ in writes:
+        near = [edge for edge in edges if abs(time - edge) < HOST_MARGIN]
+        if near:
+            problems.append(f"write to {address:#x} at clock {time} lies {time - near[0]} clocks from a sync edge")
+    if problems:
+        raise VectorError("the scenario leaves too little margin for the card: " + "; ".join(problems[:4]))
+
+
+def parse_request(text, names, what):
+    """NAME@CLOCK or NAME@CLOCK:LENGTH."""
+    name, _, rest = text.partition("@")
+    clock, _, length = rest.partition(":")
+    if name not in names or not clock.isdigit() or (length and not length.isdigit()):
+        raise VectorError(f"{what} '{text}': expected one of {', '.join(names)}, then @CLOCK")
+    return name, int(clock), int(length or 64)
+
+
+def prepare_system(args, operations, offset_binary, first, words):
+    """ops.txt and pins.txt of the system test: host operations and pin events on the model's clock."""
+    writes, pins = read_events(os.path.join(args.vectors, "events.txt"))
+    sync_enabled = [(0, 0)]
+    for operation in operations:
+        if operation[0] == "write" and operation[1] <= SYNC_CONTROL < operation[1] + len(operation[2]):
+            sync_enabled = [(0, operation[2][SYNC_CONTROL - operation[1]] & 1)]
+    sync_enabled += [(time, data & 1) for time, address, data in writes if address == SYNC_CONTROL]
+
+    def enabled_at(time):
+        return [state for when, state in sync_enabled if when <= time][-1]
+
+    # Untimed writes follow the timed operation before them
+    cutoffs = window_cutoffs(args.vectors)
+    lines = []
+    time = 0
+    placed = None
+    for operation in operations:
+        if operation[0] == "write":
+            data = " ".join(f"{word:08x}" for word in operation[2])
+            lines.append((time, f"write {operation[1]:08x} {len(operation[2])} {data}"))
+        elif enabled_at(operation[1] * FRAME_CLOCKS):
+            time = operation[1] * FRAME_CLOCKS
+            placed = place_request(time, cutoffs, placed)
+            lines.append((time, f"request {placed}"))
+        else:
+            lines.append((time, f"commit {operation[1]}"))
+    lines += [(time, f"at {time} {address:08x} {data:08x}") for time, address, data in writes]
+    for text in args.snapshot:
+        point, clock, _ = parse_request(text, SNAPSHOT_POINTS, "snapshot")
+        lines.append((clock, f"snapshot {clock} {SNAPSHOT_POINTS[point]}"))
+    for text in args.reset:
+        domain, clock, length = parse_request(text, RESET_DOMAINS, "reset")
+        lines.append((clock, f"reset {domain} {clock} {length}"))
+    lines.sort(key=lambda line: line[0])
+
+    check_margins(args.vectors, writes, pins)
+
+    end = len(words) // 4
+    pin_lines = [f"{name} {time}" for name, time in pins]
+    pin_lines.append(f"end {end}")
+
+    with open(os.path.join(args.work, "ops.txt"), "w") as handle:
+        handle.write("# generated by tb/top/prepare_vectors.py\n")
+        handle.writelines(line + "\n" for _, line in lines)
+    with open(os.path.join(args.work, "pins.txt"), "w") as handle:
+        handle.write("# generated by tb/top/prepare_vectors.py\n")
+        handle.writelines(line + "\n" for line in pin_lines)
+
+    run_us = end * 16 // 1000
+    written = sum(len(operation[2]) for operation in operations if operation[0] == "write")
+    limit_us = 300 + written + 60 * len(lines) + 2 * run_us + 2000 * len(args.snapshot)
+    vectors = args.vectors
+    with open(os.path.join(args.work, "plusargs"), "w") as handle:
+        handle.write(f"+ops={args.work}/ops.txt +pins={args.work}/pins.txt +link_in={vectors}/link_in.txt "
+                     f"+link_out={vectors}/link_out.txt +work={args.work} +offset_binary={int(offset_binary)} "
+                     f"+copy_clocks={control.HOST_COPY_CLOCKS} +timeout_us={limit_us}\n")
+    print(f"prepare_vectors: {len(lines)} host operations, {len(pin_lines)} pin events, run to clock {end}, "
+          f"time limit {limit_us} us")
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("vectors", help="folder written by python3 -m model.vectors")
     parser.add_argument("work", help="folder for ops.txt, expected.txt and plusargs")
+    parser.add_argument("--system", action="store_true",
+                        help="files of the system test, with every event on the model's clock")
+    parser.add_argument("--snapshot", action="append", default=[], metavar="POINT@CLOCK",
+                        help="arm a snapshot at tone, bin or dac at this model clock (system test)")
+    parser.add_argument("--reset", action="append", default=[], metavar="DOMAIN@CLOCK[:LENGTH]",
+                        help="hold one domain in reset from this model clock for LENGTH ctrl clocks (system test)")
     args = parser.parse_args(argv)
 
     try:
@@ -132,6 +286,13 @@ def main(argv=None):
         return 1
 
     os.makedirs(args.work, exist_ok=True)
+    if args.system:
+        try:
+            prepare_system(args, operations, offset_binary, first, words)
+        except VectorError as error:
+            print(f"prepare_vectors: {error}", file=sys.stderr)
+            return 1
+        return 0
     ops_path = os.path.join(args.work, "ops.txt")
     with open(ops_path, "w") as handle:
         handle.write("# generated by tb/top/prepare_vectors.py\n")

@@ -1,19 +1,20 @@
-// Top-level testbench of comb_top: register test and scenario test
+// Top-level testbench of comb_top
 `timescale 1ns / 1ps
 
 module tb_top;
   import host_pkg::*;
+  import demodulator_pkg::LinkFrame;
 
   parameter int P = 2;
 
-  // board clocks
+  // Board reference, stopped for a reference loss
   logic ref_clk = 1'b0;
-  logic link_rx_clk = 1'b0;
-  always #4ns ref_clk = ~ref_clk;
-  initial begin
-    #1.3ns;
-    forever #4ns link_rx_clk = ~link_rx_clk;
-  end
+  bit reference_running = 1'b1;
+  always #4ns if (reference_running) ref_clk = ~ref_clk;
+
+  logic link_rx_clk;
+  logic [2:0] link_rx_data;
+  logic flux_sync = 1'b0;
 
   logic [13:0] dac_data;
   logic dac_clock;
@@ -37,10 +38,10 @@ module tb_top;
     .dac_data(dac_data),
     .dac_clock(dac_clock),
     .link_rx_clk(link_rx_clk),
-    .link_rx_data(3'b000),
+    .link_rx_data(link_rx_data),
     .link_tx_clk(link_tx_clk),
     .link_tx_data(link_tx_data),
-    .flux_sync(1'b0),
+    .flux_sync(flux_sync),
     .rgmii_rx_clk(rgmii_rx_clk),
     .rgmii_rxd(rgmii_rxd),
     .rgmii_rx_ctl(rgmii_rx_ctl),
@@ -68,12 +69,21 @@ module tb_top;
     .dac_data(dac_data)
   );
 
+  demodulator demod (
+    .rx_clk(link_rx_clk),
+    .rx_data(link_rx_data),
+    .tx_clk(link_tx_clk),
+    .tx_data(link_tx_data)
+  );
+
   Host host;
   string test_name;
   string summary;
 
   `include "register_test.svh"
   `include "scenario_test.svh"
+  `include "system_test.svh"
+  `include "reset_monitor.svh"
 
   task automatic wait_for_link();
     realtime deadline = $realtime + 5ms;
@@ -81,9 +91,9 @@ module tb_top;
     void'(host.check(phy.link_ready(), "PHY reset was never released"));
   endtask
 
-  // Frames the PHY model rejected count as failures of the test.
+  // Frames the PHY model rejected, link checks and reset checks count as failures too.
   function automatic int failures();
-    return host.failures + phy.tx_errors;
+    return host.failures + phy.tx_errors + demod.failures + reset_violations;
   endfunction
 
   // run and verdict
@@ -94,16 +104,19 @@ module tb_top;
     case (test_name)
       "regs": register_test();
       "scenario": scenario_test();
-      default: void'(host.check(0, $sformatf("unknown test '%s' (+test=regs or +test=scenario)", test_name)));
+      "system": system_test();
+      default: void'(host.check(0, $sformatf("unknown test '%s' (+test=regs, scenario or system)", test_name)));
     endcase
 
     $display("RGMII frames: %0d sent to the card, %0d received, %0d rejected", phy.rx_frames, phy.tx_frames,
              phy.tx_errors);
     if (failures() == 0 && host.checks > 0) begin
-      $display("PASS tb-top-%s P=%0d: %0d checks passed, 0 failed%s", test_name, P, host.checks, summary);
+      $display("PASS tb-top-%s P=%0d: %0d checks passed, 0 failed%s", test_name, P, host.checks + demod.checks,
+               summary);
       $finish;
     end else begin
-      $display("FAIL tb-top-%s P=%0d: %0d checks, %0d failed%s", test_name, P, host.checks, failures(), summary);
+      $display("FAIL tb-top-%s P=%0d: %0d checks, %0d failed%s", test_name, P, host.checks + demod.checks,
+               failures(), summary);
       $fatal(1, "tb-top-%s failed", test_name);
     end
   end

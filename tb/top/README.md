@@ -7,17 +7,25 @@ programmable number of ppm off the board reference, and checks every frame
 the card sends. A host model builds Ethernet, IPv4 and UDP frames with correct
 checksums and runs the register protocol of the Comb synthesizer interfaces
 document. A capture block samples the DAC pins, so the comparison with the
-model is made on the words that leave the FPGA.
+model is made on the words that leave the FPGA. A demodulator model drives
+the inbound link pins from its own drifting clock and checks every frame on
+the outbound pins, and the flux-ramp sync and the board reference are driven
+on the model's time axis.
 
 | File | Contents |
 |---|---|
 | tb_top.sv | board clocks, comb_top, the models below, test selection and verdict |
 | rgmii_phy.sv | PHY model: receive clock with ppm offset, DDR data, preamble, SFD, FCS, transmit checks |
 | host_pkg.sv | frame builders and checkers, register protocol, host with posted writes |
-| dac_capture.sv | DAC pin capture and conversion to signed 14-bit words |
+| dac_capture.sv | DAC pin capture and conversion to signed 14-bit words, optionally time-stamped |
+| demodulator_pkg.sv | link framing: marker, header, CRC-32, 6-bit symbols |
+| demodulator.sv | demodulator model: inbound transmitter and outbound receiver with its checks |
 | register_test.svh | register, ARP and ICMP echo test |
 | scenario_test.svh | scenario test against the model's vectors |
-| prepare_vectors.py | turns host.txt and dac.txt into the testbench's input files |
+| system_test.svh | system test: link, sync, reference loss, resets and snapshots on the model's clock |
+| prepare_vectors.py | turns the model's vector files into the testbench's input files |
+| check_capture.py | compares the system test's DAC capture and snapshots with the model |
+| tb_link.sv, link_line.py | the demodulator model on its own, against the model's link frames |
 
 ## Running
 
@@ -25,17 +33,26 @@ model is made on the words that leave the FPGA.
 |---|---|
 | `make tb-top-regs` | register test |
 | `make tb-top-scenario CASE=tests/cases/basic.scn` | model vectors for the case, then the scenario test |
+| `make tb-top-link` | the demodulator model against the model's line files, with its fault checks |
+| `make tb-top-system CASE=tests/cases/tracking.scn` | model vectors with moved events, the system test, then check_capture.py |
+| `make tb-top-release` | every system case at P=2 and P=3, a reset of each domain, and the three snapshot points |
 
 `TB_TOP_P=3` selects the grade-7 build. `TB_TOP_REGS_PPM` and
-`TB_TOP_SCENARIO_PPM` set the receive clock offset (150 and -150 by default).
-Everything goes to `build/tb_top/p<P>/`, with one folder per case that holds
-the vectors, the prepared files and the log. The simulator is rebuilt only
-when the hash of its sources changes. Both targets end with one line such as
+`TB_TOP_SCENARIO_PPM` set the receive clock offset (150 and -150 by default),
+`TB_TOP_LINK_PPM` the inbound link clock (120) and `TB_TOP_LINK_HALF_CLOCK=1`
+the half-clock offset of its data. `TB_TOP_VECTORS` names the model command.
+Everything goes to `build/tb_top/p<P>/` (`TB_TOP_BUILD` moves it), with one
+folder per case that holds the vectors, the prepared files and the log. The
+simulator is rebuilt only when the hash of its sources changes. Every target
+ends with one line such as
 
     PASS tb-top-regs P=2: 388 checks passed, 0 failed
 
-and exit non-zero on FAIL. A missing file, a Verilator error, a time-out or a
-run that ends without its PASS line is a failure.
+and exits non-zero on FAIL. A missing file, a Verilator error, a time-out or
+a run that ends without its PASS line is a failure. `make tb-top-system`
+passes only when the simulation and check_capture.py both pass, and it also
+checks that check_capture.py fails on a copy of the capture with one word
+changed.
 
 ## PHY model
 
@@ -122,12 +139,182 @@ example, 120 single-word frequency steps need about 440 frames, and a whole
 table of 128 five-word tones needs about 650. A commit that misses its frame
 is reported as late, and the DAC words then differ from the model as well.
 
+## Demodulator model
+
+The inbound side sends one 6-bit symbol per clock on three lanes, bits 5, 3
+and 1 in the first half of the clock and 4, 2 and 0 in the second, with the
+forwarded clock a quarter period after the data. Its oscillator runs
+`+link_ppm` off 125 MHz, and `+link_half_clock=1` moves the clock by another
+half period, so the card's rising edge takes the second half of each symbol
+and reads idle as 0x2A. Between frames the line carries 0x15. A frame is
+the marker, the header, 128 error words and the CRC-32 of link_in.txt, and
+the last symbol is filled with the low bits of 0x15. We schedule each frame so
+that its last symbol leaves `+link_rx_latency_ns` (112 ns) before the ctrl
+clock at which the model completes its CRC.
+
+| Model kind or event | What goes on the line |
+|---|---|
+| good | the frame as above |
+| badcrc | the frame with bit 0 of its CRC inverted, or with `+link_truncate=1` the frame cut after half its symbols |
+| misaligned | the symbol 0x3F right before the marker |
+| linkloss, linkup | the forwarded clock stops where it stands and restarts, and a frame due meanwhile is not sent |
+
+The outbound side samples the card's data on both edges of its forwarded
+clock and hunts for idle after start-up and after a link_tx reset. Then every
+symbol between frames must be idle, and a frame must have the marker, a CRC
+that matches its contents and the fill bits. Each frame is matched by its
+departure time, within `+link_time_tolerance` (3) ctrl clocks after
+`+link_tx_latency_ns` (112 ns), to the next frame of link_out.txt and compared
+word for word. An all-zero frame with count 0 that leaves before the first
+settings have been written is counted as unlisted, because the model knows
+nothing of the card's time before its first register write.
+
+`make tb-top-link` checks the model on its own. For each case it plays the
+model's outbound frames, encoded from link_out.txt by `link_line.py` with
+model/link.py, into the receiver, and it records the inbound pins and decodes
+them with `link_line.py`, which compares every frame, CRC, idle run, break
+symbol and clock stop with link_in.txt and model/link.py. It runs at +150 ppm
+and at -200 ppm with the half-clock offset and cut frames. Each run must also
+fail on an outbound line with one flipped frequency bit and one flipped CRC
+bit (four failures), and the decoder must fail on a recording with two
+damaged symbols.
+
+## System test
+
+The model runs with every commit, sync edge, link event, reference event and
+timed register write moved by `TB_TOP_FRAME_OFFSET` (1500) frames, which
+leaves room to load the first table. Frame 0 of the card is found by a probe
+of comb_top's syn_rst and syn_clk: frame 0 starts on the first syn clock
+after syn_rst falls, and the model's ctrl clock 0 is the ctrl edge at or
+after it (`+frame0_ctrl_offset` adds whole clocks if the tracking unit counts
+from another edge). The card gives no earlier way to know frame 0 to the
+clock, so FRAME_COUNT is only read once, as a check that it lies within the
+frames that passed during the read. Every later restart is found the same
+way and must start on exactly the model's restart clock. A relock can move
+the ctrl clock by a fraction of a period, and the model's axis then follows
+the new edges.
+
+| Item | Placement on the card |
+|---|---|
+| sync edge at clock t | flux_sync rises 4 ns before ctrl edge t and stays high for 1 us |
+| inbound frame at clock t | last symbol leaves 112 ns before ctrl edge t |
+| refloss t, relock t | ref_clk stops at edge t, restarts 700 ns before t (the PLL model locks in 64 periods) |
+| timed register write at t | sent 1 us before edge t, with its send and reply times logged |
+| commit request with the sync on | sent mid-way between the cutoffs that give the model's landing, then 256 ctrl clocks for the copy |
+| timed commit with the sync off | as in the scenario test, with no shift |
+
+`prepare_vectors.py --system` rejects a scenario whose validated inbound frame
+lies within 6 ctrl clocks of a cutoff, whose timed write lies within 100 clocks
+of a sync edge, or whose commit request has no room of 200 clocks between the
+cutoffs. After the run `check_capture.py` aligns the time-stamped DAC words on
+the model's first 1024 non-zero words and compares every word from there to
+the end of dac.txt. A new stretch of DAC clock after a stop may realign by up
+to 64 samples. A mode or single-tone switch is searched between the send of
+its write and 1 us after its reply, using dac_comb.txt (the model's comb
+without the switches) and the model's single-tone arithmetic, and every word
+around it must then match. From 10 us after a reference loss until the relock
+the pins must carry the mute code, and every captured word from the model's
+mute bound to output frame 11 of the restart must be zero. The PLL drifts
+while the reference is lost, so an outbound frame that falls due between the
+loss and the restart may leave up to 256 clocks late. Outbound frames after
+the model's last clock are not compared. At the end LINK_CRC_ERRORS and
+LINK_FRAMES must equal the bad and good inbound frames that went out whole,
+and LINK_ALIGN_LOST must be at least the number of misaligned ones, unless a
+ctrl reset has cleared them. COMMIT_FRAME must be the model's last landing
+when the run had no restart.
+
+## Latency
+
+The commit-to-DAC latency is taken from the same alignment. Sample n of the
+model leaves at frame 0 plus n times 4 ns plus the pipeline delay D, and a
+commit at frame c (a multiple of P) is centred on the DAC at sample 128c + 768,
+so the latency from the first clock of its superframe is D + 3072 ns. The
+checker prints it in one line:
+
+    LATENCY tb-top P=2: commit-to-DAC 7712 ns = 482.0 ctrl clocks (pipeline 4640 ns, group delay 3072 ns)
+
+| Grade | Commit-to-DAC | Pipeline D | Run |
+|---|---|---|---|
+| P=2 | 7712 ns | 4640 ns | basic.scn, system test, RTL of dc8213f |
+| P=3 | 10264 ns | 7192 ns | basic.scn, system test, RTL of dc8213f |
+
+The two grades differ by 2552 ns, although the specification wants one
+latency for both.
+
+## Resets
+
+`--reset DOMAIN@CLOCK:LENGTH` in `TB_TOP_SYSTEM_OPTIONS` holds one domain in
+reset for LENGTH ctrl clocks from a model clock. We force the reset
+synchronizer's two release flops and its output register, which is what its
+asynchronous input does. The input port itself is not forced, because
+Verilator keeps a forced port at the forced value after the release when its
+driver is constant. The paths are `TB_RESET_SCOPE.<domain>_reset` (comb_top by
+default) for syn, dac_slow, ctrl, eth, link_tx, link_rx and osc, and the
+receive MAC's reset_chain under `TB_RGMII_RX_SCOPE` (dut.control.receiver)
+for rgmii_rx. Both are set with `TB_TOP_DEFINES`.
+
+While ctrl is held, an ID read must answer with status 4 and no data. While
+eth or rgmii_rx is held, a read must get no answer for 4 us. Right after the
+release an ID read must answer with status 0 and the right value. No
+outbound frame may start while link_tx is held, and the receiver then hunts
+for idle again. In every test, reset_monitor.svh checks that the tone path
+and the filter send nothing from the second clock of a syn reset, that the
+commit port takes no request while ctrl is in reset, and that the DAC pins
+carry mid-scale from the fourth dac_slow clock of its reset. The monitor was
+seen to fail on an output stage that sends 0x0155 in reset. The DAC check leaves out everything
+after a syn or ctrl reset, which the model does not follow, and the stretch of
+a dac_slow or osc reset, after which the words must match again.
+
+## Snapshots
+
+`--snapshot POINT@CLOCK` arms a capture at the tone, bin or DAC point with the
+software trigger, polls SNAP_STATUS until done, reads SNAP_FRAME and the first
+`+snap_entries` (512) entries, and `check_capture.py` compares them with
+model/snapshot.py. The tone and bin captures start at SNAP_FRAME, and a DAC
+capture is placed by searching the model's words for its entries. A read of
+256 entries takes about 110 us on the register protocol, so the release run
+(top_snapshots.scn) reads 256 entries of each capture and takes the tone
+point with 100 tones, which fills the buffer in 162 frames. The model must
+still hold every frame of the whole capture.
+
+## Status
+
+The runs below used the RTL of commit dc8213f, in which comb_top does not
+yet hold the link, the tracking unit, the single-tone generator, the
+reference monitor or the snapshot unit.
+
+| Run | Result |
+|---|---|
+| `make tb-top-link` | PASS, 4 runs of top_link_line.scn and link_errors.scn, each failing on its two faults |
+| `make tb-top-regs`, `make tb-top-scenario CASE=tests/cases/basic.scn` | PASS with the demodulator on the link pins |
+| `make tb-top-system CASE=tests/cases/basic.scn` at P=2 and P=3 | 6143 DAC words equal to the model, FAIL because no outbound frame leaves |
+| same with `--reset ctrl@50300:64`, `eth`, `dac_slow` | port checks and DAC words pass, the outbound frames fail as above |
+| same with `--reset rgmii_rx@50300:64` | FAIL, after the reset the card answers again requests that it answered before it, from about 60 requests back |
+
 ## Not covered
 
-The demodulator link, the flux-ramp sync, MDIO and the reference monitor are
-held idle. Status 4 needs the control domain in reset, which the ports cannot
-request. CLIP_COUNT is not compared with the model, because the card keeps
-running after the model's last frame. The ramp and alternating patterns start at
-the OUT_CONTROL write rather than at a commit, so alignment on the first
-non-zero word does not line them up with the model. The fixed pattern is
-constant and is compared like the comb.
+The system test needs the demodulator link, the tracking loops, the sync
+window, the single-tone generator, the reference monitor and the snapshot
+unit in comb_top. Until they are there it fails on the first outbound frame,
+and only its DAC comparison of plain scenarios can pass.
+
+- A reset of syn or ctrl alone is checked at the ports only. The model has
+  no such reset, so the DAC words and outbound frames after it are not
+  compared.
+- Over Ethernet a request reaches the control plane about a microsecond
+  after it is sent, so "an access in the first cycle after the reset" is the
+  first request sent after the reset output falls, not one aimed at a clock.
+  The demodulator's idle symbols are the first transfer after a link_rx
+  reset.
+- Resets of the link domains are placed between frames, because the model
+  does not know that a frame was lost to one.
+- Mode switches and single-tone settings are found within the bound rather
+  than placed on a clock, because a register write over Ethernet cannot be
+  aimed closer than that.
+- Status 4 and the reset of rgmii_rx are reached by forces on internal
+  nets, not through the ports.
+- MDIO is held idle. CLIP_COUNT is not compared with the model, because the
+  card keeps running after the model's last frame. The ramp and alternating
+  patterns start at the OUT_CONTROL write rather than at a commit, so
+  alignment on the first non-zero word does not line them up with the model.
+  The fixed pattern is constant and is compared like the comb.
