@@ -194,3 +194,115 @@ Second review
      - The loop's slew limit counts from the offset of the latest commit
        event (Tracking loops).
      - Model test ``test_two_frames_between_events_make_one_ordinary_step``.
+
+Third review
+------------
+
+The tracking, link, sync-window, reference-loss, snapshot and reset parts of
+the plan changed when they were built, so they were reviewed again from the
+requirements, the specification and the interface document alone. Open rows
+are listed in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - A host step of at most 2^19 and a committed offset step of at most
+       2^19 can land on one tone in one frame, a step of up to 1/16 bin,
+       which row 3 showed to move weight mid-crossing. The specification's
+       sentence on the far-retune test also read as if it compared the new
+       centre with the applied frequency, offset included.
+     - serious
+     - Open. The suggested fix clamps the offset step to 2^19 - \|D\| in a
+       frame that takes a host step. The far-retune test compares the change
+       of centre (the model's and RTL's rule), and the sentence is to say so.
+     - Open.
+   * - 19
+     - Measured at the DAC, where the demodulator's window is, an error word
+       takes effect 15.3 to 15.8 us after its CRC at 125 kHz, and the floor
+       of this architecture is about 10.3 us (validation, guard and the
+       commit-to-DAC latency), not the 0.24 us miss stated at the tone stage.
+     - serious
+     - Open, listed with this arithmetic. The requirement is kept.
+     - Latency measured on the top-level testbench (7.71 us commit to DAC at
+       P = 2).
+   * - 20
+     - A demodulator that discards less than 5.66 us gets a window raised to
+       354 clocks, so up to 4.1 us of the step's settling falls into data it
+       keeps.
+     - serious
+     - Open, listed. A smaller slew per event would shorten the settling.
+     - Open.
+   * - 21
+     - With SYNC_DELAY = 146 at 125 kHz, a sync edge that the synchronizer
+       sees one clock early falls into the open window and is ignored.
+     - moderate
+     - The bound is SYNC_DELAY + max(WINDOW_LENGTH, 354) <= period - 1, which
+       is 145 at 125 kHz.
+     - Specification text.
+   * - 22
+     - A timed event that is held in the tone path when the synthesis
+       restarts (reference loss or syn reset) names a frame of the old run and
+       waits up to seconds on the new frame numbers, blocking every event.
+     - serious
+     - Open. The held request must be voided on a restart.
+     - Open.
+   * - 23
+     - A clip count that steps by two would break a gray-coded crossing.
+     - none
+     - The count is not gray-coded. It returns on the response bus of the
+       ctrl to dac_slow handshake, and the crossing table now says so.
+     - Output-stage bench at P = 2 and 3.
+   * - 24
+     - A reset of one side of a crossing can break gray counters, toggles
+       and held buses: an eth reset while ctrl captures a write, a ctrl reset
+       with the outbound send toggle set, sample FIFO pointers reset on one
+       side. The crossing table also missed PLL lock, output-muted and the
+       commit answer.
+     - moderate
+     - Partly holds: the tracking grid needs two agreeing frame-count changes
+       before it trusts the count, and the link FIFO pointers are never
+       reset. The rest is open.
+     - Reset runs of the top-level system test (``make tb-top-release``).
+   * - 25
+     - The two ECLKSYNCB cells resynchronize STOP on their own, so after a
+       restart bank 7 can start one edge-clock period after bank 6, which
+       splits every word between two samples.
+     - serious
+     - Open. One edge clock for both banks through ECLKBRIDGECS, or STOP
+       registered on the PLL output as a timed path.
+     - Open. The ECP5 model test shows the sequence with zero skew only.
+   * - 26
+     - A ctrl reset returns OUT_GAIN to 4096 and the mode to comb, so a comb
+       run at low gain or muted comes back clipped at full scale.
+     - moderate
+     - Open. Mute the output stage on a ctrl reset until OUT_CONTROL is
+       written.
+     - Open.
+   * - 27
+     - If the PLL output stops altogether the DAC keeps its last word, a
+       carrier at the LO frequency, and the output is not muted.
+     - moderate
+     - Open, stated in the specification as an assumption (Reference loss).
+     - Open.
+   * - 28
+     - A far retune that becomes known in ctrl just after a frame was
+       validated drops the whole validated table, and a filling frame can
+       copy a tone's old integrator before its clear.
+     - moderate
+     - Open. Clear only the switched tone's flag and integrator on both
+       sides.
+     - Open.
+   * - 29
+     - A COMMIT written just before a cutoff lets the event take the old
+       request while the copier rewrites its bank.
+     - moderate
+     - Open. The COMMIT write must cancel the waiting request in its own
+       clock.
+     - Open.
