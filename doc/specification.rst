@@ -1446,7 +1446,8 @@ ctrl to syn, tables       dual-clock block RAM, two banks, read only after the
 ctrl to syn, commits      request-acknowledge handshake on a held bus
 syn to ctrl, frame        gray-coded counter
 ctrl to dac_slow          request-acknowledge handshake on a held bus
-dac_slow to ctrl, clips   gray-coded counter
+dac_slow to ctrl, clips   the count rides back on the response bus of the
+                          ctrl to dac_slow handshake
 syn to dac_slow           gray-coded dual-clock FIFO of samples
 link_rx to ctrl, events   gray-coded dual-clock FIFO of 16 entries in LUT
                           RAM, pointers never reset
