@@ -581,6 +581,26 @@ With the sync enabled, host commits land only with the commit events of the
 sync windows (see Sync window and commit events), which are timed commits
 that the control domain computes.
 
+A request without a host table (commit_host = 0) comes from a commit event,
+and its target is never more than five frames past S_next. Such a request is
+voided when it is held across a syn reset or when 64 <= d < 2^23. It counts
+as held across the reset when the synthesis side sees it in any clock of the
+reset, which includes a request that arrives during the reset. A voided
+request is answered a few clocks after the reset ends, or after the decision,
+with commit_late set and commit_landed_frame = S_next, and commit_landed and
+commit_done are pulsed as for a landing. It changes no offset, reads no
+target bank and is not reported as a landing on the status stream. Requests
+with a host table keep the rules above.
+
+We void these requests because the frame numbers start again at 0 after a
+restart. An old target would then look up to 2^23 frames ahead and hold
+commit_ready low for seconds, which blocks every later event, and its targets
+belong to loops that have been cleared. For example, when the reference is
+lost at clock 2700, between the cutoff of frame 87 (clock 2623) and frame 87
+itself (clock 2784), the event for frame 87 is voided just after frame 0 of
+the restarted run, and the first window of that run commits at its frame 20
+as usual.
+
 Clock plan
 ----------
 

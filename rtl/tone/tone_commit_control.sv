@@ -4,7 +4,10 @@
 // which frame. It then hands the tone path the host bank, generation and
 // flags of each of the P frames. A request that switches the host bank is
 // acknowledged once its landing superframe has been read, so ctrl never
-// writes a host bank that is still being read.
+// writes a host bank that is still being read. A request without a host
+// table that was held across a syn reset, or whose target lies 64 frames or
+// more ahead, names a frame of an earlier run. It is voided, which means it
+// is answered at once as late, with landed and done, and changes nothing.
 //
 // Crossings, every one between flops:
 //   request            ctrl to syn, level through two flops. Its bus (timed,
@@ -14,7 +17,7 @@
 //   engaged, landed,   syn to ctrl, levels through two flops each. The result
 //   done               bus (late, landed frame, generation) is loaded one syn
 //                      clock before landed rises and held until the next
-//                      landing.
+//                      landing or void.
 //   active_bank        syn to ctrl, level through two flops. It changes on the
 //                      clock that raises done, so it has settled in ctrl long
 //                      before commit_ready returns.
@@ -167,6 +170,9 @@ module tone_commit_control #(
 
   // syn side: superframe sequencing
 
+  // A commit event targets at most five frames past the next superframe
+  localparam int VOID_DISTANCE = 64;
+
   typedef enum logic [1:0] {IDLE, WAITING, LANDING, DONE} commit_state_t;
   commit_state_t commit_state;
 
@@ -191,6 +197,8 @@ module tone_commit_control #(
   logic [7:0]  landing_offset;
   logic [31:0] landing_frame;
   logic [1:0]  decision_age;
+  logic        beyond_reach, stale_request;
+  logic        decided, discards;
 
   assign next_count = superframe_count + 32'd1;
 
@@ -204,6 +212,7 @@ module tone_commit_control #(
     late <= pending_timed && distance[23];
     landing_offset <= pending_timed && distance < 24'(P) ? distance[7:0] : 8'd0;
     can_land <= !pending_timed || on_time || late;
+    beyond_reach <= pending_timed && !distance[23] && distance >= 24'(VOID_DISTANCE);
     landing_frame <= next_frame + 32'(landing_offset);
   end
 
@@ -213,7 +222,17 @@ module tone_commit_control #(
     else if (decision_age != 2'd3)
       decision_age <= decision_age + 2'd1;
 
-  assign lands = commit_state == WAITING && request_seen && decision_age == 2'd3 && can_land;
+  // Stale requests. The flag has no reset because syn_rst is what sets it,
+  // and it clears only when ctrl withdraws the request.
+  always_ff @(posedge syn_clk)
+    if (!request_seen)
+      stale_request <= 1'b0;
+    else if (syn_rst)
+      stale_request <= 1'b1;
+
+  assign decided = commit_state == WAITING && request_seen && decision_age == 2'd3;
+  assign discards = decided && !pending_host && (stale_request || beyond_reach);
+  assign lands = decided && can_land && !discards;
 
   // A switch becomes permanent only when its superframe has been read. A syn
   // reset before that leaves active_bank as it was, and the request, which
@@ -270,11 +289,12 @@ module tone_commit_control #(
     if (last_tone && lands)
       offsets_bank <= pending_offset_bank;
 
-  // Result bus, loaded at the landing and never reset
+  // Result bus, loaded at the landing or void and never reset. A void
+  // reports the first frame of the next superframe.
   always_ff @(posedge syn_clk)
-    if (!syn_rst && last_tone && lands) begin
-      result_late <= late;
-      result_frame <= landing_frame;
+    if (!syn_rst && ((last_tone && lands) || discards)) begin
+      result_late <= late || discards;
+      result_frame <= discards ? next_frame : landing_frame;
       result_generation <= pending_host ? generation + 8'd1 : generation;
     end
 
@@ -304,7 +324,7 @@ module tone_commit_control #(
           if (!request_seen) begin
             syn_engaged <= 1'b0;
             commit_state <= IDLE;
-          end else if (last_tone && lands) begin
+          end else if ((last_tone && lands) || discards) begin
             commit_state <= LANDING;
           end
         // landed rises one clock after the result bus has been loaded. A
