@@ -22,7 +22,8 @@
 //                      clock that raises done, so it has settled in ctrl long
 //                      before commit_ready returns.
 //   frame count        syn to ctrl, gray-coded superframe counter through two
-//                      flops per bit. One bit changes per 128 syn clocks.
+//                      flops per bit, at P=3 after a first flop on the falling
+//                      ctrl edge. One bit changes per 128 syn clocks.
 module tone_commit_control #(
   parameter int P = 2
 ) (
@@ -74,6 +75,7 @@ module tone_commit_control #(
   logic done_meta, done_seen;
   logic bank_meta, bank_seen;
   logic [31:0] gray_meta, gray_seen;
+  logic [31:0] gray_early;
 
   // The held buses and the synchronizers have no reset, so that a reset of one
   // domain leaves the other domain's view intact. active_bank survives every
@@ -83,12 +85,23 @@ module tone_commit_control #(
 
   // ctrl side
 
+  // At P=3 a superframe starts at any of four points of a ctrl clock, and a
+  // count taken on the rising edge would reach the grid a clock early at two
+  // of them. Taking it on the falling edge first makes FRAME_COUNT change in
+  // clock 4 of the frame at every phase, as after a restart.
+  if (P == 3) begin : falling_capture
+    always_ff @(negedge ctrl_clk)
+      gray_early <= frame_gray;
+  end else begin : rising_capture
+    assign gray_early = frame_gray;
+  end
+
   always_ff @(posedge ctrl_clk) begin
     {engaged_seen, engaged_meta} <= {engaged_meta, syn_engaged};
     {landed_seen, landed_meta} <= {landed_meta, syn_landed};
     {done_seen, done_meta} <= {done_meta, syn_done};
     {bank_seen, bank_meta} <= {bank_meta, active_bank};
-    {gray_seen, gray_meta} <= {gray_meta, frame_gray};
+    {gray_seen, gray_meta} <= {gray_meta, gray_early};
   end
 
   // done_seen and landed_seen are checked as well because engaged, landed and
