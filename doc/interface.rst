@@ -9,7 +9,8 @@ Ethernet
 --------
 
 The MAC answers ARP requests for its IP address, ICMP echo requests, and UDP
-datagrams to port 4660. Frames to other addresses or ports are dropped. The
+datagrams to port 4660. The PHY is held in reset (phy_reset_n low) for 10 ms
+after configuration, and no later domain reset resets it again. Frames to other addresses or ports are dropped. The
 defaults are MAC 02:12:34:56:78:9a and IP 192.0.2.10, set by top-level
 parameters.
 

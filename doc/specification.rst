@@ -1436,9 +1436,12 @@ ctrl          Registers return to their reset values and are sent to the
               so no loop runs until a host commit has copied its settings
               again, forgets a waiting host request and makes no event until
               its frame grid is accepted again (two superframes).
-eth           MAC, ARP and UDP state cleared. A register access already passed
-              to ctrl completes there, but its reply is lost.
-rgmii_rx      The frame being received is dropped.
+eth           MAC, ARP and UDP state cleared, and the receive FIFO is
+              emptied, so frames received but not yet handled are lost. A
+              register access already passed to ctrl completes there, but its
+              reply is lost.
+rgmii_rx      The frame being received is dropped. Frames already received
+              are kept.
 link_rx       Alignment is dropped without counting, and ctrl closes an open
               inbound frame as dropped.
 link_tx       Idle symbols while in reset. A frame on the line is cut off and

@@ -144,19 +144,30 @@ module control_plane #(
   assign loop_tone = table_tone;
   assign tone_enable = table_entry.enable;
 
-  // PHY reset and management
-  logic [$clog2(PHY_RESET_CYCLES + 1)-1:0] phy_reset_count;
+  // PHY reset
+  // The PHY is reset once after configuration, counting from the end of the
+  // first ctrl reset so that the clock is locked. A later ctrl reset leaves it
+  // running, because the card must still answer requests with status 4.
+  localparam int PHY_COUNT_WIDTH = $clog2(PHY_RESET_CYCLES + 1);
 
-  always_ff @(posedge ctrl_clk) begin
-    if (ctrl_rst) begin
-      phy_reset_count <= '0;
-      phy_reset_n <= 1'b0;
-    end else if (phy_reset_count != ($bits(phy_reset_count))'(PHY_RESET_CYCLES)) begin
-      phy_reset_count <= phy_reset_count + 1'b1;
-    end else
-      phy_reset_n <= 1'b1;
+  logic [PHY_COUNT_WIDTH-1:0] phy_reset_count;
+  logic                       phy_released;
+
+  initial begin
+    phy_reset_count = '0;
+    phy_released = 1'b0;
   end
 
+  always_ff @(posedge ctrl_clk)
+    if (!ctrl_rst) begin
+      if (phy_reset_count != PHY_COUNT_WIDTH'(PHY_RESET_CYCLES))
+        phy_reset_count <= phy_reset_count + 1'b1;
+      phy_released <= phy_reset_count == PHY_COUNT_WIDTH'(PHY_RESET_CYCLES);
+    end
+
+  assign phy_reset_n = phy_released;
+
+  // management idle
   assign mdc = 1'b0;
   assign mdio_out = 1'b0;
   assign mdio_oe = 1'b0;

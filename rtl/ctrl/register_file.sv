@@ -277,17 +277,27 @@ module register_file #(
             endcase
         end
 
+        // A request withdrawn by an eth reset gets no acknowledge, so that
+        // eth never takes a late one for the answer to its next request.
         RESPOND: begin
           bus_read_data <= register_value;
-          bus_acknowledge <= 1'b1;
-          state <= HOLD;
+          bus_acknowledge <= request_sync;
+          armed <= !request_sync;
+          if (request_sync)
+            state <= HOLD;
+          else
+            state <= IDLE;
         end
 
         WAIT_READ:
           if (reading_snapshot ? snap_read_done : field_read_done) begin
             bus_read_data <= reading_snapshot ? snap_read_data : field_read_data;
-            bus_acknowledge <= 1'b1;
-            state <= HOLD;
+            bus_acknowledge <= request_sync;
+            armed <= !request_sync;
+            if (request_sync)
+              state <= HOLD;
+            else
+              state <= IDLE;
           end
 
         HOLD:

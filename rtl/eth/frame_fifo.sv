@@ -1,21 +1,24 @@
 // Dual-clock FIFO of received frames, from rgmii_rx to eth.
 //
-// The writer stores a frame's bytes and then an end marker (bit 8 set). It
-// commits a good frame or rewinds a bad one, so the reader only ever sees
-// whole frames with a good FCS. Both pointers cross as Gray codes that step by
-// one per clock. The reader asks for one frame at a time and the FIFO streams
-// it, end marker included, two clocks after each read.
+// The writer stores a frame's bytes and an end marker (bit 8 set), then
+// commits the frame or rewinds it, so the reader only sees whole good frames.
+// Both pointers cross as Gray codes that step by one per clock, and the reader
+// streams one frame per request, two clocks behind its reads. The pointers are
+// reset with the reader only, and a writer reset alone drops the frame in
+// progress.
 module frame_fifo #(
   parameter int ADDRESS_WIDTH = 12
 ) (
-  input  logic       write_clk, write_rst,
+  input  logic       write_clk,
+  input  logic       write_rst,             // drops entries since the last commit
   input  logic       write_enable,
   input  logic [8:0] write_data,
   input  logic       write_commit,          // entries so far, this cycle's included, become visible
   input  logic       write_rewind,          // entries since the last commit are dropped
   output logic [ADDRESS_WIDTH:0] write_space,
 
-  input  logic       read_clk, read_rst,
+  input  logic       read_clk,
+  input  logic       read_rst,              // resets the whole FIFO
   input  logic       read_frame,            // pulse, stream the next frame
   output logic       read_valid,
   output logic [8:0] read_data
@@ -39,22 +42,39 @@ module frame_fifo #(
 
   logic [8:0] memory [DEPTH];
 
+  // pointer reset on the write side
+  // The write side clears its pointers only on read_rst, brought over here
+  // with an asynchronous assert. If write_rst cleared them, the published
+  // pointer would jump back and the reader would stream stale entries.
+  logic [1:0] pointer_reset_chain;
+  logic       pointer_rst;
+
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge write_clk or posedge read_rst)
+    if (read_rst)
+      pointer_reset_chain <= 2'b11;
+    else
+      pointer_reset_chain <= {pointer_reset_chain[0], 1'b0};
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign pointer_rst = pointer_reset_chain[1];
+
   // write side
   pointer_t write_pointer, commit_pointer, publish_pointer, publish_gray;
   pointer_t freed_gray, freed_gray_meta, freed_gray_sync, freed_sync;
 
   always_ff @(posedge write_clk)
-    if (write_enable)
+    if (write_enable && !write_rst)
       memory[write_pointer[ADDRESS_WIDTH-1:0]] <= write_data;
 
   always_ff @(posedge write_clk) begin
-    if (write_rst) begin
+    if (pointer_rst) begin
       write_pointer <= '0;
       commit_pointer <= '0;
+    end else if (write_rst || write_rewind) begin
+      write_pointer <= commit_pointer;
     end else begin
-      if (write_rewind)
-        write_pointer <= commit_pointer;
-      else if (write_enable)
+      if (write_enable)
         write_pointer <= write_pointer + 1'b1;
 
       if (write_commit)
@@ -65,8 +85,8 @@ module frame_fifo #(
   // The published pointer is cleared asynchronously because rgmii_rx may have
   // no clock while eth is reset, and a stale pointer would replay old frames.
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge write_clk or posedge write_rst) begin
-    if (write_rst) begin
+  always_ff @(posedge write_clk or posedge pointer_rst) begin
+    if (pointer_rst) begin
       publish_pointer <= '0;
       publish_gray <= '0;
     end else if (publish_pointer != commit_pointer) begin
@@ -77,7 +97,7 @@ module frame_fifo #(
   /* verilator lint_on SYNCASYNCNET */
 
   always_ff @(posedge write_clk) begin
-    if (write_rst) begin
+    if (pointer_rst) begin
       freed_gray_meta <= '0;
       freed_gray_sync <= '0;
       freed_sync <= '0;
