@@ -180,7 +180,7 @@ CI_SYSTEM_CASE := tests/cases/tracking.scn
 
 tb-top-tracking:
 	@test -f $(CI_SYSTEM_CASE) || { echo "missing $(CI_SYSTEM_CASE)" >&2; exit 1; }
-	$(MAKE) --no-print-directory tb-top-system CASE=$(CI_SYSTEM_CASE) TB_TOP_SYSTEM_PLUSARGS=+frame0_ctrl_offset=-1
+	$(MAKE) --no-print-directory tb-top-system CASE=$(CI_SYSTEM_CASE)
 
 # CI runs every check, records each result and fails if any failed. The
 # groups run side by side and the checks of one group in order, because the

@@ -89,15 +89,23 @@ frame across a restart            dropped unless its header comes at or after
 sync disabled                     no windows and no tracking commits. Loop
                                   updates stay validated, host commits are
                                   timed
-link loss                         frames whose CRC completes from linkloss
-                                  until 256 clocks after linkup are dropped
+link loss                         a frame whose CRC event comes from linkloss
+                                  until 179 clocks after linkup is never
+                                  sent. A good frame goes on only if link_up
+                                  was 1 for the 256 clocks before its event
+                                  (Demodulator link). Clock 0 is the end of
+                                  the ctrl reset, and the clock stop and
+                                  return are taken at linkloss + 66 and
+                                  linkup + 6
 outbound frame                    its count is the latest landing frame (host
                                   or event) of the current run, or 0 before
                                   any, and its payload is every tone's freq
                                   field in that frame. A tone that has not
                                   started reports 0
-outbound, sync disabled           every 500 clocks, from clock 0 or from the
-                                  write that disables the sync
+outbound, sync disabled           clock 32b of every frame b > 0 of the run
+                                  that is a multiple of 16. Through a
+                                  reference loss the old grid sends up to the
+                                  restart's sync edge
 reference loss                    the synthesis stops at the loss clock and
                                   every mode is muted from there. The model
                                   mutes at once, and the hardware must mute by
@@ -463,10 +471,13 @@ far_retune     230     two tracked tones, a far retune of one while it carries
                        tracking at frame 197) and an ordinary step of the
                        other, which keeps its offset
 link_down      200     host commits landing at windows while the link is down,
-                       a frame dropped during the loss and one after linkup
+                       a frame dropped during the loss and one after linkup;
+                       the first good frame is dropped after four silent sync
+                       periods
 link_errors    190     a bad CRC with -32768 on tone 0 that changes nothing,
                        and two cutoffs inside the next inbound frame, one
-                       good and one with a bad CRC
+                       good and one with a bad CRC; the first good frame is
+                       dropped after four silent sync periods
 refloss        300     tracking, a reference loss at clock 3000, relock at
                        4000 and the restart at 4166
 single_tone    150     single-tone mode in and out over a running comb, a

@@ -54,6 +54,28 @@ S+P-1 with S a multiple of P. Engine e always handles frame S+e. A superframe
 takes exactly 128 synthesis clocks at both grades, which is what keeps the
 tone stage at one tone per clock.
 
+Frame 0 begins with the synthesis clock edge at which syn_rst falls. On the
+control clock, frame 0 starts at the control clock edge nearest to it. That
+edge begins control clock 0, and frame b starts at control clock 32b.
+When the synthesis edge lies exactly halfway between two control edges,
+clock 0 starts at the earlier one at P=2 and at the later one at P=3. The
+control domain's frame grid (see Sync window and commit events) follows this
+definition, and the top-level testbench finds frame 0 the same way. For
+example, at power-up in the testbench syn_rst falls 8 ns after a control
+edge at P=2, halfway, so that edge starts clock 0. At P=3 it falls 12 ns
+after one, and clock 0 starts at the next edge, 4 ns later.
+
+The grid resolves whole control clocks, while the DAC words follow the
+synthesis clock. At P=2 every other synthesis edge is a control edge and the
+reset synchronizer has a fixed length, so syn_rst falls halfway into a
+control clock at every start in the testbench. At P=3 the two clocks share
+an edge only every 48 ns. After a restart syn_rst falls 4 ns before, on, or
+4 ns after the edge that starts clock 0, depending on the phase of the
+release against the synthesis clock, and at power-up it may also fall
+halfway. The DAC words of a run that starts after a reference loss can
+therefore lie up to three samples from where the first run's timing puts
+them.
+
 The output stage is muted for output frames 0 to 10, because the filter
 memories still hold data from before the reset. Frame 11 is the first with a
 full history.
@@ -801,9 +823,9 @@ validated table in the event      validated at or before the cutoff (CRC
 host request in the event         offered at or before the clock before the
                                   cutoff
 outbound frame, sync enabled      32 clocks after the window ends
-outbound frame, sync disabled     every 500 clocks from the end of the
-                                  control reset, or from the clock at which
-                                  SYNC_CONTROL is cleared
+outbound frame, sync disabled     clock 32b of every frame b > 0 of the
+                                  run that is a multiple of 16 (every 512
+                                  clocks, 8.19 us)
 ================================  ===========================================
 
 The settling guard G comes from the prototype. The 1535-tap filter spreads a
@@ -849,6 +871,17 @@ run, and one whose header came earlier is dropped even when its CRC is good.
 For example, a synchronized edge at clock 4102 starts frame 0 at 4166, so a
 header at 4166 opens the first inbound frame of the new run and a header at
 4165 is lost.
+
+With the sync disabled the outbound frames follow the same grid, so they keep
+their place whatever the reset sequence did. Through a reference loss the
+old grid runs on, and its last free-running send may come in the clock of
+the restart's sync edge e. The first of the new run is at e + 64 + 512. A
+send that falls due in the two superframes after a ctrl reset, before the
+grid is accepted again, is skipped. Sends are 512 clocks apart and a frame
+takes 350 on the line, but a window's send that comes after SYNC_CONTROL is
+cleared may fall less than a frame ahead of a free-running one. That one
+then waits for the end of the frame on the line (see Transmitter), and the
+model does not follow the wait.
 
 Host commits
 ~~~~~~~~~~~~
@@ -941,10 +974,9 @@ host request, sync disabled                    host_commit_ready follows commit_
                                                second clock after host_commit_valid, and
                                                host_commit_done follows commit_done by one
                                                clock
-outbound frame                                 send is high in clock end + 32, or every 500
-                                               clocks with the sync disabled, the first in
-                                               the 500th clock after the control reset or
-                                               after sync_enable falls
+outbound frame                                 send is high in clock end + 32, or with the
+                                               sync disabled in the first clock of every
+                                               frame b > 0 that is a multiple of 16
 status of frame f                              must be in the RAM and announced to the
                                                control side by clock 32(f + 5) + 8. If not,
                                                status_late is high in clock 32(f + 6) and
@@ -958,8 +990,9 @@ reference loss                                 syn_hold is high while reference_
 =============================================  ==========================================
 
 SYN_START_CLOCKS (9 at P=2, 14 at P=3) is the number of control clocks from
-the first clock with syn_hold low to the first clock of frame 0 through the
-synthesis reset synchronizer. The grid follows the frame count either way.
+the first clock with syn_hold low to control clock 0 of frame 0 (see Frames
+and sample numbering), through the synthesis reset synchronizer. The grid
+follows the frame count either way.
 Windows give no event until the grid is first accepted, two superframes after
 the synthesis or the control domain leaves reset.
 
@@ -1046,17 +1079,37 @@ Loss. The forwarded clock is divided by 16 in its own domain, without a
 reset, and the divided level reaches ctrl through a two-flop synchronizer.
 When that level has not changed for 64 control clocks (1.02 us) the clock is
 stopped. It is back at the next change, and the receiver is held unaligned
-for another 16 control clocks so that it realigns on the restarted line. The
-link is silent when no frame has passed its CRC (whether it was passed on or
-not) by the fourth sync_tick while sync_enabled is set, or for 4000 control
-clocks (64 us) while it is clear. Both counts restart at every frame that
-passes its CRC, at a ctrl reset and when a stopped clock comes back, so
-silence ends with the next frame that passes. link_up is 0 while the clock is
-stopped or the link is silent. A frame that passes its CRC goes on to the
-loops only if link_up has been 1 for the last 256 control clocks, and is
-dropped otherwise. After a ctrl reset the link counts as up and past those
-256 clocks. A lost link holds every tone at its applied frequency, and the
-hold is phase-continuous because the tones keep running.
+for another 16 control clocks so that it realigns on the restarted line.
+Seen from the pins, the stopped flag rises about 66 clocks after the last
+clock edge and falls 4 to 8 clocks after the first edge of the restart,
+depending on where the divider stood. The model takes 66 and 6, and it
+treats a frame whose CRC event would come from the stop until one frame
+length (179 clocks) after the restart as never sent. The receiver also needs
+the 16 clocks above and 64 idle symbols, so a frame must start at least 60
+clocks after the restart to be received.
+
+Silence is measured with two counts, one of sync_tick pulses (counted
+whether the sync is enabled or not) and one of control clocks. Both are
+cleared in the clock after a frame passes its CRC, whether it goes on or
+not, in the clock after a stopped clock is seen back, and by a ctrl reset.
+The link is silent in every clock in which sync_enabled is set and four
+ticks have been counted, or sync_enabled is clear and 4000 clocks (64 us)
+have been counted. link_up is a register, 0 in clock c when the clock was
+stopped or the link silent in clock c - 1. A frame whose CRC event comes in
+clock T goes on to the loops only if link_up was 1 in every clock from
+T - 257 to T - 1, that is for the 256 clocks before the event is decided,
+and is dropped otherwise. After a ctrl reset the link counts as up and past
+those 256 clocks, and the model takes clock 0 as the end of that reset.
+
+For example, take sync edges that leave the synchronizer at clocks 102,
+602, 1102 and 1602, with no good frame before them. The link is silent from
+clock 1603, so a good frame whose CRC event comes at 1604 goes on and one at
+1605 is dropped. A frame dropped at 1700 clears the counts, link_up is 1
+again from 1702, and the next good frame goes on if its CRC event comes at
+1959 or later. Note that a demodulator which starts sending only after four
+sync periods therefore always loses its first good frame. A lost link holds
+every tone at its applied frequency, and the hold is phase-continuous
+because the tones keep running.
 
 Events. The control domain receives one event per clock at most, in arrival
 order.

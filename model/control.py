@@ -29,9 +29,10 @@ SETTLED_EDGES = 3
 HOST_COPY_CLOCKS = 256
 HOST_RELEASE_CLOCKS = 128
 OUTBOUND_DELAY = 32
-FREE_RUNNING_PERIOD = 500
+# With the sync off, an outbound frame at the start of every 16th frame of the run
+FREE_RUNNING_FRAMES = 16
+FREE_RUNNING_PERIOD = FREE_RUNNING_FRAMES * FRAME_CLOCKS
 RESTART_CLOCKS = 64
-LINK_ACQUIRE_CLOCKS = 256
 MUTE_BOUND_CLOCKS = 625
 SLEW = comb.ORDINARY_STEP
 
@@ -107,8 +108,7 @@ class Card:
         self.settings_log = [(0, {name: zeros() for name in ("kp", "ki", "limit", "loop", "enable")})]
         self.fade_log = {}
         self.fade_in_ends = []
-        self.link_down = []
-        self.link_up = []
+        self.link = link.LinkMonitor(self.register_log["SYNC_CONTROL"])
         self.inbound = []
         self.validations = []
         self.events = []
@@ -123,7 +123,7 @@ class Card:
         self.events_at = {}
         self.latest = (0, zeros())
         self.outbound = []
-        self.timer_origin = 0
+        self.timer_grids = []
 
         # Synthesis runs
         self.runs = []
@@ -162,7 +162,7 @@ class Card:
             self.post(time, ORDER_REFERENCE, "relock")
         for frame, shadow in case.commits:
             self.post(frame * FRAME_CLOCKS, ORDER_REQUEST, "request", (frame, shadow))
-        self.post(FREE_RUNNING_PERIOD, ORDER_TIMER, "timer", 0)
+        self.start_timer(0)
 
     def register_at(self, name, time):
         value = 0
@@ -259,14 +259,6 @@ class Card:
                 settled[tone] = count >= SETTLED_EDGES
         return fading | ~settled
 
-    def link_is_down(self, time):
-        down = [t for t in self.link_down if t <= time]
-        if not down:
-            return False
-        last_down = max(down)
-        ups = [t for t in self.link_up if last_down <= t]
-        return not ups or time < min(ups) + LINK_ACQUIRE_CLOCKS
-
     # Main loop
 
     def run(self):
@@ -292,15 +284,15 @@ class Card:
             if value == 0 and self.registers[name] == 1:
                 if self.request is not None or self.copying:
                     raise ScheduleError(f"SYNC_CONTROL is cleared at {time} while a host commit waits for a window")
-                self.timer_origin = time
-                self.post(time + FREE_RUNNING_PERIOD, ORDER_TIMER, "timer", time)
         self.registers[name] = value
         self.register_log[name].append((time, value))
 
     def on_sync(self, time, pin_time):
         self.sync_edges.append(time)
+        self.link.tick(time)
         if self.relocked is not None and self.lost_at is not None:
             self.post(time + RESTART_CLOCKS, ORDER_REFERENCE, "restart")
+            self.start_timer(time + RESTART_CLOCKS)
             self.relocked = None
         if not self.registers["SYNC_CONTROL"] or time < self.busy_until:
             return
@@ -354,7 +346,10 @@ class Card:
 
     def on_inbound(self, time, data):
         index, kind, words = data
-        accepted = kind == "good" and not self.link_is_down(time)
+        passed = kind == "good" and self.link.arrives(time)
+        accepted = passed and self.link.accepting(time)
+        if passed:
+            self.link.passed(time)
         self.inbound.append((time, index, kind, accepted))
         header = time - HEADER_LEAD
         if not accepted or not self.running() or header < self.origin:
@@ -386,10 +381,10 @@ class Card:
             self.validated = False
 
     def on_linkloss(self, time, data):
-        self.link_down.append(time)
+        self.link.clock_stopped(time)
 
     def on_linkup(self, time, data):
-        self.link_up.append(time)
+        self.link.clock_started(time)
 
     def on_refloss(self, time, data):
         if self.lost_at is None:
@@ -410,11 +405,20 @@ class Card:
     def on_outbound(self, time, window):
         self.send(time)
 
-    def on_timer(self, time, origin):
-        if origin != self.timer_origin or self.register_at("SYNC_CONTROL", time):
+    def start_timer(self, origin):
+        """Free-running sends on the frame grid of a run, which replaces the grid before it at origin - 64."""
+        if self.timer_grids:
+            self.timer_grids[-1][1] = origin - RESTART_CLOCKS
+        self.timer_grids.append([origin, None])
+        self.post(origin + FREE_RUNNING_PERIOD, ORDER_TIMER, "timer", len(self.timer_grids) - 1)
+
+    def on_timer(self, time, grid):
+        last = self.timer_grids[grid][1]
+        if last is not None and time > last:
             return
-        self.send(time)
-        self.post(time + FREE_RUNNING_PERIOD, ORDER_TIMER, "timer", origin)
+        if not self.register_at("SYNC_CONTROL", time):
+            self.send(time)
+        self.post(time + FREE_RUNNING_PERIOD, ORDER_TIMER, "timer", grid)
 
     def send(self, time):
         frame, freq = self.latest

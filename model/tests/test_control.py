@@ -12,8 +12,24 @@ LOOP = "tone 0 freq 0x05000000 amp 12000 enable 1 loop 1 kp 256 ki 64 limit 0x40
 # with cutoffs at 639, 1151, 1631, 2143, 2623, 3135, 3647, 4127, 4639, ..., and LOOP lands at 25.
 
 
+class SteadyLink(control.Card):
+    """Card whose link never falls silent, for loop tests whose frames come more than four sync periods apart."""
+
+    def __init__(self, case):
+        super().__init__(case)
+        self.link._silent_between = lambda first, last: False
+
+
 def card(text):
+    return SteadyLink(scenario.parse(text, "case.scn")).run()
+
+
+def real_card(text):
     return scenario.parse(text, "case.scn").run_card()
+
+
+def accepted(result):
+    return [taken for *_, taken in result.inbound]
 
 
 def reported(result, tone=0):
@@ -193,11 +209,42 @@ class TrackingCommitTest(unittest.TestCase):
         self.assertEqual(len(result.outbound), 7)
 
     def test_frames_during_link_loss_are_dropped(self):
-        base = "frames 140\n" + SYNC.format(count=8) + LOOP
-        lost = card(base + "linkloss 1000\nlink 1400 good all 800\nlinkup 1500\nlink 1750 good all 800\n")
-        self.assertEqual([accepted for *_, accepted in lost.inbound], [False, False])
-        up = card(base + "linkloss 1000\nlink 1400 good all 800\nlinkup 1500\nlink 1760 good all 800\n")
-        self.assertEqual([accepted for *_, accepted in up.inbound], [False, True])
+        # The clock is seen back at 1506, and link_up must then hold for 256 clocks
+        base = "frames 140\n" + SYNC.format(count=8) + LOOP + "linkloss 1000\nlink 1400 good all 800\nlinkup 1500\n"
+        self.assertEqual(accepted(real_card(base + "link 1763 good all 800\n")), [False, False])
+        self.assertEqual(accepted(real_card(base + "link 1764 good all 800\n")), [False, True])
+
+
+class LinkLossTest(unittest.TestCase):
+    # Ticks at 102, 602, 1102 and 1602, so the link is silent from clock 1603 and link_up falls at 1604
+    BASE = "frames 160\n" + SYNC.format(count=9) + LOOP
+
+    def test_fourth_sync_period_without_a_good_frame_drops_the_next(self):
+        self.assertEqual(accepted(real_card(self.BASE + "link 1604 good all 800\n")), [True])
+        self.assertEqual(accepted(real_card(self.BASE + "link 1605 good all 800\n")), [False])
+
+    def test_dropped_good_frame_brings_the_link_back_after_256_clocks(self):
+        base = self.BASE + "link 1700 good all 800\n"
+        self.assertEqual(accepted(real_card(base + "link 1958 good all 800\n")), [False, False])
+        result = real_card(base + "link 1959 good all 800\n")
+        self.assertEqual(accepted(result), [False, True])
+        # Only the second frame reaches the loops: i = 3200, t = 16000
+        self.assertEqual(at_frame(result, 87), CENTRE + 16000)
+
+    def test_bad_frames_do_not_keep_the_link_up(self):
+        text = self.BASE + "link 600 every 400 count 3 badcrc all 800\nlink 1700 good all 800\n"
+        self.assertEqual(accepted(real_card(text)), [False, False, False, False])
+        text = self.BASE + "link 1300 good all 0\nlink 1700 good all 800\n"
+        self.assertEqual(accepted(real_card(text)), [True, True])
+
+    def test_silent_after_4000_clocks_with_the_sync_off(self):
+        base = "frames 160\n" + LOOP
+        self.assertEqual(accepted(real_card(base + "link 4001 good all 800\n")), [True])
+        self.assertEqual(accepted(real_card(base + "link 4002 good all 800\n")), [False])
+        # Sync edges count while the sync is off, so enabling it after four leaves the link silent
+        ticks = "sync 100 every 500 count 4\nset SYNC_CONTROL 1 at 2000\n"
+        self.assertEqual(accepted(real_card(base + ticks + "link 2001 good all 800\n")), [True])
+        self.assertEqual(accepted(real_card(base + ticks + "link 2002 good all 800\n")), [False])
 
 
 class HostRequestTest(unittest.TestCase):
@@ -393,10 +440,21 @@ class SingleToneTest(unittest.TestCase):
 
 
 class FreeRunningTest(unittest.TestCase):
-    def test_outbound_every_eight_microseconds_without_sync(self):
+    def test_outbound_every_sixteen_frames_without_sync(self):
         result = card("frames 100\n" + LOOP.replace("commit 1", "commit 30"))
-        self.assertEqual([time for time, *_ in result.outbound], [500, 1000, 1500, 2000, 2500, 3000])
-        self.assertEqual(reported(result)[2:], [(30, 0x05000000)] * 4)
+        self.assertEqual([time for time, *_ in result.outbound], [512, 1024, 1536, 2048, 2560, 3072])
+        self.assertEqual(reported(result)[1:], [(30, 0x05000000)] * 5)
+
+    def test_grid_moves_with_the_restart(self):
+        # The edge at 3602 restarts frame 0 at 3666. The old grid sends up to that edge.
+        result = card("frames 200\nrefloss 3000\nrelock 3500\nsync 3600\n")
+        self.assertEqual(result.outages, [[3000, 3666]])
+        self.assertEqual([time for time, *_ in result.outbound],
+                         [512 * k for k in range(1, 8)] + [3666 + 512 * k for k in range(1, 6)])
+
+    def test_no_free_running_frame_while_the_sync_is_on(self):
+        result = card("frames 100\nset SYNC_CONTROL 1 at 1000\nset SYNC_CONTROL 0 at 2100\n")
+        self.assertEqual([time for time, *_ in result.outbound], [512, 2560, 3072])
 
 
 if __name__ == "__main__":

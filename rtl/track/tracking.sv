@@ -79,7 +79,7 @@ module tracking #(
 
   logic [31:0]  frame_number;
   logic [4:0]   frame_position;
-  logic         grid_valid, restart;
+  logic         grid_valid, grid_running, restart;
   logic         event_valid;
   logic [31:0]  event_frame;
   logic [127:0] fading, settled, switched;
@@ -93,13 +93,13 @@ module tracking #(
   tracking_grid #(.SYN_START_CLOCKS(SYN_START_CLOCKS)) grid (
     .ctrl_clk, .ctrl_rst,
     .frame_count, .reference_lost, .sync_tick,
-    .frame_number, .frame_position, .grid_valid, .restart, .syn_hold
+    .frame_number, .frame_position, .grid_valid, .grid_running, .restart, .syn_hold
   );
 
   tracking_window #(.GUARD_CLOCKS(GUARD_CLOCKS)) window (
     .ctrl_clk, .ctrl_rst,
     .flux_sync, .sync_enable, .sync_delay, .window_length,
-    .frame_number, .frame_position, .grid_valid, .restart,
+    .frame_number, .frame_position, .grid_valid, .grid_running, .restart,
     .sync_tick, .event_valid, .event_frame, .send
   );
 

@@ -15,6 +15,7 @@ module tracking_grid #(
   output logic [31:0] frame_number,
   output logic [4:0]  frame_position,
   output logic        grid_valid,
+  output logic        grid_running,
   output logic        restart,
   output logic        syn_hold
 );
@@ -128,6 +129,9 @@ module tracking_grid #(
   end
 
   assign grid_valid = state == LOCKED;
+
+  // Through a reference loss the old grid runs on until the restart loads the new one
+  assign grid_running = state != SEARCH && state != CANDIDATE;
 
   // The loss itself holds the synthesis too, so that a control reset during
   // the loss never lets it go.

@@ -11,6 +11,7 @@ module tracking_window #(
   input  logic [31:0] frame_number,
   input  logic [4:0]  frame_position,
   input  logic        grid_valid,
+  input  logic        grid_running,
   input  logic        restart,
   output logic        sync_tick,
   output logic        event_valid,
@@ -24,7 +25,7 @@ module tracking_window #(
   localparam int CUTOFF_POSITION = (32 - GUARD_CLOCKS % 32) % 32;
   localparam int EVENT_LEAD = (CUTOFF_POSITION + GUARD_CLOCKS) / 32;
   localparam int OUTBOUND_DELAY = 32;
-  localparam int FREE_RUNNING_PERIOD = 500;
+  localparam int FREE_RUNNING_FRAMES = 16;
 
   // Sync edge
 
@@ -110,20 +111,21 @@ module tracking_window #(
   assign event_valid = cutoff;
   assign event_frame = frame_number + 32'(EVENT_LEAD);
 
-  // Outbound send pulses
+  // Outbound send pulses. With the sync off they come at the first clock of
+  // every 16th frame of the run, so they follow the frame grid through a restart.
 
   logic       sending;
   logic [5:0] send_count;
-  logic       enable_previous;
-  logic [8:0] free_count;
   logic       window_send, free_send;
+  logic       free_due;
+
+  assign free_due = grid_running && frame_position == 5'd31
+                    && frame_number[$clog2(FREE_RUNNING_FRAMES)-1:0] == '1 && frame_number != '1;
 
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst) begin
       sending <= 1'b0;
       send_count <= '0;
-      enable_previous <= 1'b0;
-      free_count <= '1;
       window_send <= 1'b0;
       free_send <= 1'b0;
     end else begin
@@ -136,16 +138,8 @@ module tracking_window #(
           sending <= 1'b0;
       end
 
-      enable_previous <= sync_enable;
-      if (enable_previous && !sync_enable)
-        free_count <= 9'd1;
-      else if (free_count == 9'(FREE_RUNNING_PERIOD - 1))
-        free_count <= '0;
-      else
-        free_count <= free_count + 9'd1;
-
       window_send <= sending && send_count == 6'(OUTBOUND_DELAY - 1);
-      free_send <= free_count == 9'(FREE_RUNNING_PERIOD - 1);
+      free_send <= free_due;
     end
   end
 

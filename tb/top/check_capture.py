@@ -327,7 +327,9 @@ def check_link_counts(args, header, events, failures):
     whole = [not any(start < time and (stop is None or time - frame_clocks < stop) for start, stop in stops)
              for time in frames[:, 0]]
     kinds = frames[:, 1]
-    good = sum(1 for kind, sent in zip(kinds, whole) if sent and kind == 0)
+    # LINK_FRAMES counts the good frames that the card accepted, so a good
+    # frame dropped by the loss rule is left out
+    good = sum(1 for kind, sent, taken in zip(kinds, whole, frames[:, 2]) if sent and kind == 0 and taken)
     bad = sum(1 for kind, sent in zip(kinds, whole) if sent and kind == 1)
     misaligned = sum(1 for kind, sent in zip(kinds, whole) if sent and kind == 2)
     if header["link_crc_errors"] != bad:

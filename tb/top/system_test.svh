@@ -3,8 +3,8 @@
 localparam realtime CONTROL_PERIOD = 16ns;
 localparam int MUTE_BOUND_CLOCKS = 625;
 
-// Card time of the model's control clocks. frame_origin is the ctrl clock
-// edge at which frame 0 starts, found by a probe of the synthesis reset.
+// Card time of the model's control clocks. frame_origin is the edge that
+// starts ctrl clock 0 of a synthesis run, found by a probe of the synthesis reset.
 realtime frame_origin = -1;
 realtime origins[$];
 longint restart_clocks[$];
@@ -17,24 +17,23 @@ function automatic realtime model_time(input longint clocks);
   return frame_origin + clocks * CONTROL_PERIOD;
 endfunction
 
-// Frame 0 starts on the first syn clock after syn_rst falls, and the model
-// counts control clocks from the ctrl edge at or after it.
+// Frame 0 begins at the syn edge at which syn_rst falls, and ctrl clock 0
+// starts at the ctrl edge nearest to it. When the syn edge lies halfway
+// between two, the earlier one is taken at P=2 and the later one at P=3.
 task automatic watch_frame_origin();
   forever begin
     realtime syn_edge;
     realtime origin;
+    realtime lead;
     @(negedge dut.syn_rst);
-    @(posedge dut.syn_clk);
     syn_edge = $realtime;
 
     // Let a ctrl edge of the same instant be recorded first
-    #100ps;
-    if (last_ctrl_edge == syn_edge) begin
-      origin = syn_edge;
-    end else begin
-      @(posedge dut.ctrl_clk);
-      origin = $realtime;
-    end
+    #1ps;
+    origin = last_ctrl_edge;
+    lead = syn_edge - origin;
+    if (P == 2 ? lead > CONTROL_PERIOD / 2 + 1ps : lead > CONTROL_PERIOD / 2 - 1ps)
+      origin += CONTROL_PERIOD;
     origin += frame0_ctrl_offset * CONTROL_PERIOD;
     origins.push_back(origin);
     if (frame_origin < 0) frame_origin = origin;
@@ -48,7 +47,8 @@ task automatic watch_frame_origin();
         demod.origin = frame_origin;
       end
     end
-    $display("%t frame 0 of synthesis run %0d starts at %0t", $realtime, origins.size(), origin);
+    $display("%t frame 0 of synthesis run %0d starts in the ctrl clock at %0t (syn_rst fell at %0t)", $realtime,
+             origins.size(), origin, syn_edge);
 `ifdef TB_GRID_PROBE
     fork
       report_grid(origin);
@@ -131,6 +131,27 @@ endtask
 
 string reset_log[$];
 
+// An osc reset restarts the reference monitor, which sees the reference again
+// about 110 ctrl clocks after the release (64 osc clocks and the
+// synchronizers). The synthesis then restarts 64 clocks after the next
+// synchronized sync edge, as after a reference loss.
+localparam int OSC_RELEASE_CLOCKS = 128;
+longint sync_clocks[$];
+longint osc_restart_clocks[$];
+
+function automatic void expect_osc_restart(input longint released);
+  longint expected = -1;
+  foreach (sync_clocks[i]) begin
+    if (sync_clocks[i] > released + OSC_RELEASE_CLOCKS / 2 && sync_clocks[i] <= released + OSC_RELEASE_CLOCKS)
+      void'(host.check(0, $sformatf("sync edge at clock %0d is too close to the osc reset release at %0d",
+                                     sync_clocks[i], released)));
+    if (expected < 0 && sync_clocks[i] > released + OSC_RELEASE_CLOCKS)
+      expected = sync_clocks[i] + 2 + 64;
+  end
+  if (host.check(expected > 0, $sformatf("no sync edge after the osc reset released at clock %0d", released)))
+    osc_restart_clocks.push_back(expected);
+endfunction
+
 task automatic hold_reset(input string domain, input bit hold);
   case (domain)
     "syn": if (hold) `TB_FORCE_RESET(syn_reset) else `TB_RELEASE_RESET(syn_reset)
@@ -186,9 +207,13 @@ task automatic domain_reset(input string domain, input longint clocks, input int
   demod.transmitter_reset = 1'b0;
   reset_log.push_back($sformatf("reset %s %0d %0d", domain, longint'(started / 1ps), longint'($realtime / 1ps)));
 
-  // The model does not follow a syn or ctrl reset, so the outbound frames
-  // are no longer compared after one.
-  if (domain == "syn" || domain == "ctrl") begin
+  // The model does not follow a syn or ctrl reset, nor the synthesis restart
+  // after an osc reset, so the outbound frames are no longer compared after one.
+  if (domain == "osc") begin
+    reset_log.push_back($sformatf("reset syn %0d %0d", longint'(started / 1ps), longint'($realtime / 1ps)));
+    expect_osc_restart(longint'(($realtime - frame_origin) / CONTROL_PERIOD));
+  end
+  if (domain == "syn" || domain == "ctrl" || domain == "osc") begin
     demod.check_all_received(longint'((started - frame_origin) / CONTROL_PERIOD));
     demod.receiving = 1'b0;
     demod.expected.delete();
@@ -374,7 +399,10 @@ task automatic system_test();
   foreach (pins[i]) begin
     automatic operation_t pin = pins[i];
     case (pin.kind)
-      "sync": fork sync_pulse(pin.clocks); join_none
+      "sync": begin
+        sync_clocks.push_back(pin.clocks);
+        fork sync_pulse(pin.clocks); join_none
+      end
       "linkloss": fork link_clock(0, pin.clocks); join_none
       "linkup": fork link_clock(1, pin.clocks); join_none
       "refloss": begin
@@ -462,6 +490,12 @@ task automatic system_test();
       void'(host.check(apart == 0, $sformatf("restart %0d at %0t, %0d clocks from the model's clock %0d", i + 1,
                                              origins[i+1], apart, restart_clocks[i])));
     end
+  end
+  foreach (osc_restart_clocks[i]) begin
+    bit seen = 1'b0;
+    foreach (origins[j]) seen |= origins[j] > model_time(osc_restart_clocks[i]) - CONTROL_PERIOD / 4
+                                 && origins[j] < model_time(osc_restart_clocks[i]) + CONTROL_PERIOD / 4;
+    void'(host.check(seen, $sformatf("no synthesis restart at clock %0d after the osc reset", osc_restart_clocks[i])));
   end
   $fclose(write_log);
 

@@ -52,7 +52,7 @@ set SYNC_DELAY 140 at 4000
 sync 4400 every 500 count 4
 link 5140 every 500 count 3 good all -800 tone 3 -900 tone 5 1000
 
-# Sync off: no events and an outbound frame every 500 clocks, host commits go straight through
+# Sync off: no events and an outbound frame every 16th frame, host commits go straight through
 set SYNC_CONTROL 0 at 6500
 tone 0 freq 0x03010000
 commit 230

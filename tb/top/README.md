@@ -184,12 +184,13 @@ damaged symbols.
 The model runs with every commit, sync edge, link event, reference event and
 timed register write moved by `TB_TOP_FRAME_OFFSET` (1500) frames, which
 leaves room to load the first table. Frame 0 of the card is found by a probe
-of comb_top's syn_rst and syn_clk: frame 0 starts on the first syn clock
-after syn_rst falls, and the model's ctrl clock 0 is the ctrl edge at or
-after it (`+frame0_ctrl_offset` adds whole clocks if the tracking unit counts
-from another edge). The card gives no earlier way to know frame 0 to the
-clock, so FRAME_COUNT is only read once, as a check that it lies within the
-frames that passed during the read. Every later restart is found the same
+of comb_top's syn_rst. It begins at the syn edge at which syn_rst falls, and
+the model's ctrl clock 0 starts at the nearest ctrl edge, as the
+specification's Frames and sample numbering defines (`+frame0_ctrl_offset`
+adds whole clocks for a test of the rule itself). The card gives no earlier
+way to know frame 0 to the clock, so FRAME_COUNT is only read once, as a check
+that it lies within the frames that passed during the read. Every later
+restart is found the same
 way and must start on exactly the model's restart clock. A relock can move
 the ctrl clock by a fraction of a period, and the model's axis then follows
 the new edges.
@@ -263,7 +264,11 @@ commit port takes no request while ctrl is in reset, and that the DAC pins
 carry mid-scale from the fourth dac_slow clock of its reset. The monitor was
 seen to fail on an output stage that sends 0x0155 in reset. The DAC check leaves out everything
 after a syn or ctrl reset, which the model does not follow, and the stretch of
-a dac_slow or osc reset, after which the words must match again.
+a dac_slow reset, after which the words must match again. After an osc reset
+the synthesis must restart 64 clocks after the first synchronized sync edge
+more than 128 clocks after the release, and it is checked to the clock. A
+sync edge 64 to 128 clocks after the release is rejected, and nothing is
+compared after the restart, as after a syn reset.
 
 ## Snapshots
 
