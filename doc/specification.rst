@@ -762,7 +762,10 @@ without a validated table changes no offset.
 A committed step reaches a crossing tone at once as an ordinary step, and the
 crossfade goes on. An ordinary host step of the centre keeps i and c, so the
 tone moves to the new centre plus c. Whether a host change is a far retune
-is decided on the new centre against the applied frequency.
+is decided on the change of centre: the new centre plus the tone's offset is
+compared with the applied frequency, so the offset itself never makes a far
+retune. A host step and a committed offset step can land in the same frame
+and then add up to 2^20, which the README lists as open.
 
 Freeze
 ~~~~~~
@@ -837,9 +840,12 @@ script ``model/measure/settling.py`` derives it as 641 samples, which is
 160.25 control clocks at 4 samples per clock, so G = 161 clocks (2.58 us).
 The shortest window is one frame plus 2G, 354 control clocks (5.66 us), and
 a shorter WINDOW_LENGTH is raised to it. The window always contains
-32b + 161, because 32b - 161 lies less than one frame after its start. At
-125 kHz flux-ramp frames (500 clocks) SYNC_DELAY must be at most 146, or
-every other sync edge falls into an open window and is ignored. Events are
+32b + 161, because 32b - 161 lies less than one frame after its start. A
+sync edge that the synchronizer passes one clock early must still find the
+window closed, so SYNC_DELAY + max(WINDOW_LENGTH, 354) must be at most the
+flux-ramp period minus one clock. At 125 kHz (500 clocks) SYNC_DELAY must
+therefore be at most 145 with the shortest window, or an edge can fall into
+an open window and be ignored. Events are
 at least 11 frames (352 clocks) apart.
 
 The event takes what it carries in the cutoff clock and goes to the tone
@@ -1579,15 +1585,19 @@ filter, last input beat to output       84 + 128    Polyphase filter, one
                                                     superframe of input
 group delay of the prototype            384         768 samples at 2 per clock
 sample FIFO, output stage and gearing   about 16    half-full FIFO start
-total                                   about 955   7.6 us
+sum of the stated rows                  about 955   7.64 us
+measured on the top-level testbench     967.5       7.74 us
 ======================================  ==========  ===========================
 
-The transition of a step is centred on the DAC about 7.6 us after the start
-of its commit superframe, of which 3.07 us is the prototype's group delay.
-The rows are the units' stated latencies added up; the total has not yet
-been measured on the top-level testbench. At P = 3 the same steps take a
-different number of 12 ns clocks, and equalizing the two grades is left to
-the grade-7 build.
+The transition of a step is centred on the DAC 7.74 us after the start of
+its commit superframe at P = 2, of which 3.07 us is the prototype's group
+delay. The top-level system test measures it on every scenario from the
+alignment of the card's DAC words with the model's (tb/top/README.md,
+Latency). At P = 3 it measures 10.29 us (7.22 us of pipeline at 12 ns per
+clock plus the same group delay). The two grades therefore differ by
+2.55 us, and the sync delay of each grade must absorb its own figure. Both
+figures come from the system runs of tracking.scn and seven other scenarios
+on commit 5602fd2, where every run gave the same value to within 1 ns.
 
 At 125 kHz flux-ramp frames (8 us, 500 control clocks) the delay from a
 measured frame to the resonator follows from these figures and the clock
@@ -1595,7 +1605,8 @@ rules of Sync window and commit events. Take t0 as the pin edge of the sync
 that ends flux-ramp frame n, assume that the demodulator starts its inbound
 frame for frame n at t0, and take SYNC_DELAY = 0. The rows marked model are
 what ``model/control.py`` gives for every frame phase, and the last row adds
-the stated unit latencies above:
+the commit-to-DAC latency measured above for a commit frame that opens its
+superframe:
 
 ==============================================  ======================  ======
 Event                                           Time after t0 (clocks)  Source
@@ -1609,7 +1620,7 @@ its cutoff                                      8.03 to 8.53 us         model
                                                 (502 to 533)
 commit frame starts                             10.61 to 11.10 us       model
                                                 (663 to 694)
-centre of the step at the DAC, P = 2            18.2 to 18.7 us         units
+centre of the step at the DAC, P = 2            18.4 to 18.8 us         measured
 ==============================================  ======================  ======
 
 A correction measured in frame n therefore reaches the resonator in frame
@@ -1624,3 +1635,10 @@ frame (0 to 31), and the inbound frame with its validation takes 187 of
 them. Note that the delay from the end of the
 measured frame to the step at the DAC does not depend on when the
 demodulator sends its frame, while the figure counted from the CRC does.
+
+Counted at the DAC, where the demodulator's window lies, the same correction
+takes effect about 15.5 us after its CRC event at P = 2, and no phase of the
+sync can bring it below the sum of the validation, the guard before the
+commit frame and the commit-to-DAC latency, about 10.4 us. This misses the
+one-frame requirement by more than the figure at the tone stage, and the
+README lists it with this arithmetic.
