@@ -35,8 +35,8 @@ Plan review
        both P, with commits at every frame phase. Model test
        ``test_engine_formula_matches_frame_rule`` (P = 2 and 3, every c).
        Model test ``test_every_phase_gives_one_event_inside_its_guard`` and
-       scenario window_phase.scn for windows at every frame phase. Open: the
-       sync window RTL.
+       scenario window_phase.scn for windows at every frame phase, which
+       the top-level system test matches word for word at P = 2 and 3.
    * - 2
      - Bin read-modify-write forwarded only from the previous tone. Tones 5
        and 7 in bin 40 with tone 6 elsewhere lose tone 5, and a crossing tone
@@ -67,25 +67,29 @@ Plan review
      - serious
      - Loop updates run only on a validated word buffer (Tracking loops,
        Staging).
-     - Model test ``test_bad_crc_changes_no_integrator`` and scenario
-       link_errors.scn. The tracking RTL is not built.
+     - Model test ``test_bad_crc_changes_no_integrator``, ``make
+       tb-unit-track`` (bad CRC, then a good frame), and link_errors.scn
+       word for word on the DAC and link pins at P = 2 and 3.
    * - 5
      - Link time plus commit-to-DAC latency exceeds a 125 kHz frame, so a
        correction cannot reach the resonator in the next discard window.
      - serious
-     - 16-bit inbound words halve the inbound frame to 2.86 us. The commit
-       lands in the window within one flux-ramp frame of its CRC and the
-       sync delay absorbs the fixed latency.
-     - Not built (link). The latency table is open.
+     - 16-bit inbound words halve the inbound frame to 2.86 us, loop updates
+       are computed as the words arrive, and the guard is the measured 641
+       samples. The commit still lands 7.74 to 8.24 us after the CRC, and
+       at the DAC about 15.5 us (row 19), so the requirement is missed and
+       listed.
+     - Latency measured on the top-level testbench (7.74 us commit to DAC at
+       P = 2, 10.29 us at P = 3). Open.
    * - 6
      - One outbound frame per commit. A host commit 1 us after a tracking
        commit queues a second frame and the backlog grows.
      - moderate
      - Exactly one outbound frame per flux-ramp period, also after a
        discarded inbound frame. Host commits land at the window.
-     - Model test ``test_outbound_every_eight_microseconds_without_sync``
-       and scenario link_errors.scn (one outbound frame per sync, also after
-       a bad CRC). The link RTL is not built.
+     - ``make tb-unit-track`` (send pulses), and link_errors.scn with every
+       outbound frame compared on the link pins at P = 2 and 3 (one frame per
+       sync, also after a bad CRC).
    * - 7
      - Sine tables without interpolation give a fixed 0.022 degree error on
        tones on the 2^12 frequency grid, twice the phase bar.
@@ -120,8 +124,9 @@ Second review
      - Two word buffers, one filling and one validated. Updates run only on
        a validated buffer from the newest validated loop state, and a bad CRC
        drops only the filling buffer (Tracking loops, Staging).
-     - Model test ``test_boundary_inside_the_next_frame`` and scenario
-       link_errors.scn. The tracking RTL is not built.
+     - Model test ``test_boundary_inside_the_next_frame``, ``make
+       tb-unit-track``, and link_errors.scn (cutoffs inside the next inbound
+       frame, good and bad CRC) word for word at P = 2 and 3.
    * - 10
      - A far retune keeps the tracking offset, so the tone lands 200 kHz off
        its commanded frequency, and error words measured during the fade
@@ -130,8 +135,9 @@ Second review
      - The loop is frozen from the first fade-out frame until two flux-ramp
        periods after the fade-in, and the integrator and offset are cleared at
        the switch (Tracking loops, Far retune).
-     - Model test ``test_far_retune_clears_and_freezes_the_loop`` and
-       scenario far_retune.scn. The tracking RTL is not built.
+     - Model test ``test_far_retune_clears_and_freezes_the_loop``, and
+       far_retune.scn word for word at P = 2 and 3 (the tone lands on exactly
+       the commanded centre). Rows 18 and 28 list what remains.
    * - 11
      - A frequency step spreads over the filter's twelve frames and only half
        of it has happened at the nominal instant, so with a one-frame window
@@ -140,16 +146,16 @@ Second review
      - A settling guard G on both sides of the commit frame inside the
        window, and a minimum window of one frame plus 2G (Sync window and
        commit events).
-     - model/measure/settling.py: G = 641 samples (5.01 frames), so the rule
-       uses 6 frames. Window RTL not built.
+     - model/measure/settling.py: G = 641 samples, 161 control clocks.
+       window_phase.scn word for word at P = 2 and 3.
    * - 12
      - With the link down and the sync running, a host commit could wait for
        a tracking commit that never comes.
      - moderate
      - Every window produces one commit event, which applies pending host
        changes. Only the offsets depend on a good CRC.
-     - Model test ``test_host_commits_land_at_windows_with_the_link_down``
-       and scenario link_down.scn. The sync window RTL is not built.
+     - Model test ``test_host_commits_land_at_windows_with_the_link_down``,
+       and link_down.scn word for word at P = 2 and 3.
    * - 13
      - A Kaiser-windowed sinc prototype (beta 8, cutoff one bin) is only
        -53 dB at 1.375 bin, where the image of a tone at the crossing
@@ -193,7 +199,8 @@ Second review
      - serious
      - The loop's slew limit counts from the offset of the latest commit
        event (Tracking loops).
-     - Model test ``test_two_frames_between_events_make_one_ordinary_step``.
+     - Model test ``test_two_frames_between_events_make_one_ordinary_step``
+       and ``make tb-unit-track`` (two validated frames between events).
 
 Third review
 ------------
@@ -251,8 +258,11 @@ are listed in the README.
        restarts (reference loss or syn reset) names a frame of the old run and
        waits up to seconds on the new frame numbers, blocking every event.
      - serious
-     - Open. The held request must be voided on a restart.
-     - Open.
+     - An event without a host table that is held across a syn reset, or
+       names a frame 64 or more ahead, is voided (Tone control). An event
+       that also carries a host table is not voided yet, which stays open.
+     - refloss.scn with the loss between a cutoff and its landing, matched
+       at P = 2 and 3 (it failed before the fix).
    * - 23
      - A clip count that steps by two would break a gray-coded crossing.
      - none

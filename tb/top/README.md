@@ -284,42 +284,24 @@ still hold every frame of the whole capture.
 
 ## Status
 
-The runs below used the RTL of commit dc8213f, in which comb_top does not
-yet hold the link, the tracking unit, the single-tone generator, the
-reference monitor or the snapshot unit.
+The runs below used commit 5602fd2, with every unit in comb_top.
 
 | Run | Result |
 |---|---|
 | `make tb-top-link` | PASS, 4 runs of top_link_line.scn and link_errors.scn, each failing on its two faults |
-| `make tb-top-regs`, `make tb-top-scenario CASE=tests/cases/basic.scn` | PASS with the demodulator on the link pins |
-| `make tb-top-system CASE=tests/cases/basic.scn` at P=2 and P=3 | 6143 DAC words equal to the model, FAIL because no outbound frame leaves |
-| same with `--reset ctrl@50300:64`, `eth`, `dac_slow` | port checks and DAC words pass, the outbound frames fail as above |
-| same with `--reset rgmii_rx@50300:64` | FAIL, after the reset the card answers again requests that it answered before it, from about 60 requests back |
+| `make tb-top-regs`, `make tb-top-scenario` on basic, bins and comb | PASS at P=2 and P=3 (comb: 210,431 words) |
+| `make tb-top-system` on tracking, link_errors, link_down, refloss, single_tone, window_phase, far_retune, top_link_line | PASS at P=2 and P=3, every DAC word and every outbound frame |
+| the same on tracking.scn with each domain's reset alone (syn, dac_slow, ctrl, eth, rgmii_rx, link_rx, link_tx, osc) | PASS at P=2 and P=3 |
+| the same on top_snapshots.scn with a capture at the tone, bin and DAC point | PASS at P=2 and P=3 |
 
 ## Not covered
 
-The system test needs the demodulator link, the tracking loops, the sync
-window, the single-tone generator, the reference monitor and the snapshot
-unit in comb_top. Until they are there it fails on the first outbound frame,
-and only its DAC comparison of plain scenarios can pass.
-
-- A reset of syn or ctrl alone is checked at the ports only. The model has
-  no such reset, so the DAC words and outbound frames after it are not
-  compared.
-- Over Ethernet a request reaches the control plane about a microsecond
-  after it is sent, so "an access in the first cycle after the reset" is the
-  first request sent after the reset output falls, not one aimed at a clock.
-  The demodulator's idle symbols are the first transfer after a link_rx
-  reset.
-- Resets of the link domains are placed between frames, because the model
-  does not know that a frame was lost to one.
-- Mode switches and single-tone settings are found within the bound rather
-  than placed on a clock, because a register write over Ethernet cannot be
-  aimed closer than that.
-- Status 4 and the reset of rgmii_rx are reached by forces on internal
-  nets, not through the ports.
-- MDIO is held idle. CLIP_COUNT is not compared with the model, because the
-  card keeps running after the model's last frame. The ramp and alternating
-  patterns start at the OUT_CONTROL write rather than at a commit, so
-  alignment on the first non-zero word does not line them up with the model.
-  The fixed pattern is constant and is compared like the comb.
+The reset runs check the ports and the words that the model can follow, so
+nothing is compared after a syn, ctrl or osc reset. An access in the first
+cycle after a reset is the first Ethernet request after the release, not
+one aimed at a given clock. Commit requests are placed between the cutoffs
+that give the model's landing, so their timing is checked to the window
+only. Mode switches are found within the write's round trip plus 1 us. The
+release run reads 256 snapshot entries per capture, not the whole buffer.
+The CRC-to-commit delay is not measured here (the specification derives it
+from the model). CLIP_COUNT is not compared with the model.
