@@ -31,6 +31,7 @@ DEFAULT_SOURCES = ["rtl/bins/*.sv", "rtl/fft/*.sv", "rtl/ctrl/*.sv", "rtl/eth/*.
 CHECKS = [
     ("rtl/bins/*", "tb-unit-bins"),
     ("rtl/link/*", "tb-unit-link"),
+    ("rtl/track/*", "tb-unit-track"),
     ("rtl/out/single_tone.sv", "tb-unit-single-tone"),
     ("rtl/fft/*", "tb-unit-ifft"),
     ("rtl/ctrl/*", "tb-top-regs"),
