@@ -388,7 +388,10 @@ lanes with delay commutators of 64, 32, 16, 8, 4, 2 and 1 between them. Each
 rotation uses three multipliers on the 18-bit operands, with (a+b)/2 and the
 dropped bit added back, which keeps the product exactly (sum + 2^15) >> 16.
 Stage 3 needs one real rotation per clock on average and shares one rotator
-between the lanes. Beat t of the output carries x[d] on lane a and x[d+128]
+between the lanes. That rotator only meets W^16, W^32, W^48, W^96 and W^144,
+which have three distinct magnitudes, so it forms its constant products by
+shifts and adds with the same rounding and uses no multiplier (12
+MULT18X18D per engine). Beat t of the output carries x[d] on lane a and x[d+128]
 on lane b, with d the 7-bit reversal of t, and out_first follows in_first by
 174 clocks. Frames back to back, or separated by 5 clocks or more, are
 handled; a gap of 1 to 4 clocks is not allowed, because the shared rotator

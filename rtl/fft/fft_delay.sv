@@ -30,12 +30,16 @@ module fft_delay #(
     logic [WIDTH-1:0] read_data;
 
     // The read trails the write by DEPTH-2 entries, and the read register
-    // and output register make up the other two clocks.
-    assign read_address = write_address - ADDRESS_WIDTH'(DEPTH - 2);
-
+    // and output register make up the other two clocks. The read address is
+    // its own counter, so the wide RAM fanout starts at a register.
     always_ff @(posedge clk) begin
-      if (rst) write_address <= '0;
-      else write_address <= write_address + 1'b1;
+      if (rst) begin
+        write_address <= '0;
+        read_address <= ADDRESS_WIDTH'(2 - DEPTH);
+      end else begin
+        write_address <= write_address + 1'b1;
+        read_address <= read_address + 1'b1;
+      end
       storage[write_address] <= in_data;
       read_data <= storage[read_address];
       out_data <= read_data;

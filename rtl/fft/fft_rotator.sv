@@ -22,26 +22,29 @@ module fft_rotator (
   always_ff @(posedge clk)
     rounding <= ((in_re[0] ^ in_im[0]) ? 19'($signed(wr)) : 19'sd0) + 19'sd32768;
 
-  // products
-  // The top product bits lie above the 18-bit result and drop out in the wrap.
+  // Products. The blocks use their pipeline register, because nextpnr does
+  // not time the step inside a MULT18X18D. The top product bits lie above the
+  // 18-bit result and drop out in the wrap.
   /* verilator lint_off UNUSEDSIGNAL */
   logic signed [35:0] shared_product, im_product, re_product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [18:0] rounding_2;
+  logic signed [18:0] rounding_2, rounding_3;
 
-  dsp_multiply shared_multiplier (.clk, .a($signed(wr)), .b(half_sum), .product(shared_product));
-  dsp_multiply im_multiplier (.clk, .a($signed(in_re)), .b(twiddle_difference), .product(im_product));
-  dsp_multiply re_multiplier (.clk, .a($signed(in_im)), .b(twiddle_sum), .product(re_product));
+  dsp_multiply #(.LATENCY(3)) shared_multiplier (.clk, .a($signed(wr)), .b(half_sum), .product(shared_product));
+  dsp_multiply #(.LATENCY(3)) im_multiplier (.clk, .a($signed(in_re)), .b(twiddle_difference), .product(im_product));
+  dsp_multiply #(.LATENCY(3)) re_multiplier (.clk, .a($signed(in_im)), .b(twiddle_sum), .product(re_product));
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     rounding_2 <= rounding;
+    rounding_3 <= rounding_2;
+  end
 
   // low and high halves modulo 2^34
   logic [33:0] shared_twice;
   logic signed [17:0] re_low_partial;
   logic [17:0] im_low_partial;
   logic [16:0] re_high, im_high;
-  logic signed [18:0] rounding_3;
+  logic signed [18:0] rounding_4;
 
   assign shared_twice = {shared_product[32:0], 1'b0};
 
@@ -50,24 +53,18 @@ module fft_rotator (
     im_low_partial <= {1'b0, shared_twice[16:0]} + {1'b0, im_product[16:0]};
     re_high <= shared_twice[33:17] - re_product[33:17];
     im_high <= shared_twice[33:17] + im_product[33:17];
-    rounding_3 <= rounding_2;
+    rounding_4 <= rounding_3;
   end
 
-  // add the rounding, keep floor(low / 2^16)
+  // rounding carry into bits 33..16
   logic signed [3:0] re_carry, im_carry;
-  logic [16:0] re_high_2, im_high_2;
+
+  assign re_carry = 4'((20'(re_low_partial) + 20'(rounding_4)) >>> 16);
+  assign im_carry = 4'(($signed(20'(im_low_partial)) + 20'(rounding_4)) >>> 16);
 
   always_ff @(posedge clk) begin
-    re_carry <= 4'((20'(re_low_partial) + 20'(rounding_3)) >>> 16);
-    im_carry <= 4'(($signed(20'(im_low_partial)) + 20'(rounding_3)) >>> 16);
-    re_high_2 <= re_high;
-    im_high_2 <= im_high;
-  end
-
-  // bits 33..16 of the rounded sums
-  always_ff @(posedge clk) begin
-    out_re <= {re_high_2, 1'b0} + 18'(re_carry);
-    out_im <= {im_high_2, 1'b0} + 18'(im_carry);
+    out_re <= {re_high, 1'b0} + 18'(re_carry);
+    out_im <= {im_high, 1'b0} + 18'(im_carry);
   end
 
 endmodule

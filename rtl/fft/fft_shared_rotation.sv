@@ -4,7 +4,8 @@
 // 1, 3, 5, 6 and 7 and the upper lane on beats 5, 6 and 7. The upper values
 // of beats 5 to 7 wait 3, 4 and 5 clocks and take the free rotator slots on
 // beats 0, 2 and 4 of the next group. Everything leaves 14 clocks after it
-// came in, with m = 0 passed through and m = 64 turned by +j.
+// came in, with m = 0 passed through and m = 64 turned by +j. The rotator
+// knows its five twiddles and needs no multiplier.
 module fft_shared_rotation (
   input  logic        clk, rst,
   input  logic        in_valid, in_first,
@@ -49,15 +50,9 @@ module fft_shared_rotation (
     endcase
   end
 
-  logic [17:0] wr, wi;
-  fft_twiddle_rom #(.STRIDE(16)) rom (.clk, .index, .wr, .wi);
-
-  logic [35:0] aligned;
-  fft_delay #(.WIDTH(36), .DEPTH(3)) align (.clk, .rst, .in_data(operand), .out_data(aligned));
-
   logic [17:0] rotated_re, rotated_im;
-  fft_rotator rotator (
-    .clk, .in_re(aligned[35:18]), .in_im(aligned[17:0]), .wr, .wi,
+  fft_fixed_rotator rotator (
+    .clk, .in_re(operand[35:18]), .in_im(operand[17:0]), .index,
     .out_re(rotated_re), .out_im(rotated_im));
 
   // rotator results held for up to five clocks

@@ -4,30 +4,37 @@ module pfb_coefficient_rom #(
 ) (
   input  logic              clk,
   input  logic [6:0]        phase,
-  output logic [11:0][17:0] coefficient     // three clocks after phase
+  output logic [11:0][17:0] coefficient     // four clocks after phase
 );
 
   // Twelve reads per clock would take six block RAMs, so the table is kept
-  // in LUTs. Each half of the table is looked up on its own and registered,
-  // and the top phase bit picks one a clock later, because a whole 7-input
-  // lookup is too deep for one clock without wide LUTs.
+  // in LUTs. Each tap's 128 words are looked up as eight tables of 16, one
+  // LUT deep, and the top three phase bits then pick one of them over two
+  // clocks, because a deeper lookup with its wide fanout misses 166 MHz.
   (* rom_style = "logic" *) logic [17:0] prototype [1536];
   initial $readmemh(PROTOTYPE_FILE, prototype);
 
-  logic [6:0]        address;
-  logic              upper_half;
-  logic [11:0][17:0] lower_word, upper_word;
+  logic [6:0]  address;
+  logic [2:0]  section;
+  logic        upper_half;
+  logic [17:0] section_word [12][8];
+  logic [17:0] half_word [12][2];
 
   always_ff @(posedge clk) begin
     address <= phase;
 
-    for (int i = 0; i < 12; i++) begin
-      lower_word[i] <= prototype[i * 128 + int'(address[5:0])];
-      upper_word[i] <= prototype[i * 128 + 64 + int'(address[5:0])];
-    end
-    upper_half <= address[6];
+    for (int i = 0; i < 12; i++)
+      for (int s = 0; s < 8; s++)
+        section_word[i][s] <= prototype[i * 128 + s * 16 + int'(address[3:0])];
+    section <= address[6:4];
 
-    coefficient <= upper_half ? upper_word : lower_word;
+    for (int i = 0; i < 12; i++)
+      for (int h = 0; h < 2; h++)
+        half_word[i][h] <= section_word[i][h * 4 + int'(section[1:0])];
+    upper_half <= section[2];
+
+    for (int i = 0; i < 12; i++)
+      coefficient[i] <= half_word[i][upper_half];
   end
 
 endmodule

@@ -79,11 +79,11 @@ module polyphase_filter #(parameter int P = 2) (
         else $error("IFFT lanes out of step, a beat without one index from each half, or e out of range");
 
   // Frame beats and halves
-  logic [6:0] write_count, write_beat;
+  logic [6:0] write_count, write_beat, next_count;
   logic       write_half, write_last;
 
   assign write_beat = write_first ? 7'd0 : write_count;
-  assign write_last = write_valid && write_beat == 7'd127;
+  assign next_count = write_valid ? write_beat + 7'd1 : write_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -94,6 +94,11 @@ module polyphase_filter #(parameter int P = 2) (
       if (write_last) write_half <= !write_half;
     end
   end
+
+  // write_last is decided a beat ahead from the input register, because it
+  // enables the whole read sequencer and exponent window.
+  always_ff @(posedge clk)
+    write_last <= in_valid[0] && !in_first[0] && !rst && next_count == 7'd127;
 
   // Read sequencer
   logic             read_active, read_half;
@@ -221,7 +226,7 @@ module polyphase_filter #(parameter int P = 2) (
   // Coefficients, stage 5, a clock ahead of the lanes for the wide fanout
   logic [TAPS-1:0][17:0] coefficient;
 
-  pfb_coefficient_rom coefficient_rom (.clk, .phase(stage_beat[2]), .coefficient);
+  pfb_coefficient_rom coefficient_rom (.clk, .phase(stage_beat[1]), .coefficient);
 
   // Taps, all valid in stage 3. Lanes 2 and up copy taps of lane e-2, and
   // the array is split so that lint does not see a combinational loop.
