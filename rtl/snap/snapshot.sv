@@ -44,6 +44,7 @@ module snapshot #(
   localparam int LANES = 8;
   localparam int SOURCES = 2 * P > 4 ? 2 * P : 4;
   localparam int BIN_FRAMES = ENTRIES / 256;
+  localparam int GROUP_SIZE = 4;
 
   localparam logic [1:0] POINT_TONE = 2'd0, POINT_BIN = 2'd1, POINT_DAC = 2'd2;
   localparam logic [1:0] TRIGGER_SOFTWARE = 2'd0, TRIGGER_SYNC = 2'd1, TRIGGER_CRC = 2'd2;
@@ -176,21 +177,6 @@ module snapshot #(
   assign count_limit = 8'd128 - {1'b0, held_first};
   assign count_clamped = held_count == '0 ? 8'd1 : held_count > count_limit ? count_limit : held_count;
 
-  // Frame numbers at the two taps, counted from the syn reset
-  logic [31:0] tone_superframe, bin_superframe;
-
-  always_ff @(posedge syn_clk) begin
-    if (syn_rst) begin
-      tone_superframe <= '0;
-      bin_superframe <= '0;
-    end else begin
-      if (tone_valid[0] && tone_first[0])
-        tone_superframe <= tone_superframe + 32'(P);
-      if (bins_valid[0] && bins_first[0])
-        bin_superframe <= bin_superframe + 32'(P);
-    end
-  end
-
   // Tap beats, one clock behind the inputs
   logic               tone_beat, bin_beat;
   logic [6:0]         tone_index, bin_index;
@@ -223,6 +209,51 @@ module snapshot #(
       bin_word_b[e] <= {bins_b_re[e], bins_b_im[e]};
       bin_exponent[e] <= bins_exponent[e];
     end
+  end
+
+  // Frame numbers at the taps, counted from the syn reset. In a start clock
+  // each holds the first frame of the superframe that begins.
+  logic [31:0] tone_superframe, bin_superframe;
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      tone_superframe <= '0;
+      bin_superframe <= '0;
+    end else begin
+      if (tone_start)
+        tone_superframe <= tone_superframe + 32'(P);
+      if (bin_start)
+        bin_superframe <= bin_superframe + 32'(P);
+    end
+  end
+
+  // Write beats, a second clock behind the inputs. The frame registers move
+  // in the start clock, so the beats written after it find them settled.
+  logic               write_tone, write_bin, write_bin_start;
+  logic [6:0]         write_tone_offset, write_bin_index;
+  logic               write_tone_in_range;
+  logic [P-1:0][35:0] write_tone_word, write_bin_a, write_bin_b;
+  logic [P-1:0][4:0]  write_exponent;
+
+  wire [6:0] tone_offset = tone_index - capture_first;
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      write_tone <= 1'b0;
+      write_bin <= 1'b0;
+      write_bin_start <= 1'b0;
+    end else begin
+      write_tone <= tone_beat;
+      write_bin <= bin_beat;
+      write_bin_start <= bin_start;
+    end
+    write_tone_offset <= tone_offset;
+    write_tone_in_range <= tone_index >= capture_first && {1'b0, tone_offset} < capture_count;
+    write_bin_index <= bin_index;
+    write_tone_word <= tone_word;
+    write_bin_a <= bin_word_a;
+    write_bin_b <= bin_word_b;
+    write_exponent <= bin_exponent;
   end
 
   // DAC words: two tap beats per FIFO entry, drained continuously
@@ -262,42 +293,107 @@ module snapshot #(
   always_ff @(posedge syn_clk)
     dac_word_valid <= !syn_rst && dac_pop;
 
-  // Capture sequencing. At a frame start, frame_index and frame_base move to
-  // the superframe that begins, and the capture ends when engine 0's frame no
-  // longer fits.
-  logic [6:0]  frame_index;
-  logic [14:0] frame_base, dac_base;
-  logic        superframe_on;
-  logic [4:0]  exponent_table [BIN_FRAMES];
+  // Capture sequencing. Engine e's frame begins at entry engine_base[e],
+  // which is a stride further for each engine at the tone point and 256
+  // further at the bin point. The bases of the next superframe are summed
+  // during the current one, so a frame start only loads registers.
+  logic [8:0]         span;
+  logic [14:0]        superframe_span;
+  logic [15:0]        following_span;
+  logic [P-1:0][14:0] engine_base, following_base;
+  logic [P-1:0][15:0] following_end;
+  logic [P-1:0]       engine_fits, following_fits;
+  logic               superframe_on, write_on;
+  logic [14:0]        dac_base, fitted_end;
+  logic [4:0]         exponent_table [BIN_FRAMES];
+
+  // Small multiples by shift and add, to keep the multipliers free
+  function automatic logic [15:0] times(input int factor, input logic [15:0] value);
+    times = '0;
+    for (int b = 0; b < 3; b++)
+      if (factor[b])
+        times = times + (value << b);
+  endfunction
+
+  assign span = capture_point == POINT_TONE ? {1'b0, capture_stride} : 9'd256;
+
+  // Valid from the third clock after a frame start, and frame starts come
+  // 128 clocks apart (checked in simulation below)
+  always_ff @(posedge syn_clk) begin
+    superframe_span <= 15'(times(P, 16'(span)));
+    following_span <= times(P + 1, 16'(span));
+    for (int e = 0; e < P; e++) begin
+      following_base[e] <= engine_base[e] + superframe_span;
+      following_end[e] <= 16'(engine_base[e]) + following_span;
+      following_fits[e] <= (following_end[e] <= 16'(ENTRIES));
+    end
+  end
 
   wire frame_start = capture_point == POINT_TONE ? tone_start : bin_start;
   wire capture_begin = capture_state == CAPTURE_WAIT
                        && (capture_point == POINT_DAC ? dac_word_valid : frame_start);
-  wire [6:0]  next_index = capture_begin ? 7'd0 : frame_index + 7'(P);
-  wire [14:0] next_base = capture_begin ? 15'd0 : frame_base + 15'(P) * 15'(capture_stride);
-  wire [6:0]  index_now = frame_start ? next_index : frame_index;
-  wire [14:0] base_now = frame_start ? next_base : frame_base;
   wire [14:0] dac_base_now = capture_begin ? 15'd0 : dac_base;
 
-  logic [P-1:0] frame_fits;
-  logic         running;
-  logic [14:0]  fitted_end;
+  // The first superframe always fits, because P frames of at most 256
+  // entries are far fewer than ENTRIES
+  wire running = frame_start ? capture_begin || (capture_state == CAPTURE_RUN && following_fits[0])
+                             : superframe_on && capture_state == CAPTURE_RUN;
 
   always_comb begin
-    fitted_end = capture_entries;
-    for (int e = 0; e < P; e++) begin
-      logic [15:0] tone_end;
-      logic [6:0]  bin_frame;
-      tone_end = 16'(base_now) + 16'(e + 1) * 16'(capture_stride);
-      bin_frame = index_now + 7'(e);
-      frame_fits[e] = capture_point == POINT_TONE ? tone_end <= 16'(ENTRIES) : bin_frame < 7'(BIN_FRAMES);
-      if (frame_fits[e])
-        fitted_end = capture_point == POINT_TONE ? tone_end[14:0] : {bin_frame + 7'd1, 8'd0};
+    fitted_end = 15'(times(P, 16'(span)));
+    if (!capture_begin) begin
+      fitted_end = capture_entries;
+      for (int e = 0; e < P; e++)
+        if (following_fits[e])
+          fitted_end = 15'(following_end[e]);
     end
   end
 
-  assign running = frame_start ? (capture_begin || capture_state == CAPTURE_RUN) && frame_fits[0]
-                               : superframe_on && capture_state == CAPTURE_RUN;
+  // Settings and frame registers load apart from the state machine, to keep
+  // their enables shallow
+  wire capture_load = !syn_rst && capture_state == CAPTURE_IDLE && go_sync;
+  wire frame_advance = capture_point != POINT_DAC && frame_start
+                       && (capture_begin || capture_state == CAPTURE_RUN);
+
+  always_ff @(posedge syn_clk) begin
+    if (syn_rst) begin
+      superframe_on <= 1'b0;
+      write_on <= 1'b0;
+    end else begin
+      write_on <= running;
+      if (capture_load)
+        superframe_on <= 1'b0;
+      else if (frame_advance)
+        superframe_on <= running;
+    end
+
+    if (capture_load) begin
+      capture_first <= held_first;
+      capture_count <= count_clamped;
+      capture_stride <= count_clamped | 8'd1;
+      capture_entries <= '0;
+      capture_frame <= '0;
+    end else if (!syn_rst && frame_advance) begin
+      if (running)
+        capture_entries <= fitted_end;
+      if (capture_begin)
+        capture_frame <= capture_point == POINT_TONE ? tone_superframe : bin_superframe;
+    end else if (!syn_rst && capture_point == POINT_DAC && capture_state == CAPTURE_RUN && dac_base[14])
+      capture_entries <= 15'(ENTRIES);
+
+    if (!syn_rst && frame_advance)
+      for (int e = 0; e < P; e++) begin
+        engine_base[e] <= capture_begin ? 15'(times(e, 16'(span))) : following_base[e];
+        engine_fits[e] <= capture_begin || following_fits[e];
+      end
+  end
+
+  // A few clocks for the last writes to land before done is raised
+  always_ff @(posedge syn_clk)
+    if (capture_state != CAPTURE_DONE)
+      finish_count <= '0;
+    else if (finish_count != 3'd7)
+      finish_count <= finish_count + 1'b1;
 
   always_ff @(posedge syn_clk) begin
     if (syn_rst) begin
@@ -305,18 +401,12 @@ module snapshot #(
       capture_point <= POINT_TONE;
       syn_active <= 1'b0;
       syn_done <= 1'b0;
-      superframe_on <= 1'b0;
     end else begin
+
       case (capture_state)
         CAPTURE_IDLE:
           if (go_sync) begin
             capture_point <= held_point;
-            capture_first <= held_first;
-            capture_count <= count_clamped;
-            capture_stride <= count_clamped | 8'd1;
-            capture_entries <= '0;
-            capture_frame <= '0;
-            superframe_on <= 1'b0;
             syn_active <= 1'b1;
             capture_state <= CAPTURE_WAIT;
           end
@@ -327,32 +417,17 @@ module snapshot #(
               capture_state <= CAPTURE_RUN;
             if (capture_begin || capture_state == CAPTURE_RUN && dac_word_valid && !dac_base[14])
               dac_base <= dac_base_now + 15'd4;
-            if (capture_state == CAPTURE_RUN && dac_base[14]) begin
-              capture_entries <= 15'(ENTRIES);
+            if (capture_state == CAPTURE_RUN && dac_base[14])
               capture_state <= CAPTURE_DONE;
-              finish_count <= '0;
-            end
-          end else if (frame_start && (capture_begin || capture_state == CAPTURE_RUN)) begin
-            frame_index <= next_index;
-            frame_base <= next_base;
-            superframe_on <= running;
-            if (capture_begin) begin
+          end else if (frame_advance) begin
+            if (capture_begin)
               capture_state <= CAPTURE_RUN;
-              capture_frame <= (capture_point == POINT_TONE ? tone_superframe : bin_superframe) - 32'(P);
-            end
-            if (running)
-              capture_entries <= fitted_end;
-            else begin
+            if (!running)
               capture_state <= CAPTURE_DONE;
-              finish_count <= '0;
-            end
           end
 
-        // A few clocks for the last writes to land before done is raised
         CAPTURE_DONE:
-          if (finish_count != 3'd7)
-            finish_count <= finish_count + 1'b1;
-          else
+          if (finish_count == 3'd7)
             syn_done <= 1'b1;
 
         default:
@@ -379,11 +454,6 @@ module snapshot #(
   write_t [SOURCES-1:0] source;
   write_t [LANES-1:0]   lane;
 
-  // Frame j of the tone point starts at entry j * stride. The stride is odd,
-  // so the P entries of one clock never share a block, nor a lane.
-  wire [6:0] tone_offset = tone_index - capture_first;
-  wire       tone_in_range = tone_index >= capture_first && {1'b0, tone_offset} < capture_count;
-
   function automatic write_t buffer_write(input logic valid, input logic [4:0] block, input logic [8:0] row,
                                           input logic [35:0] data);
     buffer_write.valid = valid;
@@ -392,18 +462,33 @@ module snapshot #(
     buffer_write.data = data;
   endfunction
 
+  // DAC words, a clock behind the sequencing like the other points
+  logic         write_dac;
+  logic [11:0]  write_dac_base;
+  logic [111:0] write_dac_data;
+
+  always_ff @(posedge syn_clk) begin
+    write_dac <= !syn_rst && capture_point == POINT_DAC && (capture_begin || capture_state == CAPTURE_RUN)
+                 && dac_word_valid && !dac_base_now[14];
+    write_dac_base <= dac_base_now[13:2];
+    write_dac_data <= dac_read_data;
+  end
+
+  // The write beats are a clock behind the sequencing, so they are gated by
+  // the registered running flag and see the engine registers of their own frame
   always_ff @(posedge syn_clk) begin
     for (int m = 0; m < SOURCES; m++)
       source[m] <= '0;
 
     if (!syn_rst)
       case (capture_point)
+        // The stride is odd, so the P entries of one clock never share a lane
         POINT_TONE:
           for (int e = 0; e < P; e++) begin
             logic [13:0] entry;
-            entry = 14'(base_now + 15'(e) * 15'(capture_stride) + 15'(tone_offset));
-            source[e] <= buffer_write(running && tone_beat && tone_in_range && frame_fits[e],
-                                      entry[4:0], entry[13:5], tone_word[e]);
+            entry = 14'(engine_base[e] + 15'(write_tone_offset));
+            source[e] <= buffer_write(write_on && write_tone && write_tone_in_range && engine_fits[e],
+                                      entry[4:0], entry[13:5], write_tone_word[e]);
           end
 
         // Frame j, beat k, half h is entry 256j + 2k + h, kept in block
@@ -411,32 +496,41 @@ module snapshot #(
         POINT_BIN:
           for (int e = 0; e < P; e++) begin
             logic [5:0] frame;
-            frame = 6'(index_now + 7'(e));
-            source[2*e] <= buffer_write(running && bin_beat && frame_fits[e], {frame[3:0], 1'b0},
-                                        {frame[5:4], bin_index}, bin_word_a[e]);
-            source[2*e+1] <= buffer_write(running && bin_beat && frame_fits[e], {frame[3:0], 1'b1},
-                                          {frame[5:4], bin_index}, bin_word_b[e]);
+            frame = 6'(engine_base[e] >> 8);
+            source[2*e] <= buffer_write(write_on && write_bin && engine_fits[e], {frame[3:0], 1'b0},
+                                        {frame[5:4], write_bin_index}, write_bin_a[e]);
+            source[2*e+1] <= buffer_write(write_on && write_bin && engine_fits[e], {frame[3:0], 1'b1},
+                                          {frame[5:4], write_bin_index}, write_bin_b[e]);
           end
 
         default:
           for (int m = 0; m < 4; m++) begin
             logic [13:0] entry;
             logic [13:0] i_word, q_word;
-            entry = 14'(dac_base_now + 15'(m));
-            {i_word, q_word} = dac_read_data[111 - 28*m -: 28];
-            source[m] <= buffer_write((capture_begin || capture_state == CAPTURE_RUN) && dac_word_valid
-                                      && !dac_base_now[14],
-                                      entry[4:0], entry[13:5], {4'd0, i_word, 4'd0, q_word});
+            entry = {write_dac_base, 2'(m)};
+            {i_word, q_word} = write_dac_data[111 - 28*m -: 28];
+            source[m] <= buffer_write(write_dac, entry[4:0], entry[13:5], {4'd0, i_word, 4'd0, q_word});
           end
       endcase
   end
 
   // Frame exponents of the bin point
   always_ff @(posedge syn_clk)
-    if (capture_point == POINT_BIN && bin_start && running)
+    if (capture_point == POINT_BIN && write_bin_start && write_on)
       for (int e = 0; e < P; e++)
-        if (frame_fits[e])
-          exponent_table[6'(index_now + 7'(e))] <= bin_exponent[e];
+        if (engine_fits[e])
+          exponent_table[6'(engine_base[e] >> 8)] <= write_exponent[e];
+
+  // The following registers settle in the third clock after a frame start
+`ifndef SYNTHESIS
+  int clocks_since_start;
+
+  always @(posedge syn_clk) begin
+    assert (syn_rst || !frame_start || capture_state != CAPTURE_RUN || clocks_since_start >= 2)
+      else $error("snapshot: frame starts %0d clocks apart", clocks_since_start + 1);
+    clocks_since_start <= syn_rst ? 128 : frame_start ? 0 : clocks_since_start + 1;
+  end
+`endif
 
   // Lanes. Block b takes lane b mod 8, and the entries of one clock always
   // fall in different lanes.
@@ -462,11 +556,12 @@ module snapshot #(
   // Capture buffer
 
   logic [8:0]              read_row;
+  logic [4:0]              read_block;
   logic [BLOCKS-1:0][35:0] read_word;
 
   for (genvar b = 0; b < BLOCKS; b++) begin : block
     logic [35:0] storage [512];
-    logic [35:0] word;
+    logic [35:0] word, word_held;
     write_t      feed;
 
     assign feed = lane[b % LANES];
@@ -475,28 +570,55 @@ module snapshot #(
       if (feed.valid && feed.block[4:3] == 2'(b / LANES))
         storage[feed.row] <= feed.data;
 
-    always_ff @(posedge ctrl_clk)
-      word <= storage[read_row];
+    // The output is registered as it leaves the RAM, because the RAM's
+    // clock-to-output leaves no room for logic at 166 MHz. Blocks other than
+    // the addressed one read as zero, so that the read-out is a plain OR.
+    always_ff @(posedge ctrl_clk) begin
+      if (read_block != 5'(b))
+        word <= '0;
+      else
+        word <= storage[read_row];
+      word_held <= word;
+    end
 
-    assign read_word[b] = word;
+    assign read_word[b] = word_held;
   end
 
   // Read-out
 
-  logic [3:0]  read_stage;
+  logic [5:0]  read_stage;
   logic        read_allowed, read_high;
-  logic [4:0]  read_block;
   logic [5:0]  read_frame;
   logic [35:0] read_selected;
   logic [4:0]  read_exponent;
 
   wire [13:0] read_entry = read_address[14:1];
 
+  localparam int GROUPS = BLOCKS / GROUP_SIZE;
+
+  logic [GROUPS-1:0][35:0] read_group;
+  logic [35:0]             read_combined;
+
+  always_ff @(posedge ctrl_clk)
+    for (int g = 0; g < GROUPS; g++) begin
+      logic [35:0] combined;
+      combined = '0;
+      for (int k = 0; k < GROUP_SIZE; k++)
+        combined = combined | read_word[GROUP_SIZE * g + k];
+      read_group[g] <= combined;
+    end
+
+  always_comb begin
+    read_combined = '0;
+    for (int g = 0; g < GROUPS; g++)
+      read_combined = read_combined | read_group[g];
+  end
+
   always_ff @(posedge ctrl_clk) begin
     if (ctrl_rst)
       read_stage <= '0;
     else
-      read_stage <= {read_stage[2:0], read};
+      read_stage <= {read_stage[4:0], read};
 
     // A read accepted just before done falls after a syn reset still gets the
     // old entry, because syn writes nothing for 19 of its clocks after the
@@ -514,15 +636,15 @@ module snapshot #(
       end
     end
 
-    read_selected <= read_word[read_block];
+    read_selected <= read_combined;
     read_exponent <= held_point == POINT_BIN ? exponent_table[read_frame] : 5'd0;
 
-    if (read_stage[2])
+    if (read_stage[4])
       read_data <= !read_allowed ? 32'd0
                    : read_high ? {19'd0, read_exponent, 4'd0, read_selected[35:32]} : read_selected[31:0];
   end
 
-  assign read_done = read_stage[3];
+  assign read_done = read_stage[5];
 
   // Capture facts, held by syn once done has risen
   assign entries = done ? capture_entries : '0;
