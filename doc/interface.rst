@@ -70,7 +70,7 @@ Register map
 Address     Name              Access  Reset   Fields and effect
 ==========  ================  ======  ======  ========================================
 0x0000      ID                R       see     0x434D4253
-0x0001      BUILD             R       see     [7:0] P, [15:8] register map version (1)
+0x0001      BUILD             R       see     [7:0] P, [15:8] register map version (2)
 0x0002      OUT_CONTROL       RW      0       [1:0] mode: 0 comb, 1 single tone,
                                               2 test pattern, 3 mute; [2] offset
                                               binary; [5:4] pattern: 0 ramp,
@@ -213,9 +213,9 @@ the DAC clock and bits 7 to 13 are in bank 6, each bank with its own edge
 clock. The reference clock enters on the upper-left PLL input, the link
 receive clock on PCLKT3_1 and the RGMII receive clock on PCLKT1_0.
 
-The inbound link pairs and the flux-ramp sync input are pinned but not read
-yet, and the outbound link data pairs idle low while the link clock runs.
-``flow/pinplan.py`` checks the plan against the device database and writes
+Between frames the outbound link pairs carry the idle symbol, and the
+forwarded link clock leaves from the 90 degree PLL output (specification,
+Demodulator link). ``flow/pinplan.py`` checks the plan against the device database and writes
 the constraint file from it.
 
 ===============  ===  ====  ============  =========

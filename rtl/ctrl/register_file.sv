@@ -67,7 +67,7 @@ module register_file #(
 );
 
   localparam logic [31:0] ID_VALUE = 32'h434D4253;
-  localparam logic [7:0]  MAP_VERSION = 8'd1;
+  localparam logic [7:0]  MAP_VERSION = 8'd2;
 
   localparam logic [16:0] ADDRESS_ID = 17'h00000;
   localparam logic [16:0] ADDRESS_BUILD = 17'h00001;

@@ -51,7 +51,7 @@ package host_pkg;
   localparam int TONE_STRIDE = 8;
 
   localparam logic [31:0] ID_VALUE = 32'h434D4253;
-  localparam int MAP_VERSION = 1;
+  localparam int MAP_VERSION = 2;
 
   // byte packing
   function automatic void put16(ref bytes_t buffer, input logic [15:0] value);
