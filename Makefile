@@ -182,17 +182,37 @@ tb-top-tracking:
 	@test -f $(CI_SYSTEM_CASE) || { echo "missing $(CI_SYSTEM_CASE)" >&2; exit 1; }
 	$(MAKE) --no-print-directory tb-top-system CASE=$(CI_SYSTEM_CASE)
 
+# The short system scenarios and each domain's reset alone, at P=2
+tb-top-case-%:
+	@test -f tests/cases/$*.scn || { echo "missing tests/cases/$*.scn" >&2; exit 1; }
+	$(MAKE) --no-print-directory tb-top-system CASE=tests/cases/$*.scn
+
+tb-top-reset-%:
+	@test -n "$(filter $*@%,$(TB_TOP_RESET_RUNS))" || { echo "no reset run for $*" >&2; exit 1; }
+	$(MAKE) --no-print-directory tb-top-system CASE=$(TB_TOP_RESET_CASE) TB_TOP_SYSTEM_TAG=_reset_$* \
+	  TB_TOP_SYSTEM_OPTIONS="--reset $(filter $*@%,$(TB_TOP_RESET_RUNS))"
+
+tb-top-snapshots:
+	$(MAKE) --no-print-directory tb-top-system CASE=tests/cases/top_snapshots.scn \
+	  TB_TOP_SYSTEM_OPTIONS="--snapshot tone@50000 --snapshot bin@56000 --snapshot dac@59000" \
+	  TB_TOP_SYSTEM_PLUSARGS="+snap_entries=256 +snap_tone_count=100"
+
 # CI runs every check, records each result and fails if any failed. The
 # groups run side by side and the checks of one group in order, because the
-# checks of a group share a build folder or a stage.
+# checks of a group share a build folder or a stage. The top-level simulator
+# is built once before the groups start, because several groups use it.
 CI_GROUP_quick := pinplan tb-ecp5 lint model-test tb-clocks
 CI_GROUP_units := tb-units
 CI_GROUP_top := tb-top-regs tb-top-ci tb-top-link tb-top-tracking
+CI_GROUP_systema := $(addprefix tb-top-case-,link_errors link_down far_retune window_phase)
+CI_GROUP_systemb := $(addprefix tb-top-case-,refloss single_tone top_link_line) tb-top-snapshots
+CI_GROUP_resetsa := $(addprefix tb-top-reset-,syn dac_slow ctrl eth)
+CI_GROUP_resetsb := $(addprefix tb-top-reset-,rgmii_rx link_rx link_tx osc)
 CI_GROUP_implement := synth pack
 CI_GROUP_faults := mutation
-CI_GROUPS := quick units top implement faults
+CI_GROUPS := quick units top systema systemb resetsa resetsb implement faults
 CI_CHECKS := $(foreach group,$(CI_GROUPS),$(CI_GROUP_$(group)))
-CI_JOBS ?= 5
+CI_JOBS ?= 9
 
 ci-group-%:
 	for check in $(CI_GROUP_$*); do \
@@ -205,6 +225,7 @@ ci:
 	mkdir -p $(BUILD)/ci
 	rm -f $(BUILD)/ci/*.result $(BUILD)/ci/*.log
 	: > $(BUILD)/ci/results.txt
+	$(MAKE) --no-print-directory tb-top-sim > $(BUILD)/ci/tb-top-sim.log 2>&1 || true
 	$(MAKE) --no-print-directory -j $(CI_JOBS) $(addprefix ci-group-,$(CI_GROUPS)) || true
 	for check in $(CI_CHECKS); do \
 	  if [[ -f $(BUILD)/ci/$$check.result ]]; then cat $(BUILD)/ci/$$check.result; \
