@@ -199,8 +199,9 @@ Second review
      - serious
      - The loop's slew limit counts from the offset of the latest commit
        event (Tracking loops).
-     - Model test ``test_two_frames_between_events_make_one_ordinary_step``
-       and ``make tb-unit-track`` (two validated frames between events).
+     - Model test ``test_two_frames_between_events_make_one_ordinary_step``,
+       ``make tb-unit-track``, and two_frames.scn word for word at P = 2 and
+       3.
 
 Third review
 ------------

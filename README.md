@@ -23,59 +23,96 @@ The test command, which CI runs from `.ci/run`:
 
     make ci
 
-It runs the pin-plan check, the ECP5 simulation-model test, Verilator lint at
-P=2 and P=3, the model's unit tests, the unit testbenches (tone path at P=2
-and P=3, bin assembler, inverse FFT, polyphase filter and output stage), the
-clock and reset test, the top-level register test over UDP, the top-level
-scenario test on `tests/cases/basic.scn`, synthesis with `synth_ecp5`, the
-pack with nextpnr, and the planted-fault check of `mutations/table.tsv`. It
-needs yosys (with `read_slang`), nextpnr-ecp5, ecppack, Verilator 5, Icarus
-Verilog and Python 3 with NumPy, and takes about 16 minutes. Stage outputs go
-to `build/`, and a stage is redone when the content of its inputs changes.
+It runs nine groups of checks side by side: the pin-plan check, the ECP5
+simulation-model and clocking tests, Verilator lint at P=2 and P=3, the
+model's unit tests and the clock and reset test; the unit testbenches (tone
+path with its offsets, bin assembler, inverse FFT, polyphase filter, output
+stage at P=2 and P=3, link, tracking unit, snapshot unit, single-tone
+generator); the top-level register test over UDP, the scenario test on
+`tests/cases/basic.scn` and the demodulator model against `model/link.py`;
+the system test at P=2 (link, sync and every DAC and outbound word) on
+tracking, link_errors, link_down, far_retune, window_phase, refloss,
+single_tone, top_link_line and two_frames, the three snapshot points, and tracking.scn
+with each domain's reset alone; synthesis with `synth_ecp5` and the pack with nextpnr; and
+the planted-fault check of `mutations/table.tsv`. It needs yosys (with
+`read_slang`), nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog and Python
+3 with NumPy. Stage outputs go to `build/`, and a stage is redone when the
+content of its inputs changes.
 
 Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make release` | every full-size run: lint, synthesis at P=2 and P=3, pack, each unit out of context at 166 MHz, place and route at grade 8 on four seeds, the P=3 output bench |
+| `make release` | every full-size run: lint, synthesis at P=2 and P=3, pack, each unit out of context at 166 MHz, place and route at grade 8 on four seeds |
 | `make pnr` | place and route at grade 8 on the committed seed, with a placement picture |
+| `make pnr-grade7` | synthesis at P=3 and place and route at grade 7 |
+| `make resource-table` | per-unit MULT18X18D, DP16KD, LUT and flip-flop counts at P=2 and P=3 |
+| `make tb-top-release` | every system scenario at P=2 and P=3, each domain's reset alone, the three snapshot points |
+| `make tb-top-system CASE=tests/cases/NAME.scn TB_TOP_P=2` | one scenario with link, sync, reference loss, resets and snapshots through the top level |
+| `make tb-top-scenario CASE=tests/cases/NAME.scn TB_TOP_P=2` | one scenario over Ethernet only |
 | `make measure` | the model's measurements against their bars (`model/measure/`) |
 | `make model` | the Murphi models (needs the Debian package rumur) |
-| `make tb-top-scenario CASE=tests/cases/NAME.scn TB_TOP_P=2` | any scenario through the top-level testbench |
 
 ## Status
 
-Each figure below names the record in `runs/` that it comes from, and each
-record names the commit it was run on. The testbench results were rerun on
-commit 67bf629, and CI passed on a clean clone of it in 17 minutes (12 checks,
-no failure, empty HOME); later commits change documents and records only.
+Each figure below names the record in `runs/` or the run that made it, and
+each record names the commit it was run on. The top-level release results
+(`make tb-top-release`: every system scenario, every domain's reset and the
+snapshot points, at P=2 and P=3) were run on commit b9c9227. The only RTL
+change since then is the register map version in BUILD (208cc28). CI passed
+on a clean clone of commit 426c141 with an empty HOME (30 checks, no
+failure, 14 minutes), which reran every P=2 system scenario and reset; later
+commits change documents and run records only.
 
 ### Met
 
-- Every DAC word of the top-level scenarios `basic.scn`, `bins.scn` and
-  `comb.scn` equals the model's at P=2 and at P=3, so both grades give the
-  same words (comb: 210,431 words, a 128-tone comb with corrections,
-  tracking-size steps, eight crossings, two far retunes and a whole-table
-  commit, loaded over UDP on the RGMII pins).
-- Register write and read-back over UDP, ARP and ICMP echo, every error
-  status, at P=2 and P=3 with a drifting receive clock (388 checks).
+- Every unit of the specification is built and in the top level: tone path
+  with loop offsets, bin assemblers, inverse FFTs, polyphase filter, output
+  stage with the single-tone generator and mute, demodulator link in both
+  directions, tracking unit (sync window, commit events, loop engine,
+  freeze, restart), snapshot unit, reference monitor, clocking with the DAC
+  gearing start-up, and the Ethernet control plane.
+- Top-level scenarios over Ethernet: every DAC word of `basic.scn`,
+  `bins.scn` and `comb.scn` equals the model's at P=2 and P=3 (comb: 210,431
+  words, a 128-tone comb with corrections, steps, crossings, far retunes and
+  a whole-table commit).
+- Top-level system scenarios with the demodulator model on the link pins and
+  the flux-ramp sync: every DAC word and every outbound link word equals the
+  model's in tracking.scn, tracking_comb.scn (a tracked 128-tone comb with
+  crossings, a host commit on a fading tone and one on a crossing tone),
+  link_errors.scn, link_down.scn, far_retune.scn, window_phase.scn,
+  refloss.scn, refloss_cutoff.scn, single_tone.scn, top_link_line.scn and
+  two_frames.scn, at P=2 and P=3 (`make tb-top-release`, runs/tb-top-release-1.md).
+- Each domain's reset alone in mid-traffic (syn, dac_slow, ctrl, eth,
+  rgmii_rx, link_rx, link_tx, osc) with port checks and an access right after
+  the release, at P=2 and P=3.
+- Snapshots at the tone, bin and DAC points read over UDP equal the model's
+  values at P=2 and P=3.
+- Commit-to-DAC latency measured on the top-level testbench: 7.74 us at
+  P=2 and 10.29 us at P=3 (specification, Latency).
+- Register test over UDP, ARP and ICMP echo, every error status (388
+  checks at P=2 and P=3).
 - Unit testbenches, each written from the specification apart from the
-  unit's RTL, pass on every scenario: tone path at P=2 and P=3
-  with identical beats, bin assembler (733,000 beats, the review's bin
-  cases), inverse FFT (1.16 million values), polyphase filter at P=2 and P=3,
-  output stage at P=2.
-- Model bars (runs/model-measurements-2.md): spurs at other tones' frequencies
-  in every case (worst -60.5 dBc against -60), crossing transient -49.9 dBc
-  (bar -40), placement error 0.032 Hz (bar 0.1 Hz), correction step 0.0056
-  degree per LSB and monotonic, phase continuity for eight of nine retune
-  kinds, no internal wrap for any register contents.
-- The tone path, bin assembler and inverse FFT meet 166 MHz out of context
-  at grade 8 (183.4, 168.6 and 190.8 MHz; runs/ooc-grade8-run2.md and
-  runs/ooc-grade8-run3.md), with every multiplier on the MULT18X18D block's
-  own registers.
-- The whole design places and routes at grade 8, and dac_slow, ctrl,
-  rgmii_rx, osc and link_rx meet their clocks (runs/pnr-grade8-run3.md,
-  placement of run 2 in runs/placement-grade8.png).
+  unit's RTL, pass: tone path and its offsets at P=2 and P=3, bin assembler,
+  inverse FFT, polyphase filter, output stage at P=2 and P=3, link receive
+  and transmit, tracking unit, snapshot unit, single-tone generator.
+- Model bars (runs/model-measurements-2.md): spurs at other tones'
+  frequencies in every case (worst -60.5 dBc against -60), crossing transient
+  -49.9 dBc (bar -40), placement error 0.032 Hz (bar 0.1 Hz), correction step
+  0.0056 degree per LSB and monotonic, phase continuity for eight of nine
+  retune kinds, no internal wrap for any register contents.
+- The P=3 build fits the device's multipliers and block RAMs with the
+  tracking loops counted: 146 of 156 MULT18X18D and 155 of 208 DP16KD
+  (runs/resources-p2-p3.md).
+- Out of context at grade 8 the tone path (181.7 MHz), inverse FFT (191.4)
+  and polyphase filter (185.3) keep their third of margin over 125 MHz
+  (runs/ooc-grade8-run4.md and the tone path's run on its commit), and the
+  bin assembler reached 168.6 (runs/ooc-grade8-run3.md). The link's cores
+  reached 191 to 215 MHz and the single-tone generator 166.9.
+- The congestion that stopped the registered-multiplier run was traced to
+  the filter's coefficient ROM and fixed; on the design before the new units
+  seed 1 then met every clock at grade 8 (clk_125 146.7 MHz,
+  runs/pnr-grade8-run4.md).
 - Murphi models of the commit protocol and the bin pipeline find no error and
   catch seven planted faults.
 
@@ -83,53 +120,65 @@ no failure, empty HOME); later commits change documents and records only.
 
 Known issues, each with its reason:
 
-1. Timing at grade 8 is not closed. Three full runs reached 119.8, 111.6
-   and 109.7 MHz on clk_125 against 125 (runs/pnr-grade8-run1.md to
-   run3.md); dac_slow, ctrl and the other clocks meet theirs. Run 3 is
-   limited by a filter multiplier placed 56 columns from its operand
-   register with no register inside the block. Every multiplier now uses the
-   MULT18X18D block's own registers (runs/ooc-grade8-run3.md), which brought
-   the tone path and inverse FFT to 183 and 191 MHz out of context, but no
-   full run of that change has finished yet: one on commit 67bf629 was still
-   routing after 40 minutes with about 65,000 overused wires, so congestion
-   around the multiplier columns needs a look. The filter alone still
-   reaches only 158.4 MHz on seed 1, limited by the fan-out of its
-   write_last control.
-2. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
+1. Timing at grade 8 is not closed for the whole design. With every unit in
+   the top level, the 125 MHz synthesis clock (net eth_clk at P=2) reached
+   TIMING_FIGURE; the other clocks meet theirs
+   (runs/pnr-grade8-run5.md and later records). Before the new units, run 4
+   met every clock on seed 1 (146.7 MHz) after the multiplier congestion was
+   traced to the static placer's spreading and fixed (runs/pnr-grade8-run4.md).
+   The design now fills 69% of the logic cells, and some placements again do
+   not finish routing. Hold is read only from nextpnr's own report, which
+   names a hold violation only when it finds one.
+2. The P=3 build does not place at grade 7. It fits the multipliers (146 of
+   156) and block RAMs (155 of 208) with the tracking loops counted, but
+   moving products into LUTs and the new units bring it to 87% of the LUT
+   sites and 88% of the flip-flops, and nextpnr's static placer does not
+   finish legalising at that fill (runs/pnr-grade7-run1.md,
+   runs/resources-p2-p3.md). No clock figure exists for grade 7 yet. The
+   design is also well above the requirements' estimate of about 45,000 LUTs
+   (54,170 LUT sites at P=2).
+3. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
    0.030 degree for a 128-tone comb on bin centres, up to 0.025 degree for a
-   quiet tone among loud ones, and 0.0175 degree after a commit of a
-   128-tone table (runs/model-measurements-2.md). The cause is the 18-bit
-   inverse FFT, which leaves each tone about 9 bits when the frame exponent is
-   7. Three attempts: a fixed shift (0.082 degree), block floating point per
-   frame (lone tones now within 0.003 degree), dithered read-out rounding
-   (0.030 degree). Wider FFT data would need two multipliers per product.
-3. At P=3 the design needs 162 MULT18X18D against the device's 156 (synthesis,
-   runs/ooc-grade8-run2.md), so grade 7 does not fit yet. The tone stage uses
-   12 multipliers per engine against the plan's 8, the inverse FFT 15 against
-   12, and the output stage 8 against 4.
-4. The output-stage bench fails one check at P=3: after a dac_slow reset a
-   sample left in the 3:2 gearbox leaves once the stream has ended. It runs
-   in `make release`, not in CI.
-5. Not built: the demodulator link, tracking loops, sync window and commit
-   events, snapshots, single-tone generator and reference monitor. They are
-   specified and modelled (tests/cases/tracking.scn and others), their pins
-   are in the top level driven idle, and their registers answer with status 3.
-6. Release items not done: hold analysis, seeds 2 to 4 of the full run, the
-   routed delays of the clock crossings (the commit crossing relies on a skew
-   below one synthesis clock, doc/formal.rst), interface timing budgets for
-   the DAC, link and RGMII, 90% line coverage, the smoke test on the
-   synthesized netlist, and a four-state run of the top level. The latency
-   table (measured frame to resonator) is not filled.
-7. The top-level test cannot load a change fast enough over Ethernet to land
-   it during a crossing or a fade, so those cases are covered by the tone-path
-   unit testbench only. The shortest sync window is 416 control clocks, so at
-   125 kHz flux-ramp frames SYNC_DELAY must stay below 84 clocks.
-8. At 125 kHz flux-ramp frames an error word's commit lands about 9.5 us
-   after its CRC, more than the one flux-ramp frame the requirement allows
-   (specification, section Latency). The inbound frame, the loop update and
-   the settling guard on both sides of the commit frame add up to more than
-   8 us. The tracking path is not built, so this is a figure of the
-   specification and the model.
-9. Resources against the plan's estimates: 84 EBR and 111 MULT18X18D at P=2
-   against 122 and 96, about 32,000 LUTs and 40,000 flip-flops
-   (runs/ooc-grade8-run3.md).
+   quiet tone among loud ones, and 0.0175 degree after a commit of a 128-tone
+   table (runs/model-measurements-2.md). runs/phase-floor.md measures the
+   floor: rounding ideal tones to the 14-bit DAC words costs at most 0.0026
+   degree, so the DAC is not the limit; the filter bank's images at -85 dB
+   (two bins apart) alone give 0.020 to 0.024 degree on the comb and the quiet
+   tone, and the 18-bit inverse FFT input adds the rest (0.031 degree for the
+   full comb rounded there only). Three attempts are recorded (fixed shift,
+   block floating point, dithered read-out). The next step would be a
+   prototype with images below about -93 dB and 20-bit FFT data, which costs
+   two multipliers per product.
+4. An error word does not take effect within one flux-ramp frame at 125 kHz.
+   At the tone stage the commit lands 7.74 to 8.24 us after the CRC, and at
+   the DAC, where the demodulator's window lies, about 15.5 us after it, with
+   a floor of about 10.4 us (validation, the 161-clock guard and the measured
+   7.74 us commit-to-DAC latency) whatever the sync phase (specification,
+   Latency; review rows 5 and 19). Loop updates as the words arrive and the
+   measured guard are built; what remains is set by the filter's settling
+   and its latency.
+5. Faults from the third review that are open (doc/design_review.rst, rows
+   18 to 29): a host step and an offset step in one frame can add to 1/16
+   bin; a window shorter than 354 clocks is raised to it; the two ECLKSYNCB
+   cells can start one edge-clock period apart after a restart; a ctrl reset
+   returns the output to full gain in comb mode; a stopped PLL output leaves
+   the last DAC word on the pins; a far retune learned just after a
+   validation drops that validated table; a COMMIT just before a cutoff can
+   let the event take a bank the copier is rewriting; resets of one side of
+   some crossings; and an event that carries a host table is not voided by a
+   restart.
+6. The commit-to-DAC latency differs between the grades (7.74 us at P=2,
+   10.29 us at P=3, measured on the top-level testbench), so SYNC_DELAY must
+   be set per grade. At 125 kHz SYNC_DELAY must stay at or below 145 clocks
+   with the shortest window.
+7. Release items not done: seeds 2 to 4 of a passing full run, the routed
+   delays of the clock crossings (the P=3 frame count now starts on the
+   falling ctrl edge, an 8 ns path), interface timing budgets for the DAC,
+   link and RGMII, 90% line coverage, the smoke test on the synthesized
+   netlist, and a four-state run of the whole top level (the link, tracking,
+   snapshot, single-tone and tone benches run in Icarus on their own).
+8. Resources against the plan's estimates at P=2: 133 EBR and 100
+   MULT18X18D against 132 and 88, and 54,170 LUT sites and 54,311 flip-flops
+   (runs/resources-p2-p3.md). The tracking unit takes about 3,400 LUTs
+   against 2,400, and Ethernet, registers and snapshots about 7,200 against
+   5,800.

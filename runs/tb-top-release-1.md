@@ -48,6 +48,11 @@ All 38 runs passed. The result lines, one per run:
     PASS tb-top-system system_tracking_reset_syn P=3
     PASS tb-top-system system_top_snapshots P=3
 
+two_frames.scn joined the list afterwards and passed on the same tree:
+
+    PASS tb-top-system system_two_frames P=2
+    PASS tb-top-system system_two_frames P=3
+
 Lines from the checker, for the tracked 128-tone comb at P=3 and the reset
 of ctrl at P=2:
 
