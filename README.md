@@ -122,8 +122,16 @@ Known issues, each with its reason:
 
 1. Timing at grade 8 is not closed for the whole design. With every unit in
    the top level, the 125 MHz synthesis clock (net eth_clk at P=2) reached
-   TIMING_FIGURE; the other clocks meet theirs
-   (runs/pnr-grade8-run5.md and later records). Before the new units, run 4
+   83.6 MHz on the only seed of run 5 that routed (commit dfc4ecf), limited
+   by the snapshot capture's clock enable, while the other clocks met theirs
+   (runs/pnr-grade8-run5.md). That path is now pipelined (146.6 MHz out of
+   context, next limited by the DAC sample FIFO's pointer decode). Run 6 on
+   commit b9c9227 routed on seed 2 at 100.1 MHz for the synthesis clock and
+   76.1 MHz for dac_slow against 125, ctrl 71.8 against 62.5, both failing
+   paths being long routes across the die: the dac_slow reset to the output
+   stage's control crossing and one bin assembler's frame marker to the
+   other's read-out control (runs/pnr-grade8-run6.md, placement in
+   runs/placement-grade8.png). Seeds 1 and 3 had not finished routing. Before the new units, run 4
    met every clock on seed 1 (146.7 MHz) after the multiplier congestion was
    traced to the static placer's spreading and fixed (runs/pnr-grade8-run4.md).
    The design now fills 69% of the logic cells, and some placements again do
