@@ -123,20 +123,21 @@ Known issues, each with its reason:
 1. Timing at grade 8 is not closed for the whole design. With every unit in
    the top level, the 125 MHz synthesis clock (net eth_clk at P=2) reached
    83.6 MHz on the only seed of run 5 that routed (commit dfc4ecf), limited
-   by the snapshot capture's clock enable, while the other clocks met theirs
-   (runs/pnr-grade8-run5.md). That path is now pipelined (146.6 MHz out of
-   context, next limited by the DAC sample FIFO's pointer decode). Run 6 on
-   commit b9c9227 routed on seed 2 at 100.1 MHz for the synthesis clock and
-   76.1 MHz for dac_slow against 125, ctrl 71.8 against 62.5, both failing
-   paths being long routes across the die: the dac_slow reset to the output
-   stage's control crossing and one bin assembler's frame marker to the
-   other's read-out control (runs/pnr-grade8-run6.md, placement in
-   runs/placement-grade8.png). Seeds 1 and 3 had not finished routing. Before the new units, run 4
-   met every clock on seed 1 (146.7 MHz) after the multiplier congestion was
-   traced to the static placer's spreading and fixed (runs/pnr-grade8-run4.md).
-   The design now fills 69% of the logic cells, and some placements again do
-   not finish routing. Hold is read only from nextpnr's own report, which
-   names a hold violation only when it finds one.
+   by the snapshot capture's clock enable (runs/pnr-grade8-run5.md). That
+   path is now pipelined (146.6 MHz out of context, next limited by the DAC
+   sample FIFO's pointer decode). Run 6 on commit b9c9227 routed on seed 2
+   with the synthesis clock at 100.1 MHz and dac_slow at 76.1 MHz against
+   125, and ctrl met at 71.8 against 62.5. Both failing paths are long
+   routes across the die: the dac_slow reset to the output stage's control
+   crossing, and one bin assembler's frame marker to the other's read-out
+   control (runs/pnr-grade8-run6.md, placement in runs/placement-grade8.png).
+   Seeds 1 and 3 had not finished routing. Before the new units, run 4 met
+   every clock on seed 1 (146.7 MHz) once the routing congestion had been
+   traced to the filter's coefficient ROM and write_last control and fixed
+   (runs/pnr-grade8-run4.md). The design now fills 68% of the logic cells,
+   and some placements again do not finish routing. Hold is read only from
+   nextpnr's own report, which names a hold violation only when it finds
+   one.
 2. The P=3 build does not place at grade 7. It fits the multipliers (146 of
    156) and block RAMs (155 of 208) with the tracking loops counted, but
    moving products into LUTs and the new units bring it to 87% of the LUT
