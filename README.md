@@ -131,7 +131,9 @@ Known issues, each with its reason:
    routes across the die: the dac_slow reset to the output stage's control
    crossing, and one bin assembler's frame marker to the other's read-out
    control (runs/pnr-grade8-run6.md, placement in runs/placement-grade8.png).
-   Seeds 1 and 3 had not finished routing. Before the new units, run 4 met
+   Seed 3 met dac_slow (151.6 MHz) and reached 107.2 MHz on the synthesis
+   clock, limited by the same bin assembler path; seed 1 had not finished
+   routing. Before the new units, run 4 met
    every clock on seed 1 (146.7 MHz) once the routing congestion had been
    traced to the filter's coefficient ROM and write_last control and fixed
    (runs/pnr-grade8-run4.md). The design now fills 68% of the logic cells,

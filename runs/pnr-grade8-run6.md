@@ -21,8 +21,19 @@ The design fills 57,230 TRELLIS_COMB (68%), 56,222 TRELLIS_FF (67%), 133 of
     Info: Max frequency for clock                   '$glbnet$ctrl_clk': 71.75 MHz (PASS at 62.50 MHz)
 
 `flow/check_report.py` failed the run on the first ERROR line, as it must.
-Seeds 1 and 3 were still routing when this record was written (about
-50,000 and 23,000 arcs left after 2,300 s); their figures are not recorded.
+Seed 3 routed in 2,570 s:
+
+    Info: Max frequency for clock '$glbnet$rgmii_rx_clk$TRELLIS_IO_IN': 179.40 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock              'ref_clk$TRELLIS_IO_IN': 574.71 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock  '$glbnet$link_rx_clk$TRELLIS_IO_IN': 144.72 MHz (PASS at 125.00 MHz)
+    Info: Max frequency for clock                    '$glbnet$osc_clk': 191.06 MHz (PASS at 38.75 MHz)
+    Info: Max frequency for clock               '$glbnet$dac_slow_clk': 151.56 MHz (PASS at 125.00 MHz)
+    ERROR: Max frequency for clock                    '$glbnet$eth_clk': 107.22 MHz (FAIL at 125.00 MHz)
+    Info: Max frequency for clock                   '$glbnet$ctrl_clk': 74.01 MHz (PASS at 62.50 MHz)
+
+Its eth_clk path is the same bin assembler path as seed 2's (9.33 ns, 1.12 ns
+logic). Seed 1 was still routing when this record was written (about
+37,000 arcs left after 2,580 s); its figures are not recorded.
 
 ## Cause
 
@@ -49,14 +60,14 @@ part_first in each bin assembler, take both paths apart. Neither is in this
 run. The design is also larger than the plan's 45,000 LUTs (54,170 LUT
 sites), which keeps the router slow and the placement spread.
 
-| Clock | Target MHz | Run 4 seed 1 (before the new units) | Run 5 seed 2 | Run 6 seed 2 |
-|---|---|---|---|---|
-| eth_clk (syn, eth, link_tx) | 125 | 146.69 | 83.61 FAIL | 100.13 FAIL |
-| dac_slow_clk | 125 | 176.90 | 137.72 | 76.10 FAIL |
-| ctrl_clk | 62.5 | 167.95 | 77.26 | 71.75 |
-| rgmii_rx_clk | 125 | 210.00 | 150.94 | 178.95 |
-| link_rx_clk | 125 | 705.72 | 148.88 | 158.96 |
-| osc_clk | 38.75 | 357.78 | 224.11 | 204.08 |
+| Clock | Target MHz | Run 4 seed 1 (before the new units) | Run 5 seed 2 | Run 6 seed 2 | Run 6 seed 3 |
+|---|---|---|---|---|---|
+| eth_clk (syn, eth, link_tx) | 125 | 146.69 | 83.61 FAIL | 100.13 FAIL | 107.22 FAIL |
+| dac_slow_clk | 125 | 176.90 | 137.72 | 76.10 FAIL | 151.56 |
+| ctrl_clk | 62.5 | 167.95 | 77.26 | 71.75 | 74.01 |
+| rgmii_rx_clk | 125 | 210.00 | 150.94 | 178.95 | 179.40 |
+| link_rx_clk | 125 | 705.72 | 148.88 | 158.96 | 144.72 |
+| osc_clk | 38.75 | 357.78 | 224.11 | 204.08 | 191.06 |
 
 runs/placement-grade8.png now shows seed 2 of this run.
 
