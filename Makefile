@@ -64,6 +64,7 @@ $(BUILD)/synth-p%/comb_top.json $(BUILD)/synth-p%/stat.txt: $(BUILD)/synth-p%/in
 	printf '%s\n' --top comb_top -GP=$* $(RTL) > $(BUILD)/synth-p$*/sources.f
 	STAGE=$(BUILD)/synth-p$* TOP=comb_top yosys -q -l $(BUILD)/synth-p$*/yosys.log -c flow/synth.tcl
 	grep -qE "^ +[0-9]+ +TRELLIS_FF$$" $(BUILD)/synth-p$*/stat.txt
+	flow/check_copies.py $(BUILD)/synth-p$*/comb_top.json
 
 # Pack and place and route at P=2
 pack: $(BUILD)/pack/summary.txt
@@ -81,14 +82,16 @@ pnr: $(BUILD)/pnr-seed$(SEED)/summary.txt
 
 # The DAC edge clock drives only ODDRX2F cells, so nextpnr reports no path
 # on it and it is not listed.
+FLOORPLAN := flow/floorplan.py
+
 ROUTED_CLOCKS := --clock eth_clk --clock ctrl_clk --clock dac_slow_clk --clock osc_clk \
                  --clock rgmii_rx_clk --clock link_rx_clk
 
 $(BUILD)/pnr-seed%/inputs: $(BUILD)/synth-p2/comb_top.json FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE) seed $*" $< $(LPF)
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE) seed $*" $< $(LPF) $(FLOORPLAN)
 
 $(BUILD)/pnr-seed%/summary.txt: $(BUILD)/pnr-seed%/inputs
-	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/synth-p2/comb_top.json \
+	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(BUILD)/synth-p2/comb_top.json --pre-place $(FLOORPLAN) \
 	  --placer static --seed $* --report $(BUILD)/pnr-seed$*/report.json \
 	  --write $(BUILD)/pnr-seed$*/routed.json \
 	  --textcfg $(BUILD)/pnr-seed$*/comb_top.config --log $(BUILD)/pnr-seed$*/nextpnr.log > /dev/null \

@@ -14,6 +14,7 @@ $(GRADE7_BUILD)/synth-p3/inputs: FORCE | units
 $(GRADE7_BUILD)/synth-p3/comb_top.json: $(GRADE7_BUILD)/synth-p3/inputs
 	printf '%s\n' --top comb_top -GP=3 $(RTL) > $(@D)/sources.f
 	STAGE=$(@D) TOP=comb_top yosys -q -l $(@D)/yosys.log -c flow/synth.tcl
+	flow/check_copies.py $(@D)/comb_top.json
 
 # Place and route
 # The second PLL's 83.333 MHz is derived by nextpnr from ref_clk, so the
@@ -26,12 +27,12 @@ GRADE7_TIMEOUT ?= 3h
 GRADE7_CLOCKS = --clock syn_clk $(ROUTED_CLOCKS)
 
 $(GRADE7_BUILD)/pnr-p3/inputs: $(GRADE7_BUILD)/synth-p3/comb_top.json FORCE
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(GRADE7_DEVICE) seed $(GRADE7_SEED)" $< $(LPF)
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(GRADE7_DEVICE) seed $(GRADE7_SEED)" $< $(LPF) $(FLOORPLAN)
 
 $(GRADE7_BUILD)/pnr-p3/summary.txt: $(GRADE7_BUILD)/pnr-p3/inputs
 	flow/resource_table.py --fit comb_top:3:1:$(GRADE7_BUILD)/synth-p3/stat.txt
 	timeout $(GRADE7_TIMEOUT) nextpnr-ecp5 $(GRADE7_DEVICE) --lpf $(LPF) --json $(GRADE7_BUILD)/synth-p3/comb_top.json \
-	  --placer static --seed $(GRADE7_SEED) --report $(@D)/report.json \
+	  --pre-place $(FLOORPLAN) --placer static --seed $(GRADE7_SEED) --report $(@D)/report.json \
 	  --write $(@D)/routed.json --textcfg $(@D)/comb_top.config \
 	  --log $(@D)/nextpnr.log > /dev/null 2>&1 \
 	  || { tail -n 20 $(@D)/nextpnr.log; }

@@ -33,7 +33,8 @@ module bin_assembler (
   logic [1:0][7:0]  beat_bin;
   logic [1:0][17:0] beat_u_re, beat_u_im, beat_v_re, beat_v_im;
 
-  logic [24:0] beat_frame, part_frame, current_frame, readout_frame;
+  logic [24:0] beat_frame, part_frame, readout_frame;
+  (* local_copy *) logic [24:0] current_frame;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -53,8 +54,11 @@ module bin_assembler (
     beat_v_im <= {in_v_other_im, in_v_home_im};
   end
 
-  // Parts of both bins
-  logic             part_valid, part_first, part_other_valid, part_home_odd;
+  // Parts of both bins. The frame markers are identical in every engine, and
+  // synthesis would share one flop between engines placed far apart, so each
+  // engine is given its own.
+  (* local_copy *) logic part_valid, part_first;
+  logic             part_other_valid, part_home_odd;
   logic [1:0][5:0]  part_address;
   logic [1:0][75:0] part_slots;        // high im, high re, low im, low re
 
@@ -122,8 +126,8 @@ module bin_assembler (
 
   // Frame and read-out sequencing. A frame is the 128 clocks from its first
   // beat, whatever in_valid does, and its read-out starts right after them.
-  logic       frame_open, frame_set;
-  logic [6:0] frame_beat;
+  (* local_copy *) logic frame_open, frame_set;
+  (* local_copy *) logic [6:0] frame_beat;
   logic       frame_now, set_now;
   logic [6:0] beat_now;
   logic       readout_open, readout_set;
@@ -162,7 +166,8 @@ module bin_assembler (
     if (part_first) current_frame <= part_frame;
 
   // Frame sum S
-  logic             sum_first, sum_last, quad_first, quad_last;
+  logic             sum_first, sum_last, quad_last;
+  (* local_copy *) logic quad_first;
   logic [3:0][17:0] pair_sum;
   logic [3:0]       pair_negatives;
   logic [1:0][18:0] quad_sum;
