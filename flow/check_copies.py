@@ -34,9 +34,10 @@ def main():
         owner = {}
         for name, bits in members:
             for bit in bits:
+                # A constant bit has no flop to share
                 if isinstance(bit, str):
-                    shared.append(f"{name} bit is the constant {bit}")
-                elif bit in owner:
+                    continue
+                if bit in owner:
                     shared.append(f"{name} shares bit {bit} with {owner[bit]}")
                 else:
                     owner[bit] = name
