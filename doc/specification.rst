@@ -649,6 +649,36 @@ a two-flop synchronizer on a single level, a gray-coded dual-clock FIFO, a
 request-acknowledge handshake on a held bus, or a dual-clock block RAM whose
 read side starts after a synchronized flag.
 
+Floorplan
+---------
+
+Most of the design is placed freely by nextpnr. Two regions are fixed before
+placement by flow/floorplan.py, because the units in them work against pins on
+one edge of the die and, left free, were placed across the die from them
+(a 6.4 ns route from the dac_slow reset synchronizer at the left edge to the
+output stage's control crossing at column 100 failed dac_slow).
+
+==========  ====================  ==================================================
+Region      Tiles (x, y)          Contents
+==========  ====================  ==================================================
+dac_banks   1 to 34, 6 to 88      output stage with the single-tone generator, the
+                                  dac_slow reset synchronizer, every flip-flop on
+                                  dac_slow
+link_banks  96 to 125, 6 to 80    link receiver and transmitter
+==========  ====================  ==================================================
+
+The DAC pins lie in column 0 from row 11 to row 80 (banks 6 and 7), and the
+link pins in column 126 from row 14 to row 71 (banks 2 and 3). The script
+stops the run when a region catches no cell or when any cell type would fill
+more than 70% of the region's sites.
+
+Synthesis merges flip-flops that compute the same value, also across engines.
+A variable marked local_copy keeps one flop per instance (flow/synth.tcl sets
+keep on its flops, and flow/check_copies.py fails the build when two instances
+still share a bit). The bin assemblers' frame markers carry it, because one
+shared marker in engine 1 drove the read-out control of engine 0 across the
+die (9.3 ns on the synthesis clock).
+
 Unit boundaries
 ---------------
 

@@ -16,11 +16,13 @@ module dac_scale (
   logic [23:0]        product_low;    // bits 7 to 0 never reach w
   /* verilator lint_on UNUSEDSIGNAL */
 
-  dsp_multiply high_multiplier (
+  // The block's pipeline register takes the place of a fabric register after
+  // it, so the word still leaves six clocks after the inputs.
+  dsp_multiply #(.LATENCY(3)) high_multiplier (
     .clk, .a($signed(sample[25:8])), .b($signed({2'b0, gain})), .product(product_high)
   );
 
-  // Low product in the block's two clocks
+  // Low product in the block's first two clocks
   logic [3:0][17:0] partial;
 
   always_ff @(posedge clk) begin
@@ -29,13 +31,10 @@ module dac_scale (
     product_low <= 24'(partial[0]) + 24'({partial[1], 2'b0}) + 24'({partial[2], 4'b0}) + {partial[3], 6'b0};
   end
 
-  logic signed [33:0] high;
-  logic [16:0]        low_rounded;
+  logic [16:0] low_rounded;
 
-  always_ff @(posedge clk) begin
-    high <= product_high[33:0];
+  always_ff @(posedge clk)
     low_rounded <= 17'(product_low[23:8]) + 17'd128;
-  end
 
   // w only needs its low 14 bits and whether it fits, so the sum is formed
   // in 22 bits and the bits above follow a clock later from the carry.
@@ -46,8 +45,8 @@ module dac_scale (
   logic [13:0]        low_word;
 
   always_ff @(posedge clk) begin
-    low_sum <= {1'b0, high[21:0]} + 23'(low_rounded);
-    high_top <= 13'($signed(high[33:22]));
+    low_sum <= {1'b0, product_high[21:0]} + 23'(low_rounded);
+    high_top <= 13'($signed(product_high[33:22]));
 
     top <= high_top + $signed({12'd0, low_sum[22]});
     low_word <= low_sum[21:8];
