@@ -14,28 +14,33 @@ module fft_butterfly #(
   logic [17:0] out_upper_re, out_upper_im, out_lower_re, out_lower_im;
   assign out_data = {out_upper_re, out_upper_im, out_lower_re, out_lower_im};
 
-  logic turn;
-
-  if (TURN_BIT >= 0) begin : phase_count
-    logic [6:0] phase;
-
-    fft_phase position (.clk, .rst, .in_valid, .in_first, .phase);
-    assign turn = phase[TURN_BIT];
-  end else begin : no_turn
-    assign turn = 1'b0;
-  end
-
   fft_markers #(.LATENCY(1)) markers (
     .clk, .rst, .in_valid, .in_first, .out_valid, .out_first);
 
-  always_ff @(posedge clk) begin
-    // j*(re, im) = (-im, re) folded into the adders
-    if (turn) begin
-      out_upper_re <= in_upper_re - in_lower_im;
-      out_upper_im <= in_upper_im + in_lower_re;
-      out_lower_re <= in_upper_re + in_lower_im;
-      out_lower_im <= in_upper_im - in_lower_re;
-    end else begin
+  // j*(re, im) = (-im, re) folded into the adders
+  // The turn picks the lower operands ahead of four adders, and the negated
+  // operand enters inverted with a carry in, so each output keeps one carry
+  // chain instead of a sum and a difference behind a multiplexer.
+  if (TURN_BIT >= 0) begin : turned
+    logic [6:0]  phase;
+    logic        turn;
+    logic [17:0] cross_re, cross_im;
+
+    fft_phase position (.clk, .rst, .in_valid, .in_first, .phase);
+    assign turn = phase[TURN_BIT];
+
+    assign cross_re = turn ? ~in_lower_im : in_lower_re;
+    assign cross_im = turn ? in_lower_re : in_lower_im;
+
+    always_ff @(posedge clk) begin
+      out_upper_re <= in_upper_re + cross_re + 18'(turn);
+      out_upper_im <= in_upper_im + cross_im;
+      out_lower_re <= in_upper_re + ~cross_re + 18'(!turn);
+      out_lower_im <= in_upper_im - cross_im;
+    end
+
+  end else begin : plain
+    always_ff @(posedge clk) begin
       out_upper_re <= in_upper_re + in_lower_re;
       out_upper_im <= in_upper_im + in_lower_im;
       out_lower_re <= in_upper_re - in_lower_re;

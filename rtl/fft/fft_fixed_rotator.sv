@@ -9,14 +9,10 @@ module fft_fixed_rotator (
   input  logic        clk,
   input  logic [17:0] in_re, in_im,
   input  logic [3:0]  index,              // twiddle m/16: 1, 2, 3, 6 or 9
-  output logic [17:0] out_re, out_im      // eight clocks after the inputs
+  output logic [17:0] out_re, out_im      // seven clocks after the inputs
 );
 
   typedef logic [33:0] word_t;
-
-  function automatic word_t shifted(logic [17:0] value, int shift);
-    shifted = word_t'($signed(value)) << shift;
-  endfunction
 
   // input register
   logic [17:0] re_1, im_1;
@@ -28,39 +24,44 @@ module fft_fixed_rotator (
     index_1 <= index;
   end
 
-  // Constant products in three adder levels. The digits are the canonical
-  // signed forms a = 2^16 - 2^12 - 2^10 + 2^7 + 2^2 - 1,
-  // b = 2^15 - 2^13 + 2^9 - 2^3 and c = 2^16 - 2^14 - 2^12 + 2^10 + 2^8 + 2^2 + 1.
+  // Constant products in three adder levels, built from small multiples of x
+  // that the levels share:
+  //   a = 60547 = 473 * 2^7 + 3, with 473 = 15 * 2^5 - 7
+  //   b = 25080 = 3135 * 2^3, with 3135 = 3 * 2^10 + 63
+  //   c = 46341 = 45 * 2^10 + 261, with 45 = 3 * 2^4 - 3 and 261 = 2^8 + 5
+  // Every multiple is held at the width of its range and sign-extended
+  // where it is used, so no adder or register carries copies of the sign.
   word_t product_a [2], product_b [2], product_c [2];
   logic [3:0] index_4;
 
   for (genvar lane = 0; lane < 2; lane++) begin : constant_product
-    logic [17:0] x;
-    word_t a_pair [3], b_pair [2], c_pair [4];
-    word_t a_level [2], b_level, c_level [2];
+    logic signed [17:0] x, x_2;
+    logic signed [19:0] times_3, times_3_2;
+    logic signed [20:0] times_5, times_7;
+    logic signed [21:0] times_15;
+    logic signed [23:0] times_63, times_45;
+    logic signed [26:0] times_473, times_261;
+    logic signed [29:0] times_3135;
 
-    assign x = lane == 0 ? re_1 : im_1;
+    assign x = $signed(lane == 0 ? re_1 : im_1);
 
     always_ff @(posedge clk) begin
-      a_pair[0] <= shifted(x, 16) - shifted(x, 12);
-      a_pair[1] <= shifted(x, 7) - shifted(x, 10);
-      a_pair[2] <= shifted(x, 2) - shifted(x, 0);
-      b_pair[0] <= shifted(x, 15) - shifted(x, 13);
-      b_pair[1] <= shifted(x, 9) - shifted(x, 3);
-      c_pair[0] <= shifted(x, 16) - shifted(x, 14);
-      c_pair[1] <= shifted(x, 10) - shifted(x, 12);
-      c_pair[2] <= shifted(x, 8) + shifted(x, 2);
-      c_pair[3] <= shifted(x, 0);
+      times_3 <= (20'(x) <<< 1) + 20'(x);
+      times_5 <= (21'(x) <<< 2) + 21'(x);
+      times_7 <= (21'(x) <<< 3) - 21'(x);
+      times_15 <= (22'(x) <<< 4) - 22'(x);
+      times_63 <= (24'(x) <<< 6) - 24'(x);
+      x_2 <= x;
 
-      a_level[0] <= a_pair[0] + a_pair[1];
-      a_level[1] <= a_pair[2];
-      b_level <= b_pair[0] + b_pair[1];
-      c_level[0] <= c_pair[0] + c_pair[1];
-      c_level[1] <= c_pair[2] + c_pair[3];
+      times_473 <= (27'(times_15) <<< 5) - 27'(times_7);
+      times_3135 <= (30'(times_3) <<< 10) + 30'(times_63);
+      times_45 <= (24'(times_3) <<< 4) - 24'(times_3);
+      times_261 <= (27'(x_2) <<< 8) + 27'(times_5);
+      times_3_2 <= times_3;
 
-      product_a[lane] <= a_level[0] + a_level[1];
-      product_b[lane] <= b_level;
-      product_c[lane] <= c_level[0] + c_level[1];
+      product_a[lane] <= word_t'((34'(times_473) <<< 7) + 34'(times_3_2));
+      product_b[lane] <= word_t'(34'(times_3135) <<< 3);
+      product_c[lane] <= word_t'((34'(times_45) <<< 10) + 34'(times_261));
     end
   end
 
@@ -116,13 +117,9 @@ module fft_fixed_rotator (
     im_carry_2 <= im_carry;
   end
 
-  logic [17:0] re_rounded, im_rounded;
-
   always_ff @(posedge clk) begin
-    re_rounded <= 18'((re_sum + word_t'({1'b1, 13'd0, re_carry_2})) >> 16);
-    im_rounded <= 18'((im_sum + word_t'({1'b1, 13'd0, im_carry_2})) >> 16);
-    out_re <= re_rounded;
-    out_im <= im_rounded;
+    out_re <= 18'((re_sum + word_t'({1'b1, 13'd0, re_carry_2})) >> 16);
+    out_im <= 18'((im_sum + word_t'({1'b1, 13'd0, im_carry_2})) >> 16);
   end
 
 endmodule

@@ -3,12 +3,15 @@
 // At this point the upper lane carries output digit k = hi and the lower lane
 // k = hi + 2, where hi is phase bit 8-2*STAGE and the low phase bits are n.
 // Both lanes go through a rotator by m = n*k*4^(STAGE-1) on every beat, and
-// m = 0 and m = 64 need no bypass because the rotator gives them exactly.
+// m = 0 and m = 64 need no bypass because the rotator gives them exactly. The
+// beat position is counted from markers three clocks ahead of the data, so the
+// twiddles leave the ROMs together with their data.
 module fft_rotation_stage #(
   parameter int STAGE = 1
 ) (
   input  logic        clk, rst,
   input  logic        in_valid, in_first,
+  input  logic        early_valid, early_first, // in_valid and in_first three clocks ahead
   input  logic [71:0] in_data,            // upper re, upper im, lower re, lower im
   output logic        out_valid, out_first,
   output logic [71:0] out_data
@@ -17,10 +20,10 @@ module fft_rotation_stage #(
   localparam int STRIDE = 4 ** (STAGE - 1);
   localparam int INDEX_WIDTH = 10 - 2 * STAGE;
   localparam int N_WIDTH = 8 - 2 * STAGE;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 5;
 
   logic [6:0] phase;
-  fft_phase position (.clk, .rst, .in_valid, .in_first, .phase);
+  fft_phase position (.clk, .rst, .in_valid(early_valid), .in_first(early_first), .phase);
 
   // twiddle indices in units of STRIDE
   logic                   hi;
@@ -39,16 +42,11 @@ module fft_rotation_stage #(
   fft_twiddle_rom #(.STRIDE(STRIDE)) lower_rom (
     .clk, .index(lower_index), .wr(lower_wr), .wi(lower_wi));
 
-  // data waits three clocks for the ROMs
-  logic [71:0] aligned;
-
-  fft_delay #(.WIDTH(72), .DEPTH(3)) align (.clk, .rst, .in_data, .out_data(aligned));
-
   fft_rotator upper_rotator (
-    .clk, .in_re(aligned[71:54]), .in_im(aligned[53:36]), .wr(upper_wr), .wi(upper_wi),
+    .clk, .in_re(in_data[71:54]), .in_im(in_data[53:36]), .wr(upper_wr), .wi(upper_wi),
     .out_re(out_data[71:54]), .out_im(out_data[53:36]));
   fft_rotator lower_rotator (
-    .clk, .in_re(aligned[35:18]), .in_im(aligned[17:0]), .wr(lower_wr), .wi(lower_wi),
+    .clk, .in_re(in_data[35:18]), .in_im(in_data[17:0]), .wr(lower_wr), .wi(lower_wi),
     .out_re(out_data[35:18]), .out_im(out_data[17:0]));
 
   fft_markers #(.LATENCY(LATENCY)) markers (

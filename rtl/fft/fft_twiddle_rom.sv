@@ -10,29 +10,35 @@ module fft_twiddle_rom #(
 );
 
   logic [INDEX_WIDTH-1:0] address;
-  logic [35:0] word, word_out;
+  logic [35:0] word_out;
 
-  always_ff @(posedge clk) begin
-    address <= index;
-    word_out <= word;
-  end
+  always_ff @(posedge clk) address <= index;
 
   assign {wr, wi} = word_out;
 
-  // The full table goes to block RAM. Subsampled tables shrink to a few
-  // hundred LUTs once the unused address bits are tied off, so they stay in
-  // logic and keep the block RAMs free.
+  // The full table goes to block RAM, which registers the read. Subsampled
+  // tables shrink to a few hundred LUTs once the unused address bits are
+  // tied off, so they stay in logic and keep the block RAMs free. Their
+  // middle register holds the narrow address rather than the word.
   if (STRIDE == 1) begin : block
     logic [35:0] table_words [256];
+    logic [35:0] word;
     initial $readmemh(TWIDDLE_FILE, table_words);
 
-    always_ff @(posedge clk) word <= table_words[address];
+    always_ff @(posedge clk) begin
+      word <= table_words[address];
+      word_out <= word;
+    end
 
   end else begin : logic_rom
     (* ram_style = "logic" *) logic [35:0] table_words [256];
+    logic [INDEX_WIDTH-1:0] address_2;
     initial $readmemh(TWIDDLE_FILE, table_words);
 
-    always_ff @(posedge clk) word <= table_words[{address, ($clog2(STRIDE))'(0)}];
+    always_ff @(posedge clk) begin
+      address_2 <= address;
+      word_out <= table_words[{address_2, ($clog2(STRIDE))'(0)}];
+    end
   end
 
 endmodule

@@ -30,16 +30,25 @@ module ifft256 (
   always_ff @(posedge clk) data[0] <= {in_a_re, in_a_im, in_b_re, in_b_im};
 
   // radix-4 stages: butterfly, commutator, butterfly with turn, rotation, commutator
+  // The rotations after stages 1 and 2 are three clocks shorter than the
+  // data would take waiting for their ROMs, and the quarter commutator of
+  // stage 2 spends the six clocks in LUT RAM, so the total stays 174.
   for (genvar stage = 1; stage <= 4; stage++) begin : radix4
     localparam int BASE = 5 * (stage - 1);
+
+    // Only the rotations after stages 1 and 2 use the early markers.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic half_early_valid, half_early_first, quarter_early_valid, quarter_early_first;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     fft_butterfly #(.TURN_BIT(-1)) first_butterfly (
       .clk, .rst, .in_valid(valid[BASE]), .in_first(first[BASE]), .in_data(data[BASE]),
       .out_valid(valid[BASE+1]), .out_first(first[BASE+1]), .out_data(data[BASE+1]));
 
-    fft_commutator #(.DELAY(128 >> (2 * stage - 1))) half_commutator (
+    fft_commutator #(.DELAY(128 >> (2 * stage - 1)), .BLOCK(stage == 1)) half_commutator (
       .clk, .rst, .in_valid(valid[BASE+1]), .in_first(first[BASE+1]), .in_data(data[BASE+1]),
-      .out_valid(valid[BASE+2]), .out_first(first[BASE+2]), .out_data(data[BASE+2]));
+      .out_valid(valid[BASE+2]), .out_first(first[BASE+2]),
+      .early_valid(half_early_valid), .early_first(half_early_first), .out_data(data[BASE+2]));
 
     fft_butterfly #(.TURN_BIT(8 - 2 * stage)) second_butterfly (
       .clk, .rst, .in_valid(valid[BASE+2]), .in_first(first[BASE+2]), .in_data(data[BASE+2]),
@@ -47,7 +56,8 @@ module ifft256 (
 
     if (stage < 3) begin : rotation
       fft_rotation_stage #(.STAGE(stage)) rotation (
-        .clk, .rst, .in_valid(valid[BASE+3]), .in_first(first[BASE+3]), .in_data(data[BASE+3]),
+        .clk, .rst, .in_valid(valid[BASE+3]), .in_first(first[BASE+3]),
+        .early_valid(half_early_valid), .early_first(half_early_first), .in_data(data[BASE+3]),
         .out_valid(valid[BASE+4]), .out_first(first[BASE+4]), .out_data(data[BASE+4]));
     end else if (stage == 3) begin : rotation
       fft_shared_rotation rotation (
@@ -56,9 +66,13 @@ module ifft256 (
     end
 
     if (stage < 4) begin : quarter
-      fft_commutator #(.DELAY(128 >> (2 * stage))) quarter_commutator (
+      fft_commutator #(.DELAY(128 >> (2 * stage)), .EXTRA(stage == 2 ? 6 : 0), .BLOCK(stage == 1))
+        quarter_commutator (
         .clk, .rst, .in_valid(valid[BASE+4]), .in_first(first[BASE+4]), .in_data(data[BASE+4]),
-        .out_valid(valid[BASE+5]), .out_first(first[BASE+5]), .out_data(data[BASE+5]));
+        .out_valid(valid[BASE+5]), .out_first(first[BASE+5]),
+        .early_valid(quarter_early_valid), .early_first(quarter_early_first), .out_data(data[BASE+5]));
+    end else begin : no_quarter
+      assign {quarter_early_valid, quarter_early_first} = '0;
     end
   end
 
