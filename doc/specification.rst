@@ -685,10 +685,17 @@ Unit boundaries
 Units pass frames as streams of beats on the synthesis clock. Each stream
 below exists once per engine e (0 to P-1), and engine e always carries frame
 S+e of superframe S. A unit must accept a new frame every 128 clocks without
-gaps. The tone path reads tone t's state and host-table entries on clock t of its
-superframe (clock 0 is the first after syn_rst falls), writes the state back
-at clock 5 + 4P and registers u, v and tone_first at clock 23 + 4P (31 at
-P = 2, 35 at P = 3). The status of tone t leaves at clock t + 5 + 4P. The top level counts superframes from the first
+gaps. The tone path reads tone t's offset and frame 0's host-table entry on clock t
+of its superframe (clock 0 is the first after syn_rst falls), the rest of its
+state on clock t + 1, writes the state back at clock 4 + 4P and registers u,
+v and tone_first at clock 23 + 4P (31 at P = 2, 35 at P = 3). The host table
+is kept in P copies, one per engine, and every host write goes to all of
+them. Copy e (e >= 1) is read on clock t + 2 + 4e, when its engine needs the
+entry, and always in the bank of the superframe's last frame. A frame that
+still takes the bank a landing leaves (frame 1 of a superframe whose commit
+lands at frame 2, at P = 3) takes frame 0's entry delayed instead, so the
+bank that a landing leaves is read on clock t only and the copier may
+rewrite it from the next superframe on, as before. The status of tone t leaves at clock t + 5 + 4P. The top level counts superframes from the first
 tone_first after the reset and gives each bin assembler its frame number.
 The tone stage always sends its frames back to back after the first,
 and every unit keeps that spacing with a fixed latency, so the gaps of 1 to 4

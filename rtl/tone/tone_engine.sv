@@ -1,27 +1,36 @@
 // Output arithmetic of one engine: two interpolated sine lookups, the amplitude
 // products that give u = p + q and v = p - q, and the crossfade or fade weight.
 // It takes one tone per clock and has no state of its own, so the result for a
-// tone leaves ENGINE_LATENCY clocks after its frame enters.
+// tone leaves ENGINE_LATENCY clocks after its frame enters. The amplitudes and
+// the weight index arrive SIDE_LEAD clocks ahead of the rest of the frame and
+// wait in block RAM until the products need them.
 module tone_engine
   import tone_pkg::*;
 #(
   parameter SINE_FILE = "rtl/tone/quarter_sine.hex",
-  parameter WEIGHT_FILE = "rtl/tone/crossfade_weight.hex"
+  parameter WEIGHT_FILE = "rtl/tone/crossfade_weight.hex",
+  parameter int SIDE_LEAD = 0,
+  // 3 holds the sine data a clock longer next to the block RAM for the fast
+  // clock. 2 registers the narrower index once more instead.
+  parameter int ROM_LATENCY = 3
 ) (
-  input  logic        clk, rst,
-  input  tone_frame_t frame_in,
-  output logic [7:0]  bin_home, bin_other,
-  output logic        other_valid,
-  output logic [17:0] u_home_re, u_home_im, v_home_re, v_home_im,
-  output logic [17:0] u_other_re, u_other_im, v_other_re, v_other_im
+  input  logic         clk, rst,
+  input  tone_lookup_t frame_in,
+  input  tone_side_t   side_in,
+  output logic [7:0]   bin_home, bin_other,
+  output logic         other_valid,
+  output logic [17:0]  u_home_re, u_home_im, v_home_re, v_home_im,
+  output logic [17:0]  u_other_re, u_other_im, v_other_re, v_other_im
 );
 
   // Signal names end in the clock at which they are registered, counted from
   // frame_in. Every product takes three clocks. The interpolation products
   // are built in LUTs, which keeps the engine at eight MULT18X18D.
 
+  // (value + 2^(shift-1)) >>> shift, written as an increment by the bit
+  // below the cut so that the adder covers only the bits kept
   function automatic logic signed [35:0] rounded(input logic signed [35:0] value, input int shift);
-    return (value + (36'sd1 <<< (shift - 1))) >>> shift;
+    return (value >>> shift) + 36'(value[shift - 1]);
   endfunction
 
   // Side data carried along the arithmetic
@@ -40,23 +49,25 @@ module tone_engine
   initial $readmemh(WEIGHT_FILE, weight_table);
 
   placement_t  placement [1:LAST];
-  logic [15:0] weight_at [1:14];
-  logic [15:0] amp_i_at [1:8];
-  logic [15:0] amp_q_at [1:8];
+  tone_side_t  side_8;
+  logic [3:0]  weight_index_at [9:13];
+  logic [15:0] weight_at_14;
 
   always_ff @(posedge clk) begin
     placement[1] <= '{frame_in.en, frame_in.home, frame_in.weighted, frame_in.crossing, frame_in.dir};
-    weight_at[1] <= weight_table[frame_in.weight_index];
-    amp_i_at[1] <= frame_in.amp_i;
-    amp_q_at[1] <= frame_in.amp_q;
     for (int stage = 2; stage <= LAST; stage++)
       placement[stage] <= placement[stage-1];
-    for (int stage = 2; stage <= 14; stage++)
-      weight_at[stage] <= weight_at[stage-1];
-    for (int stage = 2; stage <= 8; stage++) begin
-      amp_i_at[stage] <= amp_i_at[stage-1];
-      amp_q_at[stage] <= amp_q_at[stage-1];
-    end
+  end
+
+  tone_delay #(.WIDTH($bits(tone_side_t)), .DEPTH(SIDE_LEAD + 8), .BLOCK_RAM(1'b1)) side_delay (
+    .clk, .in(side_in), .out(side_8)
+  );
+
+  always_ff @(posedge clk) begin
+    weight_index_at[9] <= side_8.weight_index;
+    for (int stage = 10; stage <= 13; stage++)
+      weight_index_at[stage] <= weight_index_at[stage-1];
+    weight_at_14 <= weight_table[weight_index_at[13]];
   end
 
   // Lookup 0 at phi gives p with a, lookup 1 at phi + delta gives q with b
@@ -82,10 +93,18 @@ module tone_engine
 
     // Table read and the angle t = (d*51472 + 2^17) >> 18
 
+    logic [10:0] index_read;
     logic [16:0] sine_4, cosine_4;
 
-    tone_sine_rom #(.TABLE_FILE(SINE_FILE), .LATENCY(3)) rom (
-      .clk, .index(index_1), .sine(sine_4), .cosine(cosine_4)
+    if (ROM_LATENCY == 3) begin : index_now
+      assign index_read = index_1;
+    end else begin : index_later
+      always_ff @(posedge clk)
+        index_read <= index_1;
+    end
+
+    tone_sine_rom #(.TABLE_FILE(SINE_FILE), .LATENCY(ROM_LATENCY)) rom (
+      .clk, .index(index_read), .sine(sine_4), .cosine(cosine_4)
     );
 
     // The constant product is built from shifts to save a multiplier
@@ -161,7 +180,7 @@ module tone_engine
         2'd2: begin real_9 <= -cosine_8; imag_9 <= -sine_8;   end
         2'd3: begin real_9 <= sine_8;    imag_9 <= -cosine_8; end
       endcase
-      amp_9 <= $signed({2'b0, k == 0 ? amp_i_at[8] : amp_q_at[8]});
+      amp_9 <= $signed({2'b0, k == 0 ? side_8.amp_i : side_8.amp_q});
     end
 
     // Amplitude
@@ -184,7 +203,7 @@ module tone_engine
   logic signed [17:0] part_18 [4];
   logic signed [17:0] sum_18 [4];
 
-  assign weight_14 = $signed({2'b0, weight_at[14]});
+  assign weight_14 = $signed({2'b0, weight_at_14});
 
   for (genvar n = 0; n < 4; n++) begin : component
     logic signed [17:0] p_13, q_13;

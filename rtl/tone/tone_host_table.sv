@@ -1,41 +1,37 @@
-// Both host-table banks, written from ctrl and read from syn
-module tone_host_table (
+// Host table, both banks, written from ctrl and read from syn. Every copy
+// holds both banks and has its own read port, so that each frame of a
+// superframe reads its entry on the clock it needs it.
+module tone_host_table #(
+  parameter int COPIES = 1
+) (
   input  logic                  ctrl_clk,
   input  logic                  write,
   input  logic                  write_bank,
   input  logic [6:0]            write_tone,
   input  comb_pkg::tone_entry_t write_entry,
   input  logic                  syn_clk,
-  input  logic [6:0]            read_tone,
-  output comb_pkg::tone_entry_t bank0_entry,
-  output comb_pkg::tone_entry_t bank1_entry
+  input  logic [COPIES-1:0]     read_bank,
+  input  logic [COPIES-1:0][6:0] read_tone,
+  output comb_pkg::tone_entry_t [COPIES-1:0] read_entry
 );
 
-  comb_pkg::tone_entry_t bank0 [0:127];
-  comb_pkg::tone_entry_t bank1 [0:127];
-  comb_pkg::tone_entry_t bank0_read, bank1_read;
+  for (genvar copy = 0; copy < COPIES; copy++) begin : copies
+    comb_pkg::tone_entry_t words [0:255];
+    comb_pkg::tone_entry_t word_read;
 
-  // Every tone is disabled in both banks until the first commit.
-  initial
-    for (int tone = 0; tone < 128; tone++) begin
-      bank0[tone] = '0;
-      bank1[tone] = '0;
+    // Every tone is disabled in both banks until the first commit.
+    initial
+      for (int word = 0; word < 256; word++)
+        words[word] = '0;
+
+    always_ff @(posedge ctrl_clk)
+      if (write)
+        words[{write_bank, write_tone}] <= write_entry;
+
+    always_ff @(posedge syn_clk) begin
+      word_read <= words[{read_bank[copy], read_tone[copy]}];
+      read_entry[copy] <= word_read;
     end
-
-  always_ff @(posedge ctrl_clk) begin
-    if (write && !write_bank)
-      bank0[write_tone] <= write_entry;
-    if (write && write_bank)
-      bank1[write_tone] <= write_entry;
-  end
-
-  // The two banks are separate RAMs so that a superframe with a switch can read
-  // the old and the new entry of a tone on the same clock.
-  always_ff @(posedge syn_clk) begin
-    bank0_read <= bank0[read_tone];
-    bank1_read <= bank1[read_tone];
-    bank0_entry <= bank0_read;
-    bank1_entry <= bank1_read;
   end
 
 endmodule

@@ -1,16 +1,19 @@
 // Tone stage: host-table banks, the offset-target table, commit scheduling,
 // the state RAM and P engines. Tone t is read on clock t of every superframe,
-// together with its entries in both host-table banks and, in a superframe that
-// applies offsets, its target. A chain of P frame rules takes it through the
-// frames S to S+P-1, engine e computes frame S+e, and the state after frame
-// S+P-1 is written back long before the next superframe reads it.
+// together with its frame-0 host entry and, in a superframe that applies
+// offsets, its target. A chain of P frame rules takes it through the frames S
+// to S+P-1, each rule reading its own host entry when it starts. Engine e
+// computes frame S+e, and the state after frame S+P-1 is written back long
+// before the next superframe reads it.
 //
 // Pipeline, counted in syn clocks from the clock that presents tone t to the
 // RAMs:
 //   3            offset update against the target started
-//   4            state, entries, update and the bank of each frame selected
-//   4 + 4*(e+1)  frame rule e done, so the state is written back at 5 + 4*P
-//   4 + 4*P      every engine starts, engine e's frame having waited 4*(P-1-e)
+//   4            state, update and frame 0's host entry selected
+//   2 + 4*e      host entry of a later frame e read, ready at 4 + 4*e
+//   4 + 4*(e+1)  frame rule e done, and the last rule's state written back
+//   4 + 4*P      every engine starts, engine e's lookups having waited
+//                4*(P-1-e) and its amplitudes waiting in the engine
 //   5 + 4*P      status of the tone's P frames on the outputs
 //   23 + 4*P     u and v on the outputs (31 at P=2, 35 at P=3)
 module tone_path
@@ -66,6 +69,9 @@ module tone_path
 
   // Commits and superframes
 
+  logic [OUTPUT_AT:1] running;
+  logic [6:0]         tone_at [1:SELECT_AT];
+
   logic [6:0]        tone_index;
   logic [P-1:0]      frame_bank;
   logic [P-1:0][7:0] frame_generation;
@@ -87,18 +93,29 @@ module tone_path
 
   // Host table and target table
 
-  comb_pkg::tone_entry_t bank0_entry, bank1_entry;
+  // Frame 0's copy is read with the tone's other RAM reads, and the copy of a
+  // later frame e 2 + 4e clocks after them, from the bank of the last frame.
+  // A frame before the landing takes frame 0's entry, delayed, instead,
+  // because ctrl may rewrite the bank it leaves as soon as the landing
+  // superframe has been read.
+  logic [P-1:0]                     entry_bank;
+  logic [P-1:0][6:0]                entry_tone;
+  comb_pkg::tone_entry_t [P-1:0]    entry_read;
 
-  tone_host_table host_table (
+  tone_host_table #(.COPIES(P)) host_table (
     .ctrl_clk,
     .write(table_write && !ctrl_rst),
     .write_bank(table_bank),
     .write_tone(table_tone),
     .write_entry(table_entry),
     .syn_clk,
-    .read_tone(tone_index),
-    .bank0_entry, .bank1_entry
+    .read_bank(entry_bank),
+    .read_tone(entry_tone),
+    .read_entry(entry_read)
   );
+
+  assign entry_bank[0] = frame_bank[0];
+  assign entry_tone[0] = tone_index;
 
   tone_target_t target;
 
@@ -120,18 +137,31 @@ module tone_path
   // while it is set the stored state reads as a stopped tone with an invalid
   // generation, and the RAM needs no clearing sweep.
 
-  tone_state_t state_ram [0:127];
-  tone_state_t state_read, state_stored;
-  tone_state_t write_state;
-  logic [6:0]  write_tone;
-  logic        write_enable;
-  logic        first_superframe;
+  // The offset is kept apart and read first, because the offset update needs
+  // it a clock before the rest of the state. A tone is written back WRITE_AT
+  // clocks after it is read, so the ports never meet and neither RAM needs
+  // read-during-write logic.
+  localparam int REST_WIDTH = $bits(tone_state_t) - OFFSET_WIDTH;
+
+  (* no_rw_check *)
+  logic [OFFSET_WIDTH-1:0] offset_ram [0:127];
+  (* no_rw_check *)
+  logic [REST_WIDTH-1:0]   rest_ram [0:127];
+  logic [OFFSET_WIDTH-1:0] offset_read, offset_stored;
+  logic [REST_WIDTH-1:0]   rest_read, rest_stored;
+  logic [6:0]              chain_tone;
+  logic [6:0]              write_tone;
+  logic                    first_superframe;
 
   always_ff @(posedge syn_clk) begin
-    if (write_enable)
-      state_ram[write_tone] <= write_state;
-    state_read <= state_ram[tone_index];
-    state_stored <= state_read;
+    if (running[WRITE_AT] && !syn_rst) begin
+      offset_ram[chain_tone] <= rule[P-1].state_after.offset;
+      rest_ram[chain_tone] <= rule[P-1].state_after[$bits(tone_state_t)-1:OFFSET_WIDTH];
+    end
+    offset_read <= offset_ram[tone_index];
+    offset_stored <= offset_read;
+    rest_read <= rest_ram[tone_at[1]];
+    rest_stored <= rest_read;
   end
 
   always_ff @(posedge syn_clk)
@@ -142,8 +172,6 @@ module tone_path
 
   // Tone number and frame parameters alongside the RAM reads
 
-  logic [OUTPUT_AT:1] running;
-  logic [6:0]         tone_at [1:SELECT_AT];
   logic [P-1:0]       bank_at [1:SELECT_AT-1];
   logic [P-1:0][7:0]  generation_at [1:SELECT_AT-1];
   logic [P-1:0]       offsets_at [1:SELECT_AT-1];
@@ -179,25 +207,24 @@ module tone_path
 
   localparam logic [OFFSET_WIDTH-1:0] SLEW = OFFSET_WIDTH'(1 << 19);
 
-  tone_state_t               state_early;
-  comb_pkg::tone_entry_t     bank0_early, bank1_early;
+  logic [OFFSET_WIDTH-1:0]   offset_early;
+  comb_pkg::tone_entry_t     entry_early;
   logic [OFFSET_WIDTH:0]     difference_early;
   logic [OFFSET_WIDTH-1:0]   target_early, above_early, below_early, restarted_early;
   logic                      updated_early;
-  logic [OFFSET_WIDTH-1:0]   offset_stored;
+  logic [OFFSET_WIDTH-1:0]   offset_valid;
   logic [OFFSET_WIDTH-20:0]  target_high;
 
-  assign offset_stored = stored_valid_at[UPDATE_AT-1] ? state_stored.offset : '0;
+  assign offset_valid = stored_valid_at[UPDATE_AT-1] ? offset_stored : '0;
   assign target_high = target.value[OFFSET_WIDTH-1:19];
 
   always_ff @(posedge syn_clk) begin
-    state_early <= stored_valid_at[UPDATE_AT-1] ? state_stored : '0;
-    bank0_early <= bank0_entry;
-    bank1_early <= bank1_entry;
-    difference_early <= {target.value[OFFSET_WIDTH-1], target.value} - {offset_stored[OFFSET_WIDTH-1], offset_stored};
+    offset_early <= offset_valid;
+    entry_early <= entry_read[0];
+    difference_early <= {target.value[OFFSET_WIDTH-1], target.value} - {offset_valid[OFFSET_WIDTH-1], offset_valid};
     target_early <= target.value;
-    above_early <= offset_stored + SLEW;
-    below_early <= offset_stored - SLEW;
+    above_early <= offset_valid + SLEW;
+    below_early <= offset_valid - SLEW;
     if (target_high == '0 || target_high == '1)
       restarted_early <= target.value;
     else
@@ -209,7 +236,7 @@ module tone_path
 
   tone_state_t                       state_selected;
   logic                              gen_valid_selected;
-  comb_pkg::tone_entry_t [P-1:0]     entry_selected;
+  comb_pkg::tone_entry_t             entry_selected;
   logic [P-1:0][7:0]                 generation_selected;
   logic [P-1:0]                      offsets_selected;
   tone_update_t                      update_selected;
@@ -220,10 +247,10 @@ module tone_path
   assign in_reach = difference_high == '0 || difference_high == '1;
 
   always_ff @(posedge syn_clk) begin
-    state_selected <= state_early;
+    state_selected <= stored_valid_at[SELECT_AT-1] ? {rest_stored, offset_early} : '0;
     gen_valid_selected <= stored_valid_at[SELECT_AT-1];
+    entry_selected <= entry_early;
     for (int e = 0; e < P; e++) begin
-      entry_selected[e] <= bank_at[SELECT_AT-1][e] ? bank1_early : bank0_early;
       generation_selected[e] <= generation_at[SELECT_AT-1][e];
       offsets_selected[e] <= offsets_at[SELECT_AT-1][e];
     end
@@ -251,16 +278,33 @@ module tone_path
 
   // Frame rules and engines, one of each per frame of the superframe
 
-  logic [6:0] chain_tone;
+  // Tone numbers at the write-back and at the outputs. Each counts from 0
+  // once the pipeline has filled to its point and holds 0 before, as a
+  // delayed tone_index would.
   logic [6:0] output_tone;
 
-  tone_delay #(.WIDTH(7), .DEPTH(WRITE_AT - SELECT_AT)) chain_tone_delay (
-    .clk(syn_clk), .in(tone_at[SELECT_AT]), .out(chain_tone)
-  );
+  always_ff @(posedge syn_clk)
+    if (syn_rst) begin
+      chain_tone <= '0;
+      output_tone <= '0;
+    end else begin
+      if (running[WRITE_AT])
+        chain_tone <= chain_tone + 7'd1;
+      if (running[OUTPUT_AT])
+        output_tone <= output_tone + 7'd1;
+    end
 
-  tone_delay #(.WIDTH(7), .DEPTH(ENGINE_LATENCY)) output_tone_delay (
-    .clk(syn_clk), .in(chain_tone), .out(output_tone)
-  );
+  // Tone number and bank of the later frames' host-table reads
+  logic [7:0] read_at [1:P];
+
+  assign read_at[1] = {tone_at[2], bank_at[2][P-1]};
+
+  for (genvar frame = 1; frame < P; frame++) begin : reads
+    tone_delay #(.WIDTH(8), .DEPTH(RULE_LATENCY)) read_delay (
+      .clk(syn_clk), .in(read_at[frame]), .out(read_at[frame+1])
+    );
+    assign {entry_tone[frame], entry_bank[frame]} = read_at[frame+1];
+  end
 
   tone_status_t [P-1:0] status_aligned;
 
@@ -276,7 +320,9 @@ module tone_path
     logic [7:0]            generation_delayed;
     logic                  offsets_delayed;
     tone_update_t          update;
-    tone_frame_t           frame_result, engine_input;
+    tone_frame_t           frame_result;
+    tone_lookup_t          lookup_result, engine_input;
+    tone_side_t            side_result;
     tone_status_t          status_result;
 
     tone_update_t update_tap;
@@ -293,11 +339,32 @@ module tone_path
       assign update_tap = update_line[RULE_LATENCY * frame];
     end
 
-    tone_delay #(.WIDTH(comb_pkg::TONE_ENTRY_WIDTH + 9), .DEPTH(RULE_LATENCY * frame)) entry_delay (
+    tone_delay #(.WIDTH(9), .DEPTH(RULE_LATENCY * frame)) frame_delay (
       .clk(syn_clk),
-      .in({entry_selected[frame], generation_selected[frame], offsets_selected[frame]}),
-      .out({entry_delayed, generation_delayed, offsets_delayed})
+      .in({generation_selected[frame], offsets_selected[frame]}),
+      .out({generation_delayed, offsets_delayed})
     );
+
+    // Only a frame between the first and the last can come before the landing.
+    if (frame == 0) begin : own_entry
+      assign entry_delayed = entry_selected;
+    end else if (frame == P - 1) begin : new_entry
+      assign entry_delayed = entry_read[frame];
+    end else begin : old_or_new_entry
+      comb_pkg::tone_entry_t entry_old;
+      logic                  old_bank_selected, old_bank_delayed;
+
+      always_ff @(posedge syn_clk)
+        old_bank_selected <= bank_at[SELECT_AT-1][frame] != bank_at[SELECT_AT-1][P-1];
+
+      tone_delay #(.WIDTH(comb_pkg::TONE_ENTRY_WIDTH + 1), .DEPTH(RULE_LATENCY * frame)) old_entry_delay (
+        .clk(syn_clk),
+        .in({entry_selected, old_bank_selected}),
+        .out({entry_old, old_bank_delayed})
+      );
+
+      assign entry_delayed = old_bank_delayed ? entry_old : entry_read[frame];
+    end
 
     assign update = {offsets_delayed && update_tap.apply, update_tap.step, update_tap.moved, update_tap.restarted};
 
@@ -315,16 +382,29 @@ module tone_path
       .cleared_out(cleared_after)
     );
 
-    tone_delay #(.WIDTH($bits(tone_frame_t) + $bits(tone_status_t)), .DEPTH(RULE_LATENCY * (P - 1 - frame))) align (
+    // The amplitudes and weight index skip the alignment and wait in the
+    // engine instead.
+    assign lookup_result = '{frame_result.en, frame_result.phi, frame_result.home, frame_result.delta,
+                             frame_result.weighted, frame_result.crossing, frame_result.dir};
+    assign side_result = '{frame_result.amp_i, frame_result.amp_q, frame_result.weight_index};
+
+    localparam int ALIGN_DEPTH = RULE_LATENCY * (P - 1 - frame);
+
+    tone_delay #(
+      .WIDTH($bits(tone_lookup_t) + $bits(tone_status_t)),
+      .DEPTH(ALIGN_DEPTH),
+      .BLOCK_RAM(ALIGN_DEPTH >= 8)
+    ) align (
       .clk(syn_clk),
-      .in({frame_result, status_result}),
+      .in({lookup_result, status_result}),
       .out({engine_input, status_aligned[frame]})
     );
 
-    tone_engine arithmetic (
+    tone_engine #(.SIDE_LEAD(ALIGN_DEPTH), .ROM_LATENCY(P == 2 ? 3 : 2)) arithmetic (
       .clk(syn_clk),
       .rst(syn_rst),
       .frame_in(engine_input),
+      .side_in(side_result),
       .bin_home(bin_home[frame]),
       .bin_other(bin_other[frame]),
       .other_valid(other_valid[frame]),
@@ -342,15 +422,10 @@ module tone_path
     assign tone_first[frame] = running[OUTPUT_AT] && output_tone == 7'd0;
   end
 
-  // Write back
-
-  always_ff @(posedge syn_clk) begin
-    write_enable <= running[WRITE_AT] && !syn_rst;
-    write_tone <= chain_tone;
-    write_state <= rule[P-1].state_after;
-  end
-
   // Status stream
+
+  always_ff @(posedge syn_clk)
+    write_tone <= chain_tone;
 
   logic [P-1:0] landed_aligned;
   logic [31:0]  status_base;

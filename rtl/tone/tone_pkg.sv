@@ -43,6 +43,24 @@ package tone_pkg;
     logic [3:0]  weight_index;
   } tone_frame_t;
 
+  // the part of a frame that the engine takes at its input
+  typedef struct packed {
+    logic        en;
+    logic [31:0] phi;
+    logic [7:0]  home;
+    logic [15:0] delta;
+    logic        weighted;
+    logic        crossing;
+    logic        dir;
+  } tone_lookup_t;
+
+  // the part it takes eight clocks later, for the amplitude and weight products
+  typedef struct packed {
+    logic [15:0] amp_i;
+    logic [15:0] amp_q;
+    logic [3:0]  weight_index;
+  } tone_side_t;
+
   // what control learns about one tone in one frame
   typedef struct packed {
     logic [1:0]  fade;
