@@ -1,40 +1,79 @@
 // Prototype coefficients h[i*128 + r] of all twelve taps for one phase r
 module pfb_coefficient_rom #(
-  parameter PROTOTYPE_FILE = "rtl/pfb/prototype.hex"
+  parameter PROTOTYPE_FILE = "rtl/pfb/prototype.hex",
+  parameter logic [59:0] COEFFICIENT_BITS = {12{5'd17}}  // |h| < 2^bits, five bits a tap
 ) (
   input  logic              clk,
   input  logic [6:0]        phase,
-  output logic [11:0][17:0] coefficient     // four clocks after phase
+  output logic [11:0][17:0] coefficient     // two clocks after phase
 );
 
-  // Twelve reads per clock would take six block RAMs, so the table is kept
-  // in LUTs. Each tap's 128 words are looked up as eight tables of 16, one
-  // LUT deep, and the top three phase bits then pick one of them over two
-  // clocks, because a deeper lookup with its wide fanout misses 166 MHz.
-  (* rom_style = "logic" *) logic [17:0] prototype [1536];
-  initial $readmemh(PROTOTYPE_FILE, prototype);
+  // The prototype is symmetric, h[n] = h[1536 - n], so taps 6 to 11 read
+  // their mirror word (12 - i)*128 - r and every read falls in h[0] to
+  // h[768]. Taps i and 11 - i share one block RAM, one on each port.
+  localparam int TAPS = 12;
+  localparam int WORDS = 1536;
 
-  logic [6:0]  address;
-  logic [2:0]  section;
-  logic        upper_half;
-  logic [17:0] section_word [12][8];
-  logic [17:0] half_word [12][2];
+  // Synthesis loads only the first 1,024 words, so that each table maps to
+  // one DP16KD. Verilator stops on a file longer than the array, so the
+  // simulators load all 1,536.
+`ifdef SYNTHESIS
+  localparam int TABLE_WORDS = 1024;
+`else
+  localparam int TABLE_WORDS = WORDS;
+`endif
 
-  always_ff @(posedge clk) begin
-    address <= phase;
+  localparam int TABLE_BITS = $clog2(TABLE_WORDS);
 
-    for (int i = 0; i < 12; i++)
-      for (int s = 0; s < 8; s++)
-        section_word[i][s] <= prototype[i * 128 + s * 16 + int'(address[3:0])];
-    section <= address[6:4];
+  logic [9:0] address [TAPS];
 
-    for (int i = 0; i < 12; i++)
-      for (int h = 0; h < 2; h++)
-        half_word[i][h] <= section_word[i][h * 4 + int'(section[1:0])];
-    upper_half <= section[2];
-
-    for (int i = 0; i < 12; i++)
-      coefficient[i] <= half_word[i][upper_half];
+  for (genvar i = 0; i < TAPS; i++) begin : tap_address
+    if (i < TAPS / 2) begin : direct
+      assign address[i] = 10'(i * 128) + 10'(phase);
+    end else begin : mirror
+      assign address[i] = 10'((TAPS - i) * 128) - 10'(phase);
+    end
   end
+
+  for (genvar i = 0; i < TAPS / 2; i++) begin : table_pair
+    logic [17:0] prototype [TABLE_WORDS];
+    logic [17:0] word_direct, word_mirror;
+
+    initial $readmemh(PROTOTYPE_FILE, prototype, 0, TABLE_WORDS - 1);
+
+    always_ff @(posedge clk) begin
+      word_direct <= prototype[TABLE_BITS'(address[i])];
+      word_mirror <= prototype[TABLE_BITS'(address[TAPS-1-i])];
+      coefficient[i] <= word_direct;
+      coefficient[TAPS-1-i] <= word_mirror;
+    end
+  end
+
+  // Prototype checks, simulation only. The adder widths of the lane sums
+  // rest on the tap bounds and on the sum of magnitudes of each phase.
+`ifndef SYNTHESIS
+  initial begin : check
+    logic [17:0] word [WORDS];
+    int          magnitude, phase_sum;
+
+    $readmemh(PROTOTYPE_FILE, word);
+    for (int n = 1; n < WORDS; n++)
+      if (word[n] !== word[WORDS-n]) $fatal(1, "prototype: h[%0d] differs from h[%0d]", n, WORDS - n);
+
+    for (int r = 0; r < 128; r++) begin
+      phase_sum = 0;
+      for (int i = 0; i < TAPS; i++) begin
+        magnitude = $signed(word[i*128 + r]) < 0 ? -int'($signed(word[i*128 + r]))
+                                                 : int'($signed(word[i*128 + r]));
+        if (magnitude >= 1 << COEFFICIENT_BITS[5*i +: 5])
+          $fatal(1, "prototype: |h[%0d]| = %0d needs more than %0d bits", i*128 + r, magnitude,
+                 COEFFICIENT_BITS[5*i +: 5]);
+        phase_sum += magnitude;
+      end
+      if (phase_sum >= 1 << 17)
+        $fatal(1, "prototype: magnitudes of phase %0d add up to %0d", r, phase_sum);
+    end
+  end
+`endif
 
 endmodule

@@ -1,11 +1,37 @@
 // Twelve-tap product sum of one lane component, y = rs(acc, 17 - E)
-module pfb_tap_sum (
+module pfb_tap_sum #(
+  parameter logic [59:0] COEFFICIENT_BITS = {12{5'd17}}  // |h| < 2^bits, five bits a tap
+) (
   input  logic               clk,
-  input  logic [11:0][17:0]  sample, coefficient,
+  input  logic [11:0][17:0]  sample, coefficient,   // into the multiplier registers
   input  logic signed [4:0]  exponent,      // lane exponent E, -8 to 8
   input  logic               live,          // low gives a zero sum
-  output logic signed [25:0] sum            // ten clocks after the inputs
+  output logic signed [25:0] sum            // nine clocks after the inputs
 );
+
+  // The products are bounded by the coefficients, |x' h| < 2^(17 + bits),
+  // and the whole sum by 2^34 because the ROM checks that the twelve
+  // magnitudes of every phase add up to less than 2^17. Each adder is
+  // therefore only as wide as its operands need, and wrapping at SUM_WIDTH
+  // never happens.
+  localparam int SUM_WIDTH = 35;
+
+  function automatic int term_width(int i);
+    return 18 + int'(COEFFICIENT_BITS[5*i +: 5]);
+  endfunction
+
+  function automatic int grown(int a, int b);
+    grown = (a > b ? a : b) + 1;
+    if (grown > SUM_WIDTH) grown = SUM_WIDTH;
+  endfunction
+
+  function automatic int pair_width(int k);
+    return grown(term_width(k), term_width(11 - k));
+  endfunction
+
+  function automatic int quad_width(int k);
+    return grown(pair_width(2*k), pair_width(2*k+1));
+  endfunction
 
   // Multipliers
   logic signed [35:0] term [12];
@@ -17,86 +43,68 @@ module pfb_tap_sum (
   end
 
   // Exponent and live flag along the pipeline
-  logic signed [4:0] exponent_delay [1:7];
-  logic [9:1]        live_delay;
+  logic signed [4:0] exponent_delay [1:6];
+  logic [8:1]        live_delay;
 
   always_ff @(posedge clk) begin
     exponent_delay[1] <= exponent;
     live_delay[1] <= live;
-    for (int k = 2; k <= 7; k++) exponent_delay[k] <= exponent_delay[k-1];
-    live_delay[9:2] <= live_delay[8:1];
+    for (int k = 2; k <= 6; k++) exponent_delay[k] <= exponent_delay[k-1];
+    live_delay[8:2] <= live_delay[7:1];
   end
 
-  // Rounding constant 2^(16-E), in the low part for E >= 0 and in the high
-  // part otherwise
-  logic [16:0] round_low;
-  logic [7:0]  round_high;
+  // Adder tree. Taps k and 11 - k are paired, since their coefficients are
+  // alike in size.
+  for (genvar k = 0; k < 6; k++) begin : level_1
+    localparam int WIDTH = pair_width(k);
+    logic signed [WIDTH-1:0] total;
+
+    always_ff @(posedge clk)
+      total <= WIDTH'($signed(term[k][term_width(k)-1:0]))
+             + WIDTH'($signed(term[11-k][term_width(11-k)-1:0]));
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : level_2
+    localparam int WIDTH = quad_width(k);
+    logic signed [WIDTH-1:0] total;
+
+    always_ff @(posedge clk)
+      total <= WIDTH'(level_1[2*k].total) + WIDTH'(level_1[2*k+1].total);
+  end
+
+  localparam int OUTER_WIDTH = grown(quad_width(0), quad_width(1));
+  localparam int INNER_WIDTH = quad_width(2);
+
+  logic signed [OUTER_WIDTH-1:0] outer_taps;
+  logic signed [INNER_WIDTH-1:0] inner_taps;
+  logic signed [SUM_WIDTH-1:0]   acc;
 
   always_ff @(posedge clk) begin
-    round_low <= exponent_delay[4] >= 0 ? 17'd1 << (5'd16 - exponent_delay[4]) : '0;
-    round_high <= exponent_delay[4] < 0 ? 8'd1 << (5'd31 - exponent_delay[4]) : '0;
+    outer_taps <= OUTER_WIDTH'(level_2[0].total) + OUTER_WIDTH'(level_2[1].total);
+    inner_taps <= level_2[2].total;
+    acc <= SUM_WIDTH'(outer_taps) + SUM_WIDTH'(inner_taps);
   end
 
-  // Adder tree. Every product is split at bit 17 and the two parts are
-  // summed apart, which keeps each adder within 23 bits and the sum exact.
-  logic [17:0]        low_1 [6];
-  logic [18:0]        low_2 [3];
-  logic [19:0]        low_3 [2];
-  logic [20:0]        low_4;
-  logic signed [19:0] high_1 [6];
-  logic signed [20:0] high_2 [3];
-  logic signed [21:0] high_3 [2];
-  logic signed [22:0] high_4;
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 6; k++) begin
-      low_1[k] <= 18'(term[2*k][16:0]) + 18'(term[2*k+1][16:0]);
-      high_1[k] <= 20'($signed(term[2*k][35:17])) + 20'($signed(term[2*k+1][35:17]));
-    end
-
-    for (int k = 0; k < 3; k++) begin
-      low_2[k] <= 19'(low_1[2*k]) + 19'(low_1[2*k+1]);
-      high_2[k] <= 21'(high_1[2*k]) + 21'(high_1[2*k+1]);
-    end
-
-    low_3[0] <= 20'(low_2[0]) + 20'(low_2[1]);
-    low_3[1] <= 20'(low_2[2]) + 20'(round_low);
-    high_3[0] <= 22'(high_2[0]) + 22'(high_2[1]);
-    high_3[1] <= 22'(high_2[2]) + $signed({14'd0, round_high});
-
-    low_4 <= 21'(low_3[0]) + 21'(low_3[1]);
-    high_4 <= 23'(high_3[0]) + 23'(high_3[1]);
-  end
-
-  // Accumulator with the rounding constant, acc + 2^(16-E)
-  logic signed [22:0] acc_high;
-  logic [16:0]        acc_low;
-  logic signed [39:0] acc;
-
-  always_ff @(posedge clk) begin
-    acc_high <= high_4 + $signed({19'd0, low_4[20:17]});
-    acc_low <= low_4[16:0];
-  end
-
-  assign acc = {acc_high, acc_low};
-
-  // Shift by 17 - E = 9 + scale, in steps of four and then of one
+  // Shift by 16 - E = 8 + scale, in steps of four and then of one, which
+  // leaves the sum at twice its scale, and round by adding the low bit to
+  // the rest. That equals rs(acc, 17 - E).
   logic [4:0]         scale;
   logic [2:0]         coarse_step;
   logic [1:0]         fine_early, fine;
-  logic signed [28:0] coarse;
+  logic signed [26:0] coarse, doubled;
 
-  assign scale = 5'd8 - exponent_delay[7];
+  assign scale = 5'd8 - exponent_delay[6];
+  assign doubled = coarse >>> fine;
 
   always_ff @(posedge clk) begin
     coarse_step <= scale[4:2];
     fine_early <= scale[1:0];
 
-    coarse <= 29'(acc >>> (5'd9 + {coarse_step, 2'b00}));
+    coarse <= 27'(acc >>> (5'd8 + {coarse_step, 2'b00}));
     fine <= fine_early;
 
-    if (!live_delay[9]) sum <= '0;
-    else sum <= 26'(coarse >>> fine);
+    if (!live_delay[8]) sum <= '0;
+    else sum <= doubled[26:1] + 26'(doubled[0]);
   end
 
 endmodule

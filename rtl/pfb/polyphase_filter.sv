@@ -23,20 +23,37 @@ module polyphase_filter #(parameter int P = 2) (
   localparam int LANE_BITS = $clog2(P);
   localparam logic signed [4:0] EXPONENT_EMPTY = -5'sd8;
 
-  // Read pipeline stage of the lane sums
-  localparam int SUM_STAGE = 16;
+  // Read pipeline, in clocks after the read address. The taps come straight
+  // from the memories' output registers, the aligned samples go into the
+  // multiplier registers, and the lane sums follow nine clocks later.
+  localparam int TAP_STAGE = 2;
+  localparam int SAMPLE_STAGE = TAP_STAGE + 2;
+  localparam int SUM_STAGE = SAMPLE_STAGE + 9;
+
+  // Magnitude bits of the largest prototype coefficient of each tap, tap 0
+  // in the low field. They set the adder widths of the lane sums, and the
+  // coefficient ROM checks them against the prototype in simulation.
+  localparam logic [5*TAPS-1:0] COEFFICIENT_BITS =
+    {5'd9, 5'd10, 5'd11, 5'd13, 5'd14, 5'd16, 5'd16, 5'd14, 5'd13, 5'd11, 5'd10, 5'd9};
 
   // The reorder banks are skewed by one per frame when P divides 128, so
   // that the P lanes never write one bank on the same beat.
   localparam int SKEW = (128 % P == 0) ? 1 : 0;
   localparam int STRIDE = (128 + SKEW) % P;
 
-  // Clocks from writing beat 0 into the reorder to reading output beat 0,
-  // the smallest for which every sample is written before it is read.
-  localparam int OUTPUT_DELAY = 128 - 127 / P;
+  // Output beat 0 is read from the reorder a fixed 146 - 127/P clocks after
+  // read beat 0. The countdown fills what the sum pipeline leaves of that,
+  // which must be at least 128 - 127/P, the smallest wait from writing beat
+  // 0 for which every sample is written before it is read.
+  localparam int READ_TO_OUTPUT = 146 - 127 / P;
+  localparam int OUTPUT_DELAY = READ_TO_OUTPUT - SUM_STAGE - 2;
 
   if (P < 2 || P > 3) begin : unsupported
     $error("polyphase_filter is built for P = 2 and P = 3");
+  end
+
+  if (OUTPUT_DELAY < 128 - 127 / P || OUTPUT_DELAY > 128) begin : short_pipeline
+    $error("polyphase_filter: the sum pipeline is too long for the output latency");
   end
 
   // Input register
@@ -126,17 +143,22 @@ module polyphase_filter #(parameter int P = 2) (
     end
   end
 
-  // Exponent window. While a superframe is written, every lane's largest
-  // exponent E and its 12 tap shifts E - e are worked out from the arriving
-  // frames and the history. They are taken at the superframe's last beat
-  // and held for its read.
+  // Exponent window. Lane e takes frames S+e-11 to S+e, which are entries
+  // P-1-e to P+10-e of the list of the P arriving frames, newest first, and
+  // the 11 frames before them. Whenever the list changes, it is read out one
+  // entry a clock, first for every lane's largest exponent E and then for
+  // its tap shifts E - e. The 2P + 24 clocks fit well within a superframe,
+  // and the results are taken at its last beat and held for its read.
+  localparam int LIST = P + TAPS - 1;
+
   logic signed [4:0] incoming [P];
   logic signed [4:0] history [TAPS-1];
-  logic signed [4:0] window [P][TAPS];
-  logic signed [4:0] window_pair [P][6];
-  logic signed [4:0] window_group [P][3];
-  logic signed [4:0] window_top [P];
-  logic signed [4:0] window_rest [P];
+  logic signed [4:0] frame_list [LIST];
+  logic              scan_start, scan_run, scan_second;
+  logic [3:0]        scan_entry;
+  logic              value_largest, value_shift;
+  logic [P-1:0]      value_in_window, value_first;
+  logic signed [4:0] scan_value;
   logic signed [4:0] next_exponent [P];
   logic [4:0]        next_shift [P][TAPS];
   logic signed [4:0] read_exponent [P];
@@ -160,25 +182,51 @@ module polyphase_filter #(parameter int P = 2) (
     end
   end
 
-  // Frame S+e-i of tap i, with history[j] holding frame S-1-j
-  for (genvar e = 0; e < P; e++) begin : window_lane
-    for (genvar i = 0; i < TAPS; i++) begin : window_tap
-      if (i <= e) begin : arriving
-        assign window[e][i] = incoming[e-i];
-      end else begin : earlier
-        assign window[e][i] = history[i-e-1];
+  // history[j] holds frame S-1-j
+  for (genvar q = 0; q < LIST; q++) begin : list_entry
+    if (q < P) begin : arriving
+      assign frame_list[q] = incoming[P-1-q];
+    end else begin : earlier
+      assign frame_list[q] = history[q-P];
+    end
+  end
+
+  // List scan. A change of the list restarts it, and the entry read in the
+  // clock of the change is dropped.
+  assign scan_start = rst || write_last || (write_valid && write_first);
+
+  always_ff @(posedge clk) begin
+    if (scan_start) begin
+      scan_run <= 1'b1;
+      scan_second <= 1'b0;
+      scan_entry <= '0;
+    end else if (scan_run) begin
+      if (scan_entry == 4'(LIST - 1)) begin
+        scan_entry <= '0;
+        scan_second <= 1'b1;
+        if (scan_second) scan_run <= 1'b0;
+      end else begin
+        scan_entry <= scan_entry + 4'd1;
       end
+    end
+
+    value_largest <= scan_run && !scan_second && !scan_start;
+    value_shift <= scan_run && scan_second && !scan_start;
+    scan_value <= frame_list[scan_entry];
+    for (int e = 0; e < P; e++) begin
+      value_in_window[e] <= int'(scan_entry) >= P - 1 - e && int'(scan_entry) <= P + TAPS - 2 - e;
+      value_first[e] <= int'(scan_entry) == P - 1 - e;
     end
   end
 
   always_ff @(posedge clk)
     for (int e = 0; e < P; e++) begin
-      for (int g = 0; g < 6; g++) window_pair[e][g] <= larger(window[e][2*g], window[e][2*g+1]);
-      for (int g = 0; g < 3; g++) window_group[e][g] <= larger(window_pair[e][2*g], window_pair[e][2*g+1]);
-      window_top[e] <= larger(window_group[e][0], window_group[e][1]);
-      window_rest[e] <= window_group[e][2];
-      next_exponent[e] <= larger(window_top[e], window_rest[e]);
-      for (int i = 0; i < TAPS; i++) next_shift[e][i] <= 5'(next_exponent[e] - window[e][i]);
+      if (value_largest && value_in_window[e])
+        next_exponent[e] <= value_first[e] ? scan_value : larger(next_exponent[e], scan_value);
+      if (value_shift && value_in_window[e]) begin
+        for (int i = 0; i < TAPS - 1; i++) next_shift[e][i] <= next_shift[e][i+1];
+        next_shift[e][TAPS-1] <= 5'(next_exponent[e] - scan_value);
+      end
       if (write_last) begin
         read_exponent[e] <= next_exponent[e];
         for (int i = 0; i < TAPS; i++) read_shift[e][i] <= next_shift[e][i];
@@ -189,7 +237,7 @@ module polyphase_filter #(parameter int P = 2) (
   logic [SUM_STAGE:1] stage_valid;
   logic [6:0]         stage_beat [1:SUM_STAGE];
   logic               stage_half [1:SUM_STAGE];
-  logic [P-1:0]       stage_live [1:6];
+  logic [P-1:0]       stage_live [1:SAMPLE_STAGE];
 
   always_ff @(posedge clk) begin
     if (rst) stage_valid <= '0;
@@ -201,7 +249,7 @@ module polyphase_filter #(parameter int P = 2) (
       stage_beat[k] <= stage_beat[k-1];
       stage_half[k] <= stage_half[k-1];
     end
-    for (int k = 2; k <= 6; k++) stage_live[k] <= stage_live[k-1];
+    for (int k = 2; k <= SAMPLE_STAGE; k++) stage_live[k] <= stage_live[k-1];
   end
 
   // Frame stores, one per half of each frame
@@ -223,25 +271,21 @@ module polyphase_filter #(parameter int P = 2) (
     );
   end
 
-  // Coefficients, stage 5, a clock ahead of the lanes for the wide fanout
+  // Coefficients, in the sample stage
   logic [TAPS-1:0][17:0] coefficient;
 
-  pfb_coefficient_rom coefficient_rom (.clk, .phase(stage_beat[1]), .coefficient);
+  pfb_coefficient_rom #(.COEFFICIENT_BITS(COEFFICIENT_BITS)) coefficient_rom (
+    .clk, .phase(stage_beat[SAMPLE_STAGE-2]), .coefficient
+  );
 
-  // Taps, all valid in stage 3. Lanes 2 and up copy taps of lane e-2, and
-  // the array is split so that lint does not see a combinational loop.
+  // Taps, all valid in the tap stage. Lanes 2 and up copy taps of lane e-2,
+  // and the array is split so that lint does not see a combinational loop.
   logic [35:0] tap [P][TAPS] /* verilator split_var */;
-  logic [P-1:0][35:0] low_tap, high_tap;
-
-  always_ff @(posedge clk) begin
-    low_tap <= frame_low;
-    high_tap <= frame_high;
-  end
 
   for (genvar e = 0; e < P; e++) begin : lane_tap
-    assign tap[e][0] = low_tap[e];
+    assign tap[e][0] = frame_low[e];
     if (e > 0) begin : from_lane
-      assign tap[e][1] = high_tap[e-1];
+      assign tap[e][1] = frame_high[e-1];
     end
     for (genvar i = 2; i < TAPS; i++) begin : older
       if (e > 1) begin : from_lane
@@ -251,50 +295,40 @@ module polyphase_filter #(parameter int P = 2) (
   end
 
   // Delay memories of lane 0 tap 1 and of lanes 0 and 1 taps 2 to 11,
-  // written in stage 3 and read a superframe later
-  logic [35:0] delayed_high, delayed_high_tap;
-
+  // written in the tap stage and read a superframe later
   pfb_memory #(.WIDTH(36), .DEPTH(128)) high_delay (
     .clk,
-    .write_enable(stage_valid[3]), .write_address(stage_beat[3]), .write_data(high_tap[P-1]),
-    .read_address(read_beat), .read_data(delayed_high)
+    .write_enable(stage_valid[TAP_STAGE]), .write_address(stage_beat[TAP_STAGE]),
+    .write_data(frame_high[P-1]),
+    .read_address(read_beat), .read_data(tap[0][1])
   );
-
-  always_ff @(posedge clk) delayed_high_tap <= delayed_high;
-  assign tap[0][1] = delayed_high_tap;
 
   for (genvar e = 0; e < 2; e++) begin : delay_lane
     for (genvar i = 2; i < TAPS; i++) begin : delay_tap
-      logic [35:0] delayed, delayed_tap;
-
       pfb_memory #(.WIDTH(36), .DEPTH(128)) delay (
         .clk,
-        .write_enable(stage_valid[3]), .write_address(stage_beat[3]),
+        .write_enable(stage_valid[TAP_STAGE]), .write_address(stage_beat[TAP_STAGE]),
         .write_data(tap[e + P - 2][i-2]),
-        .read_address(read_beat), .read_data(delayed)
+        .read_address(read_beat), .read_data(tap[e][i])
       );
-
-      always_ff @(posedge clk) delayed_tap <= delayed;
-      assign tap[e][i] = delayed_tap;
     end
   end
 
-  // Lane sums, stage 16. The shifts and the exponent of a superframe are
-  // taken as its first beat reaches the taps.
+  // Lane sums. The shifts and the exponent of a superframe are taken as its
+  // first beat reaches the taps.
   logic [P-1:0][25:0] lane_re, lane_im;
 
   for (genvar e = 0; e < P; e++) begin : lane
     logic [4:0]            tap_shift [TAPS];
-    logic signed [4:0]     lane_exponent [3:6];
-    logic [TAPS-1:0][17:0] aligned_re, aligned_im, coefficient_lane;
+    logic signed [4:0]     lane_exponent [TAP_STAGE:SAMPLE_STAGE];
+    logic [TAPS-1:0][17:0] aligned_re, aligned_im;
 
     always_ff @(posedge clk) begin
-      if (stage_valid[2] && stage_beat[2] == '0) begin
+      if (stage_valid[TAP_STAGE-1] && stage_beat[TAP_STAGE-1] == '0) begin
         for (int i = 0; i < TAPS; i++) tap_shift[i] <= read_shift[e][i];
-        lane_exponent[3] <= read_exponent[e];
+        lane_exponent[TAP_STAGE] <= read_exponent[e];
       end
-      for (int k = 4; k <= 6; k++) lane_exponent[k] <= lane_exponent[k-1];
-      coefficient_lane <= coefficient;
+      for (int k = TAP_STAGE + 1; k <= SAMPLE_STAGE; k++) lane_exponent[k] <= lane_exponent[k-1];
     end
 
     for (genvar i = 0; i < TAPS; i++) begin : tap_align
@@ -304,20 +338,20 @@ module polyphase_filter #(parameter int P = 2) (
       );
     end
 
-    pfb_tap_sum sum_re (
-      .clk, .sample(aligned_re), .coefficient(coefficient_lane), .exponent(lane_exponent[6]),
-      .live(stage_live[6][e]), .sum(lane_re[e])
+    pfb_tap_sum #(.COEFFICIENT_BITS(COEFFICIENT_BITS)) sum_re (
+      .clk, .sample(aligned_re), .coefficient, .exponent(lane_exponent[SAMPLE_STAGE]),
+      .live(stage_live[SAMPLE_STAGE][e]), .sum(lane_re[e])
     );
 
-    pfb_tap_sum sum_im (
-      .clk, .sample(aligned_im), .coefficient(coefficient_lane), .exponent(lane_exponent[6]),
-      .live(stage_live[6][e]), .sum(lane_im[e])
+    pfb_tap_sum #(.COEFFICIENT_BITS(COEFFICIENT_BITS)) sum_im (
+      .clk, .sample(aligned_im), .coefficient, .exponent(lane_exponent[SAMPLE_STAGE]),
+      .live(stage_live[SAMPLE_STAGE][e]), .sum(lane_im[e])
     );
   end
 
-  // Reorder write, stage 17. Lane e's sample r is sample e*128 + r of the
-  // superframe and goes to bank (e*STRIDE + r) mod P at address
-  // (e*128 + r) / P. Both are counted along the beats.
+  // Reorder write, a clock after the sums. Lane e's sample r is sample
+  // e*128 + r of the superframe and goes to bank (e*STRIDE + r) mod P at
+  // address (e*128 + r) / P. Both are counted along the beats.
   function automatic logic [LANE_BITS-1:0] lane_of_bank(int bank, logic [LANE_BITS-1:0] phase);
     lane_of_bank = '0;
     for (int e = 0; e < P; e++)
