@@ -205,10 +205,15 @@ module comb_top #(
   // Frame numbers for the read-out dither. Engine e carries frame S + e of
   // superframe S, and frame 0 is the first after the synthesis reset.
   logic [24:0] superframe_base;
+  logic        superframe_started;
 
-  always_ff @(posedge syn_clk)
+  // The count steps a clock after the first beat, where every assembler has
+  // already taken the old value, so the enable can come from a register.
+  always_ff @(posedge syn_clk) begin
+    superframe_started <= !syn_rst && tone_valid[0] && tone_first[0];
     if (syn_rst) superframe_base <= '0;
-    else if (tone_valid[0] && tone_first[0]) superframe_base <= superframe_base + 25'(P);
+    else if (superframe_started) superframe_base <= superframe_base + 25'(P);
+  end
 
   for (genvar e = 0; e < P; e++) begin : engine
     bin_assembler assembler (
