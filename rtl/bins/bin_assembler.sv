@@ -126,7 +126,7 @@ module bin_assembler (
 
   // Frame and read-out sequencing. A frame is the 128 clocks from its first
   // beat, whatever in_valid does, and its read-out starts right after them.
-  (* local_copy *) logic frame_open, frame_set;
+  (* local_copy *) logic frame_open, frame_set, frame_last;
   (* local_copy *) logic [6:0] frame_beat;
   logic       frame_now, set_now;
   logic [6:0] beat_now;
@@ -136,6 +136,12 @@ module bin_assembler (
   assign frame_now = part_first || frame_open;
   assign set_now = part_first ? !frame_set : frame_set;
   assign beat_now = part_first ? 7'd0 : frame_beat;
+
+  // frame_last marks beat 127 of a frame that no first beat cuts short. It is
+  // decided a clock ahead, from beat 126 and the first beat about to reach
+  // part_first, so the read-out's wide enable starts at a register.
+  always_ff @(posedge clk)
+    frame_last <= !rst && !beat_first && frame_now && beat_now == 7'd126;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,7 +156,7 @@ module bin_assembler (
       frame_set <= set_now;
       frame_beat <= beat_now + 1'b1;
 
-      if (frame_now && beat_now == 7'd127) begin
+      if (frame_last) begin
         readout_open <= 1'b1;
         readout_set <= set_now;
         readout_beat <= '0;
@@ -186,7 +192,7 @@ module bin_assembler (
       pair_negatives <= part_negatives;
     end
     sum_first <= part_first;
-    sum_last <= frame_now && beat_now == 7'd127;
+    sum_last <= frame_last;
 
     quad_sum[0] <= 19'(pair_sum[0]) + 19'(pair_sum[1]) + 19'(pair_negatives);
     quad_sum[1] <= 19'(pair_sum[2]) + 19'(pair_sum[3]);
