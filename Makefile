@@ -32,7 +32,7 @@ endif
 
 TOOL_VERSIONS := $(shell yosys -V 2>/dev/null; nextpnr-ecp5 --version 2>&1 | head -1; verilator --version 2>/dev/null)
 
-.PHONY: all lint synth synth-p3 pack pnr ooc release ci units pinplan tb-ecp5 tb-clocks \
+.PHONY: all lint synth synth-p3 pack pnr ooc release ci units pinplan tb-ecp5 tb-clocks flow-test \
         model-test tb-units tb-top-ci FORCE
 all: ci
 FORCE:
@@ -169,6 +169,10 @@ UNIT_TESTBENCHES :=
 model-test:
 	python3 -m unittest discover -s model/tests -t .
 
+# The report and netlist checks of the flow, on good and bad inputs
+flow-test:
+	python3 -m unittest discover -s flow/tests
+
 tb-units: $(UNIT_TESTBENCHES)
 	@if [[ -z "$(UNIT_TESTBENCHES)" ]]; then echo "no unit testbench is registered" >&2; exit 1; fi
 
@@ -204,7 +208,7 @@ tb-top-snapshots:
 # groups run side by side and the checks of one group in order, because the
 # checks of a group share a build folder or a stage. The top-level simulator
 # is built once before the groups start, because several groups use it.
-CI_GROUP_quick := pinplan tb-ecp5 lint model-test tb-clocks
+CI_GROUP_quick := pinplan tb-ecp5 lint model-test flow-test tb-clocks
 CI_GROUP_units := tb-units
 CI_GROUP_top := tb-top-regs tb-top-ci tb-top-link tb-top-tracking
 CI_GROUP_systema := $(addprefix tb-top-case-,link_errors link_down far_retune window_phase)
