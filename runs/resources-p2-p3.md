@@ -118,3 +118,64 @@ the design at grade 8, and P=2 now takes 54,170 LUT sites.
 At P=3 the snapshot unit maps its two products of `capture_stride` by P
 (lines 277 and 291 of `rtl/snap/snapshot.sv`) onto two MULT18X18D. A
 product by 3 takes one adder in LUTs, so these two blocks can be given back.
+
+## After the reductions for P=3
+
+The inverse FFT, tone path and filter were made smaller so that the P=3
+build can be placed (commits f52362d, 12d8a81 and 87c079c), and the table
+below is `make resource-table` on commit 36430e4, whose RTL is that of
+19f189b. Every output word and its cycle are unchanged.
+
+### P=2
+
+| Unit | Instances | MULT18X18D | DP16KD | LUT4 | CCU2C | TRELLIS_DPR16X4 | LUT sites | TRELLIS_FF |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| tone_path | 1 | 16 | 24 | 3,902 | 1,566 | 0 | 7,034 | 9,121 |
+| bin_assembler | 2 | 0 | 12 | 2,763 | 413 | 0 | 3,589 | 3,812 |
+| ifft256 | 2 | 12 | 6 | 1,579 | 1,091 | 112 | 4,433 | 4,279 |
+| polyphase_filter | 1 | 48 | 35 | 4,709 | 1,251 | 0 | 7,211 | 6,100 |
+| dac_output | 1 | 9 | 8 | 3,048 | 1,035 | 27 | 5,280 | 4,758 |
+| control_plane | 1 | 1 | 9 | 2,744 | 523 | 16 | 3,886 | 3,300 |
+| link_receive | 1 | 0 | 0 | 602 | 93 | 7 | 830 | 423 |
+| link_transmit | 1 | 0 | 1 | 378 | 22 | 0 | 422 | 327 |
+| tracking | 1 | 2 | 4 | 3,316 | 328 | 0 | 3,972 | 3,119 |
+| snapshot | 1 | 0 | 32 | 2,835 | 162 | 28 | 3,327 | 3,729 |
+| comb_top | 1 | 100 | 149 | 30,174 | 8,046 | 302 | 48,078 | 46,922 |
+| sum of units | | 100 | 149 | 30,218 | 7,988 | 302 | 48,006 | 47,059 |
+
+### P=3
+
+| Unit | Instances | MULT18X18D | DP16KD | LUT4 | CCU2C | TRELLIS_DPR16X4 | LUT sites | TRELLIS_FF |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| tone_path | 1 | 24 | 36 | 5,801 | 2,298 | 0 | 10,397 | 13,365 |
+| bin_assembler | 3 | 0 | 12 | 2,763 | 413 | 0 | 3,589 | 3,812 |
+| ifft256 | 3 | 12 | 6 | 1,579 | 1,091 | 112 | 4,433 | 4,279 |
+| polyphase_filter | 1 | 72 | 39 | 7,065 | 1,878 | 0 | 10,821 | 8,500 |
+| dac_output | 1 | 9 | 8 | 3,271 | 1,035 | 40 | 5,581 | 4,932 |
+| control_plane | 1 | 1 | 9 | 2,816 | 539 | 16 | 3,990 | 3,300 |
+| link_receive | 1 | 0 | 0 | 602 | 93 | 7 | 830 | 423 |
+| link_transmit | 1 | 0 | 1 | 425 | 22 | 0 | 469 | 328 |
+| tracking | 1 | 2 | 4 | 3,375 | 328 | 0 | 4,031 | 3,167 |
+| snapshot | 1 | 0 | 32 | 4,110 | 202 | 28 | 4,682 | 4,108 |
+| comb_top | 1 | 144 | 183 | 40,317 | 10,988 | 427 | 64,855 | 62,115 |
+| sum of units | | 144 | 183 | 40,491 | 10,907 | 427 | 64,867 | 62,396 |
+
+
+| Unit at P=3 | Flip-flops before | after | LUT sites before | after | DP16KD added |
+|---|---:|---:|---:|---:|---:|
+| ifft256, three engines | 17,760 | 12,837 | 16,446 | 13,299 | 12 |
+| tone_path | 17,520 | 13,365 | 10,845 | 10,397 | 10 |
+| polyphase_filter | 13,009 | 8,500 | 13,887 | 10,821 | 6 |
+
+| Whole design at P=3 | MULT18X18D | DP16KD | LUT sites | TRELLIS_FF |
+|---|---:|---:|---:|---:|
+| device | 156 | 208 | 83,640 | 83,640 |
+| before (2e759bf with changes) | 146 (93.6%) | 155 (74.5%) | 72,406 (86.6%) | 73,715 (88.1%) |
+| after (36430e4) | 144 (92.3%) | 183 (88.0%) | 64,855 (77.5%) | 62,115 (74.3%) |
+
+At P=2 the design now takes 48,078 LUT sites and 46,922 flip-flops (was
+54,170 and 54,311), 149 DP16KD and 100 MULT18X18D. The bin assembler is
+unchanged. Live bits in LUT RAM in place of one bank set's touched flags
+would take about 750 flip-flops and 440 LUT sites off each engine, but that
+changes the bin pipeline that the Murphi model checks, and the model would
+have to cover it first.
