@@ -57,12 +57,9 @@ Outside CI:
 
 Each figure below names the record in `runs/` or the run that made it, and
 each record names the commit it was run on. The top-level release results
-(`make tb-top-release`: every system scenario, every domain's reset and the
-snapshot points, at P=2 and P=3) were run on commit b9c9227. The only RTL
-change since then is the register map version in BUILD (208cc28). CI passed
-on a clean clone of commit 426c141 with an empty HOME (30 checks, no
-failure, 14 minutes), which reran every P=2 system scenario and reset; later
-commits change documents and run records only.
+(every system scenario, every domain's reset, the snapshot points and the
+Ethernet scenarios, at P=2 and P=3) were run on commit 19f189b
+(runs/tb-top-release-2.md); later commits do not change the RTL. CI_STATUS
 
 ### Met
 
@@ -102,13 +99,12 @@ commits change documents and run records only.
   0.0056 degree per LSB and monotonic, phase continuity for eight of nine
   retune kinds, no internal wrap for any register contents.
 - The P=3 build fits the device's multipliers and block RAMs with the
-  tracking loops counted: 146 of 156 MULT18X18D and 155 of 208 DP16KD
-  (runs/resources-p2-p3.md).
-- Out of context at grade 8 the tone path (181.7 MHz), inverse FFT (191.4)
-  and polyphase filter (185.3) keep their third of margin over 125 MHz
-  (runs/ooc-grade8-run4.md and the tone path's run on its commit), and the
-  bin assembler reached 168.6 (runs/ooc-grade8-run3.md). The link's cores
-  reached 191 to 215 MHz and the single-tone generator 166.9.
+  tracking loops counted: 144 of 156 MULT18X18D and 183 of 208 DP16KD, with
+  64,855 LUT sites (77.5%) and 62,115 flip-flops (74.3%) after the inverse
+  FFT, tone path and filter were made smaller (runs/resources-p2-p3.md).
+- Out of context at grade 8 every synthesis unit keeps its third of margin
+  over 125 MHz: tone path 183.0 MHz, bin assembler 180.2, inverse FFT 189.3 and polyphase filter 175.5 against 166 (runs/ooc-grade8-run5.md, commit f3a2ea6). The link's cores reached 191 to 215 MHz and the
+  single-tone generator 166.9.
 - The congestion that stopped the registered-multiplier run was traced to
   the filter's coefficient ROM and fixed; on the design before the new units
   seed 1 then met every clock at grade 8 (clk_125 146.7 MHz,
