@@ -87,18 +87,21 @@ module link_frequency_buffer #(
   logic [8:0]  store_address;
   logic [31:0] store_freq;
 
+  // Only writing and store_valid see the reset. The other registers may load
+  // during a reset, because writing is low after it and the next landing
+  // loads them again before a store, and their wide enable then stays off
+  // the reset net, which runs across the die to this unit.
   always_ff @(posedge syn_clk) begin
-    store_valid <= 1'b0;
-    if (syn_rst) begin
-      writing <= 1'b0;
-    end else if (status_valid) begin
+    store_valid <= !syn_rst && status_valid && (superframe_start ? |status_landed : writing);
+    if (syn_rst) writing <= 1'b0;
+    else if (status_valid && superframe_start) writing <= |status_landed;
+
+    if (status_valid) begin
       if (superframe_start) begin
-        writing <= |status_landed;
         write_lane <= landed_lane;
         write_bank <= free_bank;
         write_frame <= 16'(status_frame + 32'(landed_lane));
       end
-      store_valid <= superframe_start ? |status_landed : writing;
       store_last <= status_tone == 7'd127;
       store_address <= {bank, status_tone};
       store_freq <= status_freq[lane];
