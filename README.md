@@ -25,7 +25,8 @@ The test command, which CI runs from `.ci/run`:
 
 It runs nine groups of checks side by side: the pin-plan check, the ECP5
 simulation-model and clocking tests, Verilator lint at P=2 and P=3, the
-model's unit tests and the clock and reset test; the unit testbenches (tone
+model's unit tests, the flow's report and netlist checks on good and bad
+inputs and the clock and reset test; the unit testbenches (tone
 path with its offsets, bin assembler, inverse FFT, polyphase filter, output
 stage at P=2 and P=3, link, tracking unit, snapshot unit, single-tone
 generator); the top-level register test over UDP, the scenario test on
@@ -33,7 +34,8 @@ generator); the top-level register test over UDP, the scenario test on
 the system test at P=2 (link, sync and every DAC and outbound word) on
 tracking, link_errors, link_down, far_retune, window_phase, refloss,
 single_tone, top_link_line and two_frames, the three snapshot points, and tracking.scn
-with each domain's reset alone; synthesis with `synth_ecp5` and the pack with nextpnr; and
+with each domain's reset alone; synthesis with `synth_ecp5`, the check that
+each engine keeps its own frame markers, and the pack with nextpnr; and
 the planted-fault check of `mutations/table.tsv`. It needs yosys (with
 `read_slang`), nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog and Python
 3 with NumPy. Stage outputs go to `build/`, and a stage is redone when the
@@ -44,7 +46,7 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make release` | every full-size run: lint, synthesis at P=2 and P=3, pack, each unit out of context at 166 MHz, place and route at grade 8 on four seeds |
-| `make pnr` | place and route at grade 8 on the committed seed, with a placement picture |
+| `make pnr` | place and route at grade 8 on the committed seed with the floorplan, and a placement picture |
 | `make pnr-grade7` | synthesis at P=3 and place and route at grade 7 |
 | `make resource-table` | per-unit MULT18X18D, DP16KD, LUT and flip-flop counts at P=2 and P=3 |
 | `make tb-top-release` | every system scenario at P=2 and P=3, each domain's reset alone, the three snapshot points |
@@ -59,7 +61,12 @@ Each figure below names the record in `runs/` or the run that made it, and
 each record names the commit it was run on. The top-level release results
 (every system scenario, every domain's reset, the snapshot points and the
 Ethernet scenarios, at P=2 and P=3) were run on commit 19f189b
-(runs/tb-top-release-2.md); later commits do not change the RTL. CI_STATUS
+(runs/tb-top-release-2.md). The only later RTL change is commit 1058990 in
+the link frequency buffer, after which the link bench, tracking and
+tracking_comb, and the syn and link_tx reset scenarios were run again and
+pass. CI passed on a clean clone of commit 1058990 with an empty HOME (32
+checks, no failure, 12.5 minutes); later commits change documents and run
+records only.
 
 ### Met
 
@@ -103,8 +110,11 @@ Ethernet scenarios, at P=2 and P=3) were run on commit 19f189b
   64,855 LUT sites (77.5%) and 62,115 flip-flops (74.3%) after the inverse
   FFT, tone path and filter were made smaller (runs/resources-p2-p3.md).
 - Out of context at grade 8 every synthesis unit keeps its third of margin
-  over 125 MHz: tone path 183.0 MHz, bin assembler 180.2, inverse FFT 189.3 and polyphase filter 175.5 against 166 (runs/ooc-grade8-run5.md, commit f3a2ea6). The link's cores reached 191 to 215 MHz and the
-  single-tone generator 166.9.
+  over 125 MHz: tone path 183.0 MHz, bin assembler 180.2, inverse FFT 189.3
+  and polyphase filter 175.5 against 166, and at grade 7 each of them
+  reaches 143.2 MHz or more against 111 (runs/ooc-grade8-run5.md, commit
+  f3a2ea6). The link's cores reached 191 to 215 MHz and the single-tone
+  generator 166.9.
 - The congestion that stopped the registered-multiplier run was traced to
   the filter's coefficient ROM and fixed; on the design before the new units
   seed 1 then met every clock at grade 8 (clk_125 146.7 MHz,
@@ -116,34 +126,41 @@ Ethernet scenarios, at P=2 and P=3) were run on commit 19f189b
 
 Known issues, each with its reason:
 
-1. Timing at grade 8 is not closed for the whole design. With every unit in
-   the top level, the 125 MHz synthesis clock (net eth_clk at P=2) reached
-   83.6 MHz on the only seed of run 5 that routed (commit dfc4ecf), limited
-   by the snapshot capture's clock enable (runs/pnr-grade8-run5.md). That
-   path is now pipelined (146.6 MHz out of context, next limited by the DAC
-   sample FIFO's pointer decode). Run 6 on commit b9c9227 routed on seed 2
-   with the synthesis clock at 100.1 MHz and dac_slow at 76.1 MHz against
-   125, and ctrl met at 71.8 against 62.5. Both failing paths are long
-   routes across the die: the dac_slow reset to the output stage's control
-   crossing, and one bin assembler's frame marker to the other's read-out
-   control (runs/pnr-grade8-run6.md, placement in runs/placement-grade8.png).
-   Seed 3 met dac_slow (151.6 MHz) and reached 107.2 MHz on the synthesis
-   clock, limited by the same bin assembler path; seed 1 had not finished
-   routing. Before the new units, run 4 met
-   every clock on seed 1 (146.7 MHz) once the routing congestion had been
-   traced to the filter's coefficient ROM and write_last control and fixed
-   (runs/pnr-grade8-run4.md). The design now fills 68% of the logic cells,
-   and some placements again do not finish routing. Hold is read only from
-   nextpnr's own report, which names a hold violation only when it finds
-   one.
-2. The P=3 build does not place at grade 7. It fits the multipliers (146 of
-   156) and block RAMs (155 of 208) with the tracking loops counted, but
-   moving products into LUTs and the new units bring it to 87% of the LUT
-   sites and 88% of the flip-flops, and nextpnr's static placer does not
-   finish legalising at that fill (runs/pnr-grade7-run1.md,
-   runs/resources-p2-p3.md). No clock figure exists for grade 7 yet. The
-   design is also well above the requirements' estimate of about 45,000 LUTs
-   (54,170 LUT sites at P=2).
+1. Timing at grade 8 is not closed for the whole design. Runs 6 to 9 were
+   made on the whole design (runs/pnr-grade8-run6.md to
+   runs/pnr-grade8-run9.md). A floorplan now keeps the output stage by the
+   DAC banks and the link by its banks, and since then dac_slow (134.6 to
+   153.5 MHz) and ctrl (69.2 to 75.7 MHz against 62.5) are met on every seed
+   that routed.
+   The 125 MHz synthesis clock (net eth_clk at P=2) reached 121.5 MHz on
+   seed 4 of run 7 and 120.5 MHz on seed 1 of run 8, each limited by one
+   path that has since been moved onto a register (the frame-number
+   counter's enable, and the bin assembler's read-out start). Run 9 on
+   19f189b reached 120.2 MHz on seed 2, limited by the synthesis reset
+   crossing the die into the link frequency buffer's store enable, which
+   commit 1058990 takes off that enable (not yet placed).
+   Many placements do not finish routing: router1 stalls on congested
+   regions with 500 to 150,000 arcs left after more than an hour, and
+   router2 on one placement kept 3,500 to 8,100 overused wires from
+   iteration 16 to 29.
+   Hold is read only from nextpnr's own report, which names a hold violation
+   only when it finds one (flow-test shows that such a line fails the
+   check).
+2. The P=3 build does not place at grade 7. It fits the multipliers (144 of
+   156) and block RAMs (183 of 208) with the tracking loops counted. Moving
+   products into LUTs and the new units had brought it to 87% of the LUT
+   sites and 88% of the flip-flops, where nextpnr's static placer never
+   finished legalising (runs/pnr-grade7-run1.md). With a smaller inverse FFT,
+   tone path and filter the whole P=3 design went from 72,406 to 64,855 LUT
+   sites (77.5%) and from 73,715 to 62,115 flip-flops (74.3%) with every
+   output word unchanged (runs/resources-p2-p3.md), but none of nextpnr's
+   placers legalised that netlist in runs of up to 141 minutes: the static
+   placer stays in its final legalisation, HeAP stops or stalls at its first one, and the
+   annealing placer starts legal but does not bring the wirelength down to a
+   routable figure (runs/pnr-grade7-run2.md). No clock figure exists for
+   grade 7 yet. Three different attempts are recorded; the next steps are
+   the bin assembler's live bits, once the bin pipeline model covers them,
+   and the tone path's interpolation products on CCU2C.
 3. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
    0.030 degree for a 128-tone comb on bin centres, up to 0.025 degree for a
    quiet tone among loud ones, and 0.0175 degree after a commit of a 128-tone
@@ -184,8 +201,8 @@ Known issues, each with its reason:
    link and RGMII, 90% line coverage, the smoke test on the synthesized
    netlist, and a four-state run of the whole top level (the link, tracking,
    snapshot, single-tone and tone benches run in Icarus on their own).
-8. Resources against the plan's estimates at P=2: 133 EBR and 100
-   MULT18X18D against 132 and 88, and 54,170 LUT sites and 54,311 flip-flops
-   (runs/resources-p2-p3.md). The tracking unit takes about 3,400 LUTs
-   against 2,400, and Ethernet, registers and snapshots about 7,200 against
-   5,800.
+8. Resources against the plan's estimates at P=2: 149 EBR and 100
+   MULT18X18D against 132 and 88, and 48,078 LUT sites and 46,922
+   flip-flops (runs/resources-p2-p3.md). The tracking unit takes 3,972 LUT
+   sites against 2,400 LUTs, and Ethernet, registers and snapshots 7,213
+   against 5,800.
