@@ -86,7 +86,7 @@ records only.
   crossings, a host commit on a fading tone and one on a crossing tone),
   link_errors.scn, link_down.scn, far_retune.scn, window_phase.scn,
   refloss.scn, refloss_cutoff.scn, single_tone.scn, top_link_line.scn and
-  two_frames.scn, at P=2 and P=3 (`make tb-top-release`, runs/tb-top-release-1.md).
+  two_frames.scn, at P=2 and P=3 (`make tb-top-release` items, runs/tb-top-release-2.md on 19f189b).
 - Each domain's reset alone in mid-traffic (syn, dac_slow, ctrl, eth,
   rgmii_rx, link_rx, link_tx, osc) with port checks and an access right after
   the release, at P=2 and P=3.
