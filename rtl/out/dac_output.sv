@@ -116,11 +116,13 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
       write_entry[l*SAMPLE_WIDTH +: SAMPLE_WIDTH] = {samp_re[l], samp_im[l]};
   end
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dac_sample_fifo #(.WIDTH(ENTRY_WIDTH)) fifo (
     .write_clk(syn_clk), .write_rst(syn_rst), .write_valid(samp_valid), .write_data(write_entry),
     .read_clk(dac_slow_clk), .read_rst(dac_slow_rst), .read_pop(pop), .read_data(entry),
-    .read_level(level), .read_flush(flush)
+    .read_level(level), .read_any(), .read_flush(flush)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Stream control. At P=3 three clocks take two entries, in slots 0 and 1.
   // A start at P=3 drops an odd head entry first, so that every pair holds

@@ -4,10 +4,9 @@ module dac_pointer_sync (
   input  logic       other_rst,
   input  logic [4:0] other_gray,
   output logic       reset_seen,
+  output logic [4:0] gray_seen,
   output logic [4:0] pointer          // binary
 );
-
-  logic [4:0] gray_seen;
 
   comb_bit_synchronizer #(.RESET_VALUE(1'b1)) reset_sync (
     .clk, .in_level(other_rst), .out_level(reset_seen)

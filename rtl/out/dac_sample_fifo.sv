@@ -13,13 +13,14 @@ module dac_sample_fifo #(
   input  logic             read_pop,         // only while read_level is not 0
   output logic [WIDTH-1:0] read_data,        // one clock after read_pop
   output logic [4:0]       read_level,
+  output logic             read_any,         // read_level is not 0
   output logic             read_flush        // either side in reset
 );
 
   (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [16];
 
   logic [4:0] write_binary, write_gray, read_binary, read_gray;
-  logic [4:0] write_seen, read_seen;
+  logic [4:0] write_seen, read_seen, write_gray_seen;
   logic       write_reset_seen, read_reset_seen;
 
   // Pointers start at zero from configuration
@@ -34,10 +35,12 @@ module dac_sample_fifo #(
   // keeps the pointer arithmetic off the write enable.
   logic write_room, write_accept;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   dac_pointer_sync read_view (
     .clk(write_clk), .other_rst(read_rst), .other_gray(read_gray),
-    .reset_seen(read_reset_seen), .pointer(read_seen)
+    .reset_seen(read_reset_seen), .gray_seen(), .pointer(read_seen)
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign write_accept = write_valid && !write_rst && !read_reset_seen && write_room;
 
@@ -55,12 +58,14 @@ module dac_sample_fifo #(
 
   dac_pointer_sync write_view (
     .clk(read_clk), .other_rst(write_rst), .other_gray(write_gray),
-    .reset_seen(write_reset_seen), .pointer(write_seen)
+    .reset_seen(write_reset_seen), .gray_seen(write_gray_seen), .pointer(write_seen)
   );
 
   assign read_flush = read_rst || write_reset_seen;
   assign read_level = write_seen - read_binary;
-  assign read_take = read_level != '0 && (read_flush || read_pop);
+  // Compared in gray code, which skips the conversion of the synchronized pointer
+  assign read_any = write_gray_seen != read_gray;
+  assign read_take = read_any && (read_flush || read_pop);
 
   always_ff @(posedge read_clk) begin
     if (read_take) begin

@@ -261,7 +261,6 @@ module snapshot #(
   logic         dac_half;
   logic         dac_push;
   logic [111:0] dac_entry, dac_read_data;
-  logic [4:0]   dac_level;
   logic         dac_pop, dac_word_valid;
 
   always_ff @(posedge dac_slow_clk) begin
@@ -284,11 +283,9 @@ module snapshot #(
     .write_clk(dac_slow_clk), .write_rst(dac_slow_rst),
     .write_valid(dac_push), .write_data(dac_entry),
     .read_clk(syn_clk), .read_rst(syn_rst),
-    .read_pop(dac_pop), .read_data(dac_read_data), .read_level(dac_level), .read_flush()
+    .read_pop(dac_pop), .read_data(dac_read_data), .read_level(), .read_any(dac_pop), .read_flush()
   );
   /* verilator lint_on PINCONNECTEMPTY */
-
-  assign dac_pop = dac_level != '0;
 
   always_ff @(posedge syn_clk)
     dac_word_valid <= !syn_rst && dac_pop;
