@@ -9,13 +9,14 @@
 module fft_commutator #(
   parameter int DELAY = 64,
   parameter int EXTRA = 0,               // added latency, up to 15
-  parameter bit BLOCK = 1'b0             // lane delays in block RAM
+  parameter bit BLOCK = 1'b0,            // lane delays in block RAM
+  parameter int LEAD = 2                 // clocks that the early markers lead the outputs
 ) (
   input  logic        clk, rst,
   input  logic        in_valid, in_first,
   input  logic [71:0] in_data,            // upper re, upper im, lower re, lower im
   output logic        out_valid, out_first,
-  output logic        early_valid, early_first, // markers two clocks ahead of the outputs
+  output logic        early_valid, early_first, // markers LEAD clocks ahead of the outputs
   output logic [71:0] out_data
 );
 
@@ -85,11 +86,11 @@ module fft_commutator #(
   fft_delay #(.WIDTH(36), .DEPTH(DELAY), .BLOCK(BLOCK)) upper_delay (
     .clk, .rst, .in_data(swapped_upper), .out_data(out_data[71:36]));
 
-  // markers, with a tap two clocks early
-  fft_markers #(.LATENCY(DELAY + EXTRA - 1)) markers (
+  // markers, with an early tap
+  fft_markers #(.LATENCY(DELAY + EXTRA + 1 - LEAD)) markers (
     .clk, .rst, .in_valid, .in_first, .out_valid(early_valid), .out_first(early_first));
 
-  fft_markers #(.LATENCY(2)) last_markers (
+  fft_markers #(.LATENCY(LEAD)) last_markers (
     .clk, .rst, .in_valid(early_valid), .in_first(early_first), .out_valid, .out_first);
 
 endmodule

@@ -4,14 +4,16 @@
 // k = hi + 2, where hi is phase bit 8-2*STAGE and the low phase bits are n.
 // Both lanes go through a rotator by m = n*k*4^(STAGE-1) on every beat, and
 // m = 0 and m = 64 need no bypass because the rotator gives them exactly. The
-// beat position is counted from markers three clocks ahead of the data, so the
-// twiddles leave the ROMs together with their data.
+// beat position is counted from markers four clocks ahead of the data and
+// registered, so the twiddles leave the ROMs together with their data and the
+// markers, which come from the commutator's RAM, reach the indices through a
+// register.
 module fft_rotation_stage #(
   parameter int STAGE = 1
 ) (
   input  logic        clk, rst,
   input  logic        in_valid, in_first,
-  input  logic        early_valid, early_first, // in_valid and in_first three clocks ahead
+  input  logic        early_valid, early_first, // in_valid and in_first four clocks ahead
   input  logic [71:0] in_data,            // upper re, upper im, lower re, lower im
   output logic        out_valid, out_first,
   output logic [71:0] out_data
@@ -22,8 +24,10 @@ module fft_rotation_stage #(
   localparam int N_WIDTH = 8 - 2 * STAGE;
   localparam int LATENCY = 5;
 
-  logic [6:0] phase;
-  fft_phase position (.clk, .rst, .in_valid(early_valid), .in_first(early_first), .phase);
+  logic [6:0] early_phase, phase;
+  fft_phase position (.clk, .rst, .in_valid(early_valid), .in_first(early_first), .phase(early_phase));
+
+  always_ff @(posedge clk) phase <= early_phase;
 
   // twiddle indices in units of STRIDE
   logic                   hi;

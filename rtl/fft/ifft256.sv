@@ -45,7 +45,8 @@ module ifft256 (
       .clk, .rst, .in_valid(valid[BASE]), .in_first(first[BASE]), .in_data(data[BASE]),
       .out_valid(valid[BASE+1]), .out_first(first[BASE+1]), .out_data(data[BASE+1]));
 
-    fft_commutator #(.DELAY(128 >> (2 * stage - 1)), .BLOCK(stage == 1)) half_commutator (
+    fft_commutator #(.DELAY(128 >> (2 * stage - 1)), .BLOCK(stage == 1), .LEAD(stage < 3 ? 3 : 2))
+      half_commutator (
       .clk, .rst, .in_valid(valid[BASE+1]), .in_first(first[BASE+1]), .in_data(data[BASE+1]),
       .out_valid(valid[BASE+2]), .out_first(first[BASE+2]),
       .early_valid(half_early_valid), .early_first(half_early_first), .out_data(data[BASE+2]));
