@@ -8,7 +8,8 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 
 BUILD := build/top
-SEED := 1
+# Committed placement seed (runs/pnr-grade8-run12.md)
+SEED := 2
 RELEASE_SEEDS := 1 2 3 4
 DEVICE := --85k --package CABGA554 --speed 8
 LPF := constraints/comb_top.lpf
@@ -107,18 +108,19 @@ $(BUILD)/bitstream/comb_top.bit: $(BUILD)/pnr-seed$(SEED)/summary.txt
 # Out-of-context runs of the synthesis units at one third above 125 MHz
 OOC_UNITS := tone_path bin_assembler ifft256 polyphase_filter
 OOC_FREQUENCY := 166
+OOC_SEED := 1
 
 ooc: $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit)/summary.txt)
 
 $(BUILD)/ooc/%/inputs: FORCE | units
-	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE) $(OOC_FREQUENCY) seed $(SEED)" flow/synth.tcl $(RTL) $(ROMS)
+	@flow/stamp.sh $@ "$(TOOL_VERSIONS) $(DEVICE) $(OOC_FREQUENCY) seed $(OOC_SEED)" flow/synth.tcl $(RTL) $(ROMS)
 
 $(BUILD)/ooc/%/summary.txt: $(BUILD)/ooc/%/inputs
 	printf '%s\n' --top $* $(if $(filter tone_path polyphase_filter,$*),-GP=2) $(RTL) \
 	  > $(BUILD)/ooc/$*/sources.f
 	STAGE=$(BUILD)/ooc/$* TOP=$* yosys -q -l $(BUILD)/ooc/$*/yosys.log -c flow/synth.tcl
 	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_FREQUENCY) --json $(BUILD)/ooc/$*/$*.json \
-	  --placer static --seed $(SEED) --report $(BUILD)/ooc/$*/report.json \
+	  --placer static --seed $(OOC_SEED) --report $(BUILD)/ooc/$*/report.json \
 	  --log $(BUILD)/ooc/$*/nextpnr.log > /dev/null
 	flow/check_report.py --stage route --log $(BUILD)/ooc/$*/nextpnr.log \
 	  --report $(BUILD)/ooc/$*/report.json --summary $@
