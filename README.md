@@ -58,18 +58,22 @@ Outside CI:
 ## Status
 
 Each figure below names the record in `runs/` or the run that made it, and
-each record names the commit it was run on. The top-level release results
-(every system scenario, every domain's reset, the snapshot points and the
-Ethernet scenarios, at P=2 and P=3) were run on commit 19f189b
-(runs/tb-top-release-2.md). The only later RTL change is commit 1058990 in
-the link frequency buffer, after which the link bench, tracking and
-tracking_comb, and the syn and link_tx reset scenarios were run again and
-pass. CI passed on a clean clone of commit 1058990 with an empty HOME (32
-checks, no failure, 12.5 minutes); later commits change documents and run
-records only.
+each record names the commit it was run on. The RTL of this tree is that of
+commit a55b3d2; later commits change the Makefile's committed seed, documents
+and run records. The top-level release results (every system scenario, every
+domain's reset, the snapshot points and the Ethernet scenarios, at P=2 and
+P=3) were run on this tree (runs/tb-top-release-3.md). CI passed on a clean
+clone of it with an empty HOME (32 checks, no failure).
 
 ### Met
 
+- Timing at grade 8 for the whole design: full run 12 on a55b3d2 met every
+  clock on seeds 2 and 4 (synthesis clock 126.86 and 127.53 MHz against 125,
+  dac_slow 144.28 and 154.15, ctrl 64.44 and 82.97 against 62.5, rgmii_rx,
+  link_rx and osc with more margin), with no hold violation in nextpnr's
+  report (runs/pnr-grade8-run12.md). Seed 2 is the Makefile's committed
+  seed. Seed 1 missed (115.71 MHz) and seed 3 did not finish routing, as
+  listed under Open.
 - Every unit of the specification is built and in the top level: tone path
   with loop offsets, bin assemblers, inverse FFTs, polyphase filter, output
   stage with the single-tone generator and mute, demodulator link in both
@@ -86,7 +90,8 @@ records only.
   crossings, a host commit on a fading tone and one on a crossing tone),
   link_errors.scn, link_down.scn, far_retune.scn, window_phase.scn,
   refloss.scn, refloss_cutoff.scn, single_tone.scn, top_link_line.scn and
-  two_frames.scn, at P=2 and P=3 (`make tb-top-release` items, runs/tb-top-release-2.md on 19f189b).
+  two_frames.scn, at P=2 and P=3 (`make tb-top-release` items,
+  runs/tb-top-release-3.md).
 - Each domain's reset alone in mid-traffic (syn, dac_slow, ctrl, eth,
   rgmii_rx, link_rx, link_tx, osc) with port checks and an access right after
   the release, at P=2 and P=3.
@@ -107,8 +112,9 @@ records only.
   retune kinds, no internal wrap for any register contents.
 - The P=3 build fits the device's multipliers and block RAMs with the
   tracking loops counted: 144 of 156 MULT18X18D and 183 of 208 DP16KD, with
-  64,855 LUT sites (77.5%) and 62,115 flip-flops (74.3%) after the inverse
-  FFT, tone path and filter were made smaller (runs/resources-p2-p3.md).
+  64,826 LUT sites (77.5%) and 62,157 flip-flops (74.3%) on a55b3d2 (the
+  grade-7 synthesis stage of `make pnr-grade7`), after the inverse FFT, tone
+  path and filter were made smaller (runs/resources-p2-p3.md).
 - Out of context at grade 8 every synthesis unit keeps its third of margin
   over 125 MHz: tone path 183.0 MHz, bin assembler 180.2, inverse FFT 189.3
   and polyphase filter 175.5 against 166, and at grade 7 each of them
@@ -126,41 +132,50 @@ records only.
 
 Known issues, each with its reason:
 
-1. Timing at grade 8 is not closed for the whole design. Runs 6 to 9 were
-   made on the whole design (runs/pnr-grade8-run6.md to
-   runs/pnr-grade8-run9.md). A floorplan now keeps the output stage by the
-   DAC banks and the link by its banks, and since then dac_slow (134.6 to
-   153.5 MHz) and ctrl (69.2 to 75.7 MHz against 62.5) are met on every seed
-   that routed.
-   The 125 MHz synthesis clock (net eth_clk at P=2) reached 121.5 MHz on
-   seed 4 of run 7 and 120.5 MHz on seed 1 of run 8, each limited by one
-   path that has since been moved onto a register (the frame-number
-   counter's enable, and the bin assembler's read-out start). Run 9 on
-   19f189b reached 120.2 MHz on seed 2, limited by the synthesis reset
-   crossing the die into the link frequency buffer's store enable, which
-   commit 1058990 takes off that enable (not yet placed).
-   Many placements do not finish routing: router1 stalls on congested
-   regions with 500 to 150,000 arcs left after more than an hour, and
-   router2 on one placement kept 3,500 to 8,100 overused wires from
-   iteration 16 to 29.
+1. Timing at grade 8 is met on two of four seeds, with little margin and
+   unreliable routing (runs/pnr-grade8-run10.md to
+   runs/pnr-grade8-run13-14.md). On a55b3d2 seeds 2 and 4 met every clock,
+   seed 1 missed the synthesis clock at 115.71 MHz on the snapshot unit's
+   tone start flag, which crosses the die into its capture sequencing, and
+   seed 3 was stopped with 40,659 arcs unrouted. The synthesis clock passes
+   by 1.5 to 2%, and its worst paths on passing seeds are the synthesis
+   reset, one register fanning out across the die (0.12 ns of slack into
+   the filter on run 12 seed 2), and the stage 3 rotation of an inverse FFT.
+   Two further fixes met every clock on one seed each and are not in this
+   tree, because neither had a second passing seed in time: the turned
+   butterflies of the inverse FFT registering their turn (cfef02c, run 13
+   seed 2 at 129.97 MHz) and own copies of the snapshot start flags for the
+   capture sequencing (abc100d, run 14 seed 1 at 126.94 MHz; run 14 seed 2
+   missed at 121.65 MHz on the snapshot exponent table's enable). A reset
+   register per unit and registered enables in the snapshot capture are
+   the next changes.
+   About half of the placements of runs 10 to 14 did not finish routing in
+   the one to two hours they were given: router1 slows down on congested
+   regions with a few hundred to 150,000 arcs left, and router2 on one placement kept 3,500 to 8,100 overused wires
+   from iteration 16 to 29 (run 9). HeAP with a lower density target routed
+   no better (run 10), and a bin assembler with live bits in LUT RAM and
+   1,400 fewer flip-flops, built with its bin pipeline model updated, did
+   not route faster either (run 11), so it is not in this tree.
    Hold is read only from nextpnr's own report, which names a hold violation
    only when it finds one (flow-test shows that such a line fails the
    check).
-2. The P=3 build does not place at grade 7. It fits the multipliers (144 of
-   156) and block RAMs (183 of 208) with the tracking loops counted. Moving
-   products into LUTs and the new units had brought it to 87% of the LUT
-   sites and 88% of the flip-flops, where nextpnr's static placer never
-   finished legalising (runs/pnr-grade7-run1.md). With a smaller inverse FFT,
-   tone path and filter the whole P=3 design went from 72,406 to 64,855 LUT
-   sites (77.5%) and from 73,715 to 62,115 flip-flops (74.3%) with every
-   output word unchanged (runs/resources-p2-p3.md), but none of nextpnr's
-   placers legalised that netlist in runs of up to 141 minutes: the static
-   placer stays in its final legalisation, HeAP stops or stalls at its first one, and the
-   annealing placer starts legal but does not bring the wirelength down to a
-   routable figure (runs/pnr-grade7-run2.md). No clock figure exists for
-   grade 7 yet. Three different attempts are recorded; the next steps are
-   the bin assembler's live bits, once the bin pipeline model covers them,
-   and the tone path's interpolation products on CCU2C.
+2. The P=3 build has no routed figure at grade 7. It fits the multipliers
+   (144 of 156) and block RAMs (183 of 208) with the tracking loops counted,
+   at 83% of the logic cells and 74% of the flip-flops after the inverse
+   FFT, tone path and filter were made smaller with every output word
+   unchanged (runs/resources-p2-p3.md). nextpnr's static placer never
+   finished its final legalisation of that netlist (runs of up to 141
+   minutes), and the annealing placer did not bring the wirelength down to
+   a routable figure (runs/pnr-grade7-run1.md, runs/pnr-grade7-run2.md).
+   HeAP without the floorplan and with no per-cell limit legalised it in
+   11,113 s, the first legal placement of the P=3 build, at about twice the
+   wirelength of a P=2 placement, with placement estimates of 64.2 MHz for
+   the 83.33 MHz synthesis clock and 41.8 MHz for ctrl
+   (runs/pnr-grade7-run3.md). Its routing of 299,270 arcs was far from done
+   when it was stopped, so the grade-7 timing is still unknown. The next
+   steps are a floorplan that HeAP accepts at this fill, fewer logic cells
+   (the tone path's interpolation products on CCU2C, about 1,300 LUT sites)
+   and more routing time than a working session gives.
 3. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
    0.030 degree for a 128-tone comb on bin centres, up to 0.025 degree for a
    quiet tone among loud ones, and 0.0175 degree after a commit of a 128-tone
@@ -195,7 +210,7 @@ Known issues, each with its reason:
    10.29 us at P=3, measured on the top-level testbench), so SYNC_DELAY must
    be set per grade. At 125 kHz SYNC_DELAY must stay at or below 145 clocks
    with the shortest window.
-7. Release items not done: seeds 2 to 4 of a passing full run, the routed
+7. Release items not done: the routed
    delays of the clock crossings (the P=3 frame count now starts on the
    falling ctrl edge, an 8 ns path), interface timing budgets for the DAC,
    link and RGMII, 90% line coverage, the smoke test on the synthesized
