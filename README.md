@@ -59,11 +59,13 @@ Outside CI:
 
 Each figure below names the record in `runs/` or the run that made it, and
 each record names the commit it was run on. The RTL of this tree is that of
-commit a55b3d2; later commits change the Makefile's committed seed, documents
-and run records. The top-level release results (every system scenario, every
+commit a55b3d2. Two later RTL changes were taken out again by commit
+525e228, which also makes seed 2 the committed seed. The top-level release results (every system scenario, every
 domain's reset, the snapshot points and the Ethernet scenarios, at P=2 and
 P=3) were run on this tree (runs/tb-top-release-3.md). CI passed on a clean
-clone of it with an empty HOME (32 checks, no failure).
+clone of commit 525e228 with an empty HOME (32 checks, no failure, about 15
+minutes on a loaded machine); later commits change the README and run
+records only.
 
 ### Met
 
@@ -112,9 +114,9 @@ clone of it with an empty HOME (32 checks, no failure).
   retune kinds, no internal wrap for any register contents.
 - The P=3 build fits the device's multipliers and block RAMs with the
   tracking loops counted: 144 of 156 MULT18X18D and 183 of 208 DP16KD, with
-  64,826 LUT sites (77.5%) and 62,157 flip-flops (74.3%) on a55b3d2 (the
-  grade-7 synthesis stage of `make pnr-grade7`), after the inverse FFT, tone
-  path and filter were made smaller (runs/resources-p2-p3.md).
+  64,826 LUT sites (77.5%) and 62,157 flip-flops (74.3%) on a55b3d2
+  (runs/pnr-grade7-run3.md), after the inverse FFT, tone path and filter
+  were made smaller (runs/resources-p2-p3.md).
 - Out of context at grade 8 every synthesis unit keeps its third of margin
   over 125 MHz: tone path 183.0 MHz, bin assembler 180.2, inverse FFT 189.3
   and polyphase filter 175.5 against 166, and at grade 7 each of them
