@@ -10,17 +10,20 @@ Ethernet
 
 The MAC answers ARP requests for its IP address, ICMP echo requests, and UDP
 datagrams to port 4660. The PHY is held in reset (phy_reset_n low) for 10 ms
-after configuration, and no later domain reset resets it again. Frames to other addresses or ports are dropped. The
-defaults are MAC 02:12:34:56:78:9a and IP 192.0.2.10, set by top-level
-parameters.
+after configuration, and no later domain reset resets it again. Frames to
+other addresses or ports are dropped. So are IPv4 frames that carry header
+options, are fragments, fail the header checksum, give an IP or UDP length
+beyond the end of the frame or are sent to the broadcast MAC, while the length
+of the preamble is not checked. The defaults are MAC 02:12:34:56:78:9a and IP
+192.0.2.10, set by top-level parameters.
 
 Register protocol
 ~~~~~~~~~~~~~~~~~
 
 A request datagram starts with a 12-byte header in network byte order,
-followed by data words for a write. The reply goes to the sender's MAC, IP and
-port and carries the same header with the reply bit set, the status, and the
-data words for a read.
+followed by data words for a write. The reply goes from port 4660 to the
+sender's MAC, IP and port and carries the same header with the reply bit set,
+the status, and the data words for a read.
 
 =======  =====  ==============================================================
 Offset   Bytes  Field
@@ -74,13 +77,19 @@ Address     Name              Access  Reset   Fields and effect
 0x0002      OUT_CONTROL       RW      0       [1:0] mode: 0 comb, 1 single tone,
                                               2 test pattern, 3 mute; [2] offset
                                               binary; [5:4] pattern: 0 ramp,
-                                              1 alternating, 2 fixed word
+                                              1 alternating, 2 fixed word,
+                                              3 mid-scale
 0x0003      OUT_GAIN          RW      4096    [15:0] G (see Output stage in the specification)
 0x0004      TEST_WORD         RW      0       [13:0] I word, [29:16] Q word
 0x0005      CLIP_COUNT        R, W    0       samples with I or Q limited; any
                                               write clears it
 0x0006      STATUS            R       --      [0] PLL locked, [1] reference present,
-                                              [2] output muted, [3] link up
+                                              [2] output muted, [3] link up. [2] is 1
+                                              during a reference loss or a dac_slow
+                                              reset, for output frames 0 to 10 after
+                                              a synthesis reset, in mute mode and
+                                              in test pattern 3, and 0 otherwise,
+                                              also in comb mode with no tone running
 0x0007      FRAME_COUNT       R       0       first frame of the superframe the tone
                                               stage is computing
 0x0008      COMMIT            W       --      [23:0] target frame, [31] timed;
@@ -96,7 +105,9 @@ Address     Name              Access  Reset   Fields and effect
 0x0021      SYNC_DELAY        RW      0       [15:0] control clocks
 0x0022      WINDOW_LENGTH     RW      354     [15:0] control clocks; a smaller value
                                               is stored as 354
-0x0030      LINK_STATUS       R       0       [0] aligned, [1] up
+0x0030      LINK_STATUS       R       0       [0] aligned, [1] up. While the forwarded
+                                              link clock is stopped, [0] keeps its
+                                              last value and [1] is 0
 0x0031      LINK_CRC_ERRORS   R, W    0       inbound frames with a bad CRC; any
                                               write clears it
 0x0032      LINK_ALIGN_LOST   R, W    0       losses of alignment; any write
@@ -217,6 +228,17 @@ Between frames the outbound link pairs carry the idle symbol, and the
 forwarded link clock leaves from the 90 degree PLL output (specification,
 Demodulator link). ``flow/pinplan.py`` checks the plan against the device database and writes
 the constraint file from it.
+
+The FPGA adds no delay on the RGMII pins. TXC leaves edge-aligned with TXD
+and TX_CTL from the same kind of DDR output register (ODDRX1F), and RXD and
+RX_CTL are captured on RXC as they arrive. The PHY must therefore add both
+clock delays itself (RGMII-ID). mdc is held low and mdio is never driven, so
+the PHY's straps must select that mode.
+
+led[0] is high while the PLLs are locked and the reference is present, and
+led[1] toggles every 2^26 synthesis clocks (0.54 s at P=2) while the
+synthesis runs. led[2] is high while the RGMII receive clock is present, and
+led[3] shows STATUS[2] (output muted).
 
 ===============  ===  ====  ============  =========
 Port             Pin  Bank  I/O standard  Direction

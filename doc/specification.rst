@@ -141,16 +141,19 @@ Host change rule
 
 A tone is *free* in frame f when ``cross`` = 0 and ``fade`` = 0 at the start
 of f. If the tone is free and ``gen`` differs from G(f), the change is applied
-in frame f. With D = T(f).freq - freq taken as a 32-bit signed difference:
+in frame f. With D = T(f).freq + offset - freq taken as a 32-bit signed
+difference:
 
 ====================================  ========================================
 Case                                  Action in frame f
 ====================================  ========================================
 T(f).en = 0                           en = 0, gen = G(f)
 en = 0 or gen invalid, T(f).en = 1    start: en = 1, phi = T(f).phase,
-                                      freq = T(f).freq, home = bin(freq),
-                                      a, b, delta from T(f), gen = G(f)
-\|D\| <= 2^19 (ordinary step)          freq, a, b, delta from T(f), gen = G(f)
+                                      freq = T(f).freq + offset,
+                                      home = bin(freq), a, b, delta from
+                                      T(f), gen = G(f)
+\|D\| <= 2^19 (ordinary step)         freq = T(f).freq + offset, a, b,
+                                      delta from T(f), gen = G(f)
 \|D\| > 2^19 (far retune)              fade = 1, fcount = 1, nothing else
 ====================================  ========================================
 
@@ -940,7 +943,9 @@ during a copy or while an offered request waits restarts the copy and
 replaces the waiting request. From the cutoff that takes a request until
 clock 32b + 128 of its landing frame b, the host bank is in use, so a COMMIT
 in that time starts its copy at 32b + 128. The register file sees the
-commit done at that clock, and the loop settings of the new bank apply to
+commit done at that clock. COMMIT_FRAME, the late flag and the generation
+in COMMIT_STATUS change earlier, when the tone path acknowledges the landing
+(see Tone control). The loop settings of the new bank apply to
 headers from clock 32b on.
 
 With the sync disabled, host commits go to the tone path at once as timed or
@@ -1124,8 +1129,10 @@ both frames are lost.
 Loss. The forwarded clock is divided by 16 in its own domain, without a
 reset, and the divided level reaches ctrl through a two-flop synchronizer.
 When that level has not changed for 64 control clocks (1.02 us) the clock is
-stopped. It is back at the next change, and the receiver is held unaligned
-for another 16 control clocks so that it realigns on the restarted line.
+stopped. The receiver has no clock then and keeps its state, so
+link_aligned keeps its last value. The clock is back at the next change,
+and the receiver is then held unaligned for 16 control clocks so that it
+realigns on the restarted line.
 Seen from the pins, the stopped flag rises about 66 clocks after the last
 clock edge and falls 4 to 8 clocks after the first edge of the restart,
 depending on where the divider stood. The model takes 66 and 6, and it
