@@ -510,10 +510,15 @@ halted through stopping.
 The DAC keeps the last word it latched while its clock is stopped, which is
 why the muting step gives mid-scale words about 200 ns (25 dac_slow clocks)
 to reach it. In reset the data pins are low, which is full scale negative in
-offset binary, but the DAC clock pin is low as well and makes no edge. After
-the restart the first two edge-clock periods carry the cells' cleared words,
-again with the clock pin low, so the first DAC clock edge comes with the first
-pair that the output stage sent, which is mid-scale.
+offset binary, but the DAC clock pin is low as well and makes no edge. The
+output settings that ctrl holds reach dac_slow through the settings crossing
+only after the reset, so a format or mode written while the reference was
+away, or during any dac_slow reset, is not yet known when the edge clocks
+restart. The output stage therefore stays in reset until the first transfer
+after the reset has arrived, and the DAC clock pin stays low until the first
+pair tagged with those settings. That pair and at least the next four leave
+as mid-scale, so the first word that the DAC latches after a restart is
+mid-scale in the format in force in ctrl.
 
 The mute from the osc domain (mute_async) clears the register in front of the
 ODDRX2F cells asynchronously and is released on a dac_slow edge through a
@@ -977,6 +982,8 @@ rx_valid, rx_kind[1:0], rx_index[6:0],     in     ctrl      link events: 0 heade
 rx_value[15:0]                                              CRC, 3 frame dropped
 host_commit_valid, host_commit_timed,      in     ctrl      host request from the copier, a
 host_commit_frame[23:0]                                     one-clock pulse
+host_commit_withdraw                       in     ctrl      pulse: the copier restarts and drops
+                                                            its waiting request
 host_commit_ready, host_commit_done,       out    ctrl      to the copier, with the meaning that the
 host_commit_active_bank,                                    tone path's ports have for it
 host_commit_late,
@@ -1019,6 +1026,11 @@ host request, sync enabled                     host_commit_ready is high unless 
                                                is between its cutoff and its release. A
                                                loop_write of tone 0 starts a copy and
                                                cancels a waiting request.
+                                               host_commit_withdraw cancels it at once,
+                                               also against a cutoff in the same clock,
+                                               and the copier restarts only if
+                                               host_commit_ready is still high a clock
+                                               later.
                                                host_commit_done is high in clock 32b + 128
 host request, sync disabled                    host_commit_ready follows commit_ready.
                                                The request reaches the tone path in the
@@ -1519,16 +1531,20 @@ while the logic behind it is in reset.
 Domain alone  Effect
 ============  ================================================================
 syn           Frame counter to 0 and every tone restarts from the active host
-              table at frame 0 with its initial phase. A commit whose landing
-              superframe was not yet fully read is undone, lands again, and
-              COMMIT_FRAME and the generation report that second landing. Output muted until
+              table at frame 0 with its initial phase. The generation goes on
+              from that table's. A commit whose landing superframe was not yet
+              fully read is undone, lands again, and COMMIT_FRAME and the
+              generation report that second landing, so its generation is the
+              same as at the first. Output muted until
               output frame 11. A commit request that arrives during the reset
               waits and is handled after it, a timed one that has become late
               as immediate. A snapshot capture in progress or done starts
               again after the reset.
 dac_slow      The gearing start-up sequence runs, so the DAC clock stops for
-              about 0.3 us. FIFO emptied and refilled to half, output
-              mid-scale meanwhile, clip counter cleared. The comb continues
+              about 0.3 us. The output stage stays in reset until ctrl has
+              sent its settings again (see DAC gearing). FIFO emptied and
+              refilled to half, output mid-scale meanwhile, clip counter
+              cleared. The comb continues
               underneath, so only the latency of the DAC words changes. A
               DAC snapshot continues with a gap.
 ctrl          Registers return to their reset values and are sent to the
@@ -1608,7 +1624,8 @@ ref_clk to osc            divide-by-16 toggle through a two-flop synchronizer
 osc to dac_slow, mute     asynchronous clear of the output register, release
                           through two flops
 osc to the gearing        STOP resynchronized in ECLKSYNCB; CLKDIVF and ODDRX2F
-                          resets change only while the edge clocks are stopped
+                          resets, and the clear of the DAC clock enable, change
+                          only while the edge clocks are stopped
 osc to every domain       reset synchronizers on the domain resets
 osc to ctrl, loss         two-flop synchronizer
 ctrl to syn, hold         level into the syn reset synchronizer

@@ -26,6 +26,7 @@ module register_file #(
   output logic        loop_enable,
   output logic        commit_valid, commit_timed,
   output logic [23:0] commit_frame,
+  output logic        commit_withdraw,
   input  logic        commit_ready, commit_active_bank, commit_done, commit_late,
   input  logic [31:0] commit_landed_frame,
   input  logic [7:0]  commit_generation,
@@ -131,9 +132,9 @@ module register_file #(
     .field_tone(address[9:3]), .field_index(address[2:0]), .field_write_data(write_data),
     .field_read_done, .field_read_data,
     .commit_request, .commit_request_timed(write_data[31]), .commit_request_frame(write_data[23:0]),
-    .commit_busy,
+    .sync_enable, .commit_busy,
     .table_write, .table_bank, .table_tone, .table_entry,
-    .commit_valid, .commit_timed, .commit_frame,
+    .commit_valid, .commit_timed, .commit_frame, .commit_withdraw,
     .commit_ready, .commit_active_bank, .commit_done,
     .loop_kp, .loop_ki, .loop_limit, .loop_enable
   );

@@ -6,7 +6,9 @@
 // the same clock, and then asks the tone path to switch.
 // The read port alternates between the copier (even clocks) and register
 // reads (odd clocks), so register reads are served during a copy without
-// slowing it down.
+// slowing it down. With the sync enabled a COMMIT during a copy, or while the
+// offered request still waits for its event, starts the copy again and
+// withdraws the waiting request.
 module tone_shadow (
   input  logic        ctrl_clk, ctrl_rst,
 
@@ -21,6 +23,7 @@ module tone_shadow (
   input  logic        commit_request,
   input  logic        commit_request_timed,
   input  logic [23:0] commit_request_frame,
+  input  logic        sync_enable,
   output logic        commit_busy,
 
   output logic        table_write, table_bank,
@@ -28,6 +31,7 @@ module tone_shadow (
   output comb_pkg::tone_entry_t table_entry,
   output logic        commit_valid, commit_timed,
   output logic [23:0] commit_frame,
+  output logic        commit_withdraw,
   input  logic        commit_ready, commit_active_bank, commit_done,
 
   // loop settings, copied with the table entry of the same tone
@@ -264,13 +268,23 @@ module tone_shadow (
   end
 
   // commit sequencing
-  typedef enum logic [1:0] {IDLE, COPY, ISSUE, WAIT_DONE} state_t;
+  typedef enum logic [2:0] {IDLE, COPY, ISSUE, WAIT_DONE, WITHDRAW} state_t;
 
   state_t      state;
   logic        copy_tone_done;
   logic        pending, pending_timed, active_timed;
   logic [23:0] pending_frame, active_frame;
+  logic        restart, start_copy;
 
+  // A restart from WAIT_DONE first withdraws the offered request and copies
+  // only if commit_ready is still high a clock later. An event that took the
+  // request in between has dropped commit_ready, and the new request then
+  // waits for that landing, so a copy never writes a bank that is landing.
+  assign restart = commit_request && sync_enable && commit_ready
+                   && (state == COPY || state == ISSUE || state == WAIT_DONE);
+  assign start_copy = (state == IDLE && pending && commit_ready)
+                      || (restart && state != WAIT_DONE)
+                      || (state == WITHDRAW && commit_ready);
   assign copy_issue = state == COPY && !port_phase && !copy_tone_done;
   assign commit_busy = pending || state != IDLE;
 
@@ -283,12 +297,14 @@ module tone_shadow (
       table_bank <= 1'b0;
       table_tone <= '0;
       commit_valid <= 1'b0;
+      commit_withdraw <= 1'b0;
       commit_timed <= 1'b0;
       commit_frame <= '0;
     end else begin
       copy_valid <= {copy_valid[5:1], copy_issue};
       table_write <= copy_valid[6];
       commit_valid <= 1'b0;
+      commit_withdraw <= 1'b0;
 
       if (copy_issue) begin
         copy_tone <= copy_tone + 1'b1;
@@ -298,18 +314,15 @@ module tone_shadow (
       if (table_write)
         table_tone <= table_tone + 1'b1;
 
+      // a request while busy replaces the one that waits
+      if (commit_request) begin
+        pending <= 1'b1;
+        pending_timed <= commit_request_timed;
+        pending_frame <= commit_request_frame;
+      end
+
       case (state)
-        IDLE:
-          if (pending && commit_ready) begin
-            table_bank <= !commit_active_bank;
-            active_timed <= pending_timed;
-            active_frame <= pending_frame;
-            pending <= 1'b0;
-            copy_tone <= '0;
-            copy_tone_done <= 1'b0;
-            table_tone <= '0;
-            state <= COPY;
-          end
+        IDLE: ;
 
         COPY:
           if (table_write && table_tone == 7'd127)
@@ -324,15 +337,44 @@ module tone_shadow (
           end
 
         WAIT_DONE:
-          if (commit_done)
+          if (restart) begin
+            commit_withdraw <= 1'b1;
+            active_timed <= commit_request_timed;
+            active_frame <= commit_request_frame;
+            pending <= 1'b0;
+            state <= WITHDRAW;
+          end else if (commit_done) begin
             state <= IDLE;
+          end
+
+        default:
+          // the request was taken by an event after all
+          if (!commit_ready) begin
+            pending <= 1'b1;
+            pending_timed <= commit_request ? commit_request_timed : active_timed;
+            pending_frame <= commit_request ? commit_request_frame : active_frame;
+            state <= WAIT_DONE;
+          end
       endcase
 
-      // a request while busy replaces the one that waits
-      if (commit_request) begin
-        pending <= 1'b1;
-        pending_timed <= commit_request_timed;
-        pending_frame <= commit_request_frame;
+      // Copy from tone 0 into the inactive bank, dropping any tone in flight
+      if (start_copy) begin
+        table_bank <= !commit_active_bank;
+        if (commit_request) begin
+          active_timed <= commit_request_timed;
+          active_frame <= commit_request_frame;
+        end else if (state == IDLE) begin
+          active_timed <= pending_timed;
+          active_frame <= pending_frame;
+        end
+        pending <= 1'b0;
+        copy_valid <= '0;
+        table_write <= 1'b0;
+        copy_tone <= '0;
+        copy_tone_done <= 1'b0;
+        table_tone <= '0;
+        commit_valid <= 1'b0;
+        state <= COPY;
       end
     end
   end

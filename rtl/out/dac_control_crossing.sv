@@ -16,6 +16,7 @@ module dac_control_crossing #(
 
   input  logic dac_clk, dac_rst,
   output logic [SETTINGS_WIDTH-1:0] dac_settings,
+  output logic        dac_settings_fresh,   // taken since the last dac reset
   output logic        dac_clip_clear,       // pulse, apply before this clock's count
   input  logic [31:0] dac_clip_count,
   input  logic [15:0] dac_underflow_count
@@ -90,6 +91,14 @@ module dac_control_crossing #(
   /* verilator lint_on PROCASSINIT */
 
   assign dac_take = !dac_rst && !ctrl_reset_seen && request_seen != acknowledge;
+
+  // A request from before a dac reset cannot be taken after it, because ctrl
+  // drops it while it sees the reset, and the reset lasts more than 16 dac
+  // clocks after the dac clock runs again, long enough for request_seen to
+  // follow.
+  always_ff @(posedge dac_clk)
+    if (dac_rst) dac_settings_fresh <= 1'b0;
+    else if (dac_take) dac_settings_fresh <= 1'b1;
 
   always_ff @(posedge dac_clk) begin
     dac_clip_clear <= 1'b0;

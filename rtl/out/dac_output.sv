@@ -3,7 +3,9 @@
 // (through a 3:2 gearbox at P=3). Each sample is scaled, rounded and
 // saturated, and the mode picks the comb, the single-tone generator, a test
 // pattern or mute. ODDRX2F cells send I and Q of both samples in every
-// dac_slow clock, and mute_async clears their input register at once.
+// dac_slow clock, and mute_async clears their input register at once. After a
+// dac_slow reset the stage stays in reset until ctrl has sent its settings
+// again, and the DAC clock starts only with the first pair that carries them.
 module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0) (
   input  logic syn_clk, syn_rst,
   input  logic               samp_valid, samp_live,
@@ -67,6 +69,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   settings_t        ctrl_settings, new_settings, settings;
   single_settings_t ctrl_single, single;
+  logic             new_fresh, settings_fresh;
   logic        clip_clear;
   logic [31:0] clip_count;
   logic [15:0] underflow_count;
@@ -81,21 +84,48 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     .ctrl_clk, .ctrl_rst, .ctrl_settings({ctrl_single, ctrl_settings}), .ctrl_clip_clear, .ctrl_clip_count,
     .ctrl_underflow_count,
     .dac_clk(dac_slow_clk), .dac_rst(dac_slow_rst), .dac_settings({single, new_settings}),
+    .dac_settings_fresh(new_fresh),
     .dac_clip_clear(clip_clear), .dac_clip_count(clip_count), .dac_underflow_count(underflow_count)
   );
 
   // The comb side takes each setting SETTINGS_LEAD clocks after the generator
   if (SETTINGS_LEAD == 0) begin : settings_now
-    assign settings = new_settings;
+    assign {settings, settings_fresh} = {new_settings, new_fresh};
   end else begin : settings_later
     settings_t settings_delay [SETTINGS_LEAD];
+    logic      fresh_delay [SETTINGS_LEAD];
 
     always_ff @(posedge dac_slow_clk) begin
       settings_delay[0] <= new_settings;
-      for (int d = 1; d < SETTINGS_LEAD; d++) settings_delay[d] <= settings_delay[d-1];
+      fresh_delay[0] <= new_fresh;
+      for (int d = 1; d < SETTINGS_LEAD; d++) begin
+        settings_delay[d] <= settings_delay[d-1];
+        fresh_delay[d] <= fresh_delay[d-1];
+      end
     end
 
-    assign settings = settings_delay[SETTINGS_LEAD-1];
+    assign {settings, settings_fresh} = {settings_delay[SETTINGS_LEAD-1], fresh_delay[SETTINGS_LEAD-1]};
+  end
+
+  // Output reset. It follows dac_slow_rst at once and ends a few clocks after
+  // the first settings sent since, so that those pairs leave as mid-scale in
+  // the new format before any sample does.
+  localparam int FRESH_HOLD = 4;
+
+  /* verilator lint_off PROCASSINIT */
+  logic       output_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  logic [2:0] fresh_age;
+
+  always_ff @(posedge dac_slow_clk or posedge dac_slow_rst) begin
+    if (dac_slow_rst) begin
+      output_reset <= 1'b1;
+      fresh_age <= '0;
+    end else if (settings_fresh && fresh_age != 3'(FRESH_HOLD)) begin
+      fresh_age <= fresh_age + 3'd1;
+    end else if (settings_fresh) begin
+      output_reset <= 1'b0;
+    end
   end
 
   // Sample FIFO, one filter beat per entry. Each entry carries the parity of
@@ -119,7 +149,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   /* verilator lint_off PINCONNECTEMPTY */
   dac_sample_fifo #(.WIDTH(ENTRY_WIDTH)) fifo (
     .write_clk(syn_clk), .write_rst(syn_rst), .write_valid(samp_valid), .write_data(write_entry),
-    .read_clk(dac_slow_clk), .read_rst(dac_slow_rst), .read_pop(pop), .read_data(entry),
+    .read_clk(dac_slow_clk), .read_rst(output_reset), .read_pop(pop), .read_data(entry),
     .read_level(level), .read_any(), .read_flush(flush)
   );
   /* verilator lint_on PINCONNECTEMPTY */
@@ -202,6 +232,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   // Scaling, with the settings and flags of each pair carried alongside
   typedef struct packed {
+    logic        fresh;
     logic        restarting;
     logic        valid;
     logic [1:0]  live;
@@ -224,7 +255,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   assign ramp_restart = settings.mode == MODE_PATTERN && !pattern_before;
 
   always_ff @(posedge dac_slow_clk) begin
-    if (dac_slow_rst) begin
+    if (output_reset) begin
       ramp <= '0;
       pattern_before <= 1'b0;
     end else begin
@@ -233,9 +264,12 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
     end
   end
 
-  // Pairs tagged during a dac_slow reset leave as mid-scale, because the
-  // pattern ramp and the tags behind them restart only when the reset ends
-  assign pair_tag = {dac_slow_rst, pair_valid, pair[1][SAMPLE_WIDTH], pair[0][SAMPLE_WIDTH], ramp_restart ? 14'd0 : ramp,
+  // Pairs tagged during the output reset leave as mid-scale, because the
+  // pattern ramp and the tags behind them restart only when it ends. The
+  // fresh flag is held low through dac_slow_rst, which lasts longer than this
+  // pipeline, so no pair tagged before a reset can start the DAC clock.
+  assign pair_tag = {settings_fresh && !dac_slow_rst, output_reset, pair_valid,
+                     pair[1][SAMPLE_WIDTH], pair[0][SAMPLE_WIDTH], ramp_restart ? 14'd0 : ramp,
                      settings.mode, settings.offset_binary, settings.pattern, settings.test_i, settings.test_q};
 
   always_ff @(posedge dac_slow_clk) begin
@@ -297,7 +331,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   logic [1:0]       generator_clip;
 
   single_tone generator (
-    .clk(dac_slow_clk), .rst(dac_slow_rst), .enable(new_settings.mode == MODE_SINGLE),
+    .clk(dac_slow_clk), .rst(output_reset), .enable(new_settings.mode == MODE_SINGLE),
     .freq(single.freq), .amp(single.amp), .gamma(single.iq[15:0]), .delta(single.iq[31:16]),
     .i_word(generator_i), .q_word(generator_q), .clip(generator_clip)
   );
@@ -377,10 +411,8 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   // Words sent, in two's complement. mute_async clears them at once and lets
   // go on a dac_slow edge. The format bit is applied after this register so
-  // that a cleared word is mid-scale in either format. During a dac_slow reset
-  // the format comes from ctrl as a synchronized level, because the settings
-  // bus may not have been loaded yet.
-  logic             format_level, mute_clear, muted_level;
+  // that a cleared word is mid-scale in either format.
+  logic             mute_clear, muted_level;
 
   // Configuration clears them, as mute_async would, before the first clock
   /* verilator lint_off PROCASSINIT */
@@ -390,15 +422,11 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   assign mute_clear = mute_async || mute_seen;
 
-  comb_bit_synchronizer format_sync (
-    .clk(dac_slow_clk), .in_level(ctrl_offset_binary), .out_level(format_level)
-  );
-
   always_ff @(posedge dac_slow_clk or posedge mute_clear) begin
     if (mute_clear) begin
       sent_i <= '0;
       sent_q <= '0;
-    end else if (dac_slow_rst) begin
+    end else if (output_reset) begin
       sent_i <= '0;
       sent_q <= '0;
     end else begin
@@ -408,19 +436,27 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   end
 
   always_ff @(posedge dac_slow_clk) begin
-    if (dac_slow_rst) begin
-      sent_offset_binary <= format_level;
+    sent_offset_binary <= current.offset_binary;
+    if (output_reset) begin
       muted_level <= 1'b1;
       snap_valid <= 1'b0;
     end else begin
-      sent_offset_binary <= current.offset_binary;
       muted_level <= muted;
       snap_valid <= 1'b1;
     end
   end
 
-  assign snap_i = sent_i;
-  assign snap_q = sent_q;
+  // DAC clock enable. The gearing reset clears it while the edge clocks are
+  // stopped, and it is set by the first pair whose format came from ctrl
+  // after the reset. It stays set through the muting step, so that the DAC
+  // still latches the mid-scale words before its clock stops.
+  /* verilator lint_off PROCASSINIT */
+  logic clock_enable = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dac_slow_clk or posedge gearing_reset)
+    if (gearing_reset) clock_enable <= 1'b0;
+    else if (current.fresh && !dac_slow_rst) clock_enable <= 1'b1;
 
   comb_bit_synchronizer #(.RESET_VALUE(1'b1)) muted_sync (
     .clk(ctrl_clk), .in_level(muted_level), .out_level(ctrl_muted)
@@ -437,6 +473,9 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
       pin_q[k] = sent_q[k] ^ {sent_offset_binary, 13'd0};
     end
 
+  assign snap_i = pin_i;
+  assign snap_q = pin_q;
+
   for (genvar i = 0; i < 14; i++) begin : data_pin
     ODDRX2F data_gearing (
       .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[i]]), .RST(gearing_reset),
@@ -446,7 +485,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   ODDRX2F clock_gearing (
     .SCLK(dac_slow_clk), .ECLK(dac_edge_clk[EDGE_SELECT[14]]), .RST(gearing_reset),
-    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(dac_clock)
+    .D0(clock_enable), .D1(1'b0), .D2(clock_enable), .D3(1'b0), .Q(dac_clock)
   );
 
 endmodule

@@ -78,10 +78,16 @@ module tone_commit_control #(
   logic [31:0] gray_early;
 
   // The held buses and the synchronizers have no reset, so that a reset of one
-  // domain leaves the other domain's view intact. active_bank survives every
-  // reset, so the comb restarts from the bank last committed, and it starts at
-  // bank 0 after configuration.
-  initial active_bank = 1'b0;
+  // domain leaves the other domain's view intact. active_bank and its
+  // generation survive every reset, so the comb restarts from the bank last
+  // committed and the next commit counts on from it. Both start at 0 after
+  // configuration.
+  logic [7:0] active_generation;
+
+  initial begin
+    active_bank = 1'b0;
+    active_generation = '0;
+  end
 
   // ctrl side
 
@@ -243,16 +249,30 @@ module tone_commit_control #(
     else if (syn_rst)
       stale_request <= 1'b1;
 
+  // A host request whose switch became permanent just before a syn reset, and
+  // which ctrl still holds because it has not yet seen done, must not land a
+  // second time. This flag has no reset either, and such a request is answered
+  // from the result bus at once.
+  logic request_finished;
+
+  always_ff @(posedge syn_clk)
+    if (!request_seen)
+      request_finished <= 1'b0;
+    else if (!syn_rst && last_tone && commit_state == LANDING && pending_host)
+      request_finished <= 1'b1;
+
   assign decided = commit_state == WAITING && request_seen && decision_age == 2'd3;
   assign discards = decided && !pending_host && (stale_request || beyond_reach);
   assign lands = decided && can_land && !discards;
 
   // A switch becomes permanent only when its superframe has been read. A syn
-  // reset before that leaves active_bank as it was, and the request, which
-  // ctrl still holds, lands again after the reset.
+  // reset before that leaves active_bank and active_generation as they were,
+  // and the request, which ctrl still holds, lands again after the reset.
   always_ff @(posedge syn_clk)
-    if (!syn_rst && last_tone && commit_state == LANDING && pending_host)
+    if (!syn_rst && last_tone && commit_state == LANDING && pending_host) begin
       active_bank <= pending_bank;
+      active_generation <= generation;
+    end
 
   // Frame 0 after a reset counts as a landing for the status stream.
   always_ff @(posedge syn_clk) begin
@@ -262,10 +282,10 @@ module tone_commit_control #(
       next_frame <= 32'(P);
       superframe_count <= '0;
       frame_gray <= '0;
-      generation <= '0;
+      generation <= active_generation;
       current_bank <= active_bank;
       frame_bank <= {P{active_bank}};
-      frame_generation <= '0;
+      frame_generation <= {P{active_generation}};
       frame_offsets <= '0;
       frame_landed <= P'(1);
       offsets_read <= 1'b0;
@@ -322,7 +342,12 @@ module tone_commit_control #(
     end else begin
       unique case (commit_state)
         IDLE:
-          if (request_seen) begin
+          if (request_seen && request_finished) begin
+            syn_engaged <= 1'b1;
+            syn_landed <= 1'b1;
+            syn_done <= 1'b1;
+            commit_state <= DONE;
+          end else if (request_seen) begin
             pending_timed <= request_timed;
             pending_frame <= request_frame;
             pending_bank <= request_bank;

@@ -73,6 +73,7 @@ module comb_top #(
   logic [26:0] loop_limit;
   logic        host_commit_valid, host_commit_timed;
   logic [23:0] host_commit_frame;
+  logic        host_commit_withdraw;
   logic        host_commit_ready, host_commit_active_bank, host_commit_done, host_commit_late;
   logic [31:0] host_commit_landed_frame;
   logic [7:0]  host_commit_generation;
@@ -113,7 +114,7 @@ module comb_top #(
     .table_write, .table_bank, .table_tone, .table_entry,
     .loop_write, .loop_bank, .loop_tone, .loop_kp, .loop_ki, .loop_limit, .loop_enable, .tone_enable,
     .commit_valid(host_commit_valid), .commit_timed(host_commit_timed),
-    .commit_frame(host_commit_frame),
+    .commit_frame(host_commit_frame), .commit_withdraw(host_commit_withdraw),
     .commit_ready(host_commit_ready), .commit_active_bank(host_commit_active_bank),
     .commit_done(host_commit_done), .commit_late(host_commit_late),
     .commit_landed_frame(host_commit_landed_frame), .commit_generation(host_commit_generation),
@@ -161,7 +162,7 @@ module comb_top #(
     .sync_tick, .sync_enabled, .send,
     .loop_write, .loop_bank, .loop_tone, .loop_kp, .loop_ki, .loop_limit, .loop_enable, .tone_enable,
     .rx_valid, .rx_kind, .rx_index, .rx_value,
-    .host_commit_valid, .host_commit_timed, .host_commit_frame,
+    .host_commit_valid, .host_commit_timed, .host_commit_frame, .host_commit_withdraw,
     .host_commit_ready, .host_commit_active_bank, .host_commit_done, .host_commit_late,
     .host_commit_landed_frame, .host_commit_generation,
     .commit_valid, .commit_timed, .commit_frame, .commit_host, .commit_offsets, .commit_offset_bank,

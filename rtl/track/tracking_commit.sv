@@ -22,6 +22,7 @@ module tracking_commit (
   input  logic        host_commit_valid,
   input  logic        host_commit_timed,
   input  logic [23:0] host_commit_frame,
+  input  logic        host_commit_withdraw,
   output logic        host_commit_ready,
   output logic        host_commit_active_bank,
   output logic        host_commit_done,
@@ -101,7 +102,8 @@ module tracking_commit (
       host_commit_done <= 1'b0;
       event_landed <= 1'b0;
 
-      // A new copy into the inactive host bank replaces a waiting request
+      // A new copy into the inactive host bank replaces a waiting request,
+      // and a withdrawal drops it at once
       if (loop_write && loop_tone == 7'd0) begin
         copying <= 1'b1;
         host_waiting <= 1'b0;
@@ -118,6 +120,8 @@ module tracking_commit (
         host_waiting <= 1'b1;
         host_waiting_timed <= host_commit_timed;
         host_waiting_frame <= host_commit_frame;
+      end else if (host_commit_withdraw) begin
+        host_waiting <= 1'b0;
       end else if (host_waiting && !sync_enable) begin
         host_waiting <= 1'b0;
         pass_pending <= 1'b1;
@@ -131,11 +135,11 @@ module tracking_commit (
       end else if (event_valid) begin
         request_pending <= 1'b1;
         request_frame <= event_frame[23:0];
-        request_host <= host_waiting && !copying;
+        request_host <= host_waiting && !copying && !host_commit_withdraw;
         request_offsets <= offsets_present;
         request_bank <= offsets_bank;
         landing_frame <= event_frame;
-        if (host_waiting && !copying) begin
+        if (host_waiting && !copying && !host_commit_withdraw) begin
           // An offer in this very clock counts for the next event
           if (!host_commit_valid)
             host_waiting <= 1'b0;

@@ -38,6 +38,7 @@ module tracking_tb #(
   logic [15:0] rx_value = '0;
   logic        host_commit_valid = 1'b0, host_commit_timed = 1'b0;
   logic [23:0] host_commit_frame = '0;
+  logic        host_commit_withdraw = 1'b0;
   logic        host_commit_ready, host_commit_active_bank, host_commit_done, host_commit_late;
   logic [31:0] host_commit_landed_frame;
   logic [7:0]  host_commit_generation;
