@@ -411,8 +411,10 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
 
   // Words sent, in two's complement. mute_async clears them at once and lets
   // go on a dac_slow edge. The format bit is applied after this register so
-  // that a cleared word is mid-scale in either format.
-  logic             mute_clear, muted_level;
+  // that a cleared word is mid-scale in either format. While the DAC clock
+  // is held after a restart the format comes from ctrl as a synchronized
+  // level, because the settings bus has not been sent again yet.
+  logic             format_level, mute_clear, muted_level, clock_enable;
 
   // Configuration clears them, as mute_async would, before the first clock
   /* verilator lint_off PROCASSINIT */
@@ -421,6 +423,10 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   /* verilator lint_on PROCASSINIT */
 
   assign mute_clear = mute_async || mute_seen;
+
+  comb_bit_synchronizer format_sync (
+    .clk(dac_slow_clk), .in_level(ctrl_offset_binary), .out_level(format_level)
+  );
 
   always_ff @(posedge dac_slow_clk or posedge mute_clear) begin
     if (mute_clear) begin
@@ -436,7 +442,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   end
 
   always_ff @(posedge dac_slow_clk) begin
-    sent_offset_binary <= current.offset_binary;
+    sent_offset_binary <= clock_enable || (current.fresh && !dac_slow_rst) ? current.offset_binary : format_level;
     if (output_reset) begin
       muted_level <= 1'b1;
       snap_valid <= 1'b0;
@@ -450,9 +456,7 @@ module dac_output #(parameter int P = 2, parameter logic [14:0] EDGE_SELECT = '0
   // stopped, and it is set by the first pair whose format came from ctrl
   // after the reset. It stays set through the muting step, so that the DAC
   // still latches the mid-scale words before its clock stops.
-  /* verilator lint_off PROCASSINIT */
-  logic clock_enable = 1'b0;
-  /* verilator lint_on PROCASSINIT */
+  initial clock_enable = 1'b0;
 
   always_ff @(posedge dac_slow_clk or posedge gearing_reset)
     if (gearing_reset) clock_enable <= 1'b0;
