@@ -11,7 +11,7 @@
 //
 // Crossings, every one between flops:
 //   request            ctrl to syn, level through two flops. Its bus (timed,
-//                      frame, host, offsets, banks) is loaded with the rise and
+//                      frame, host, offsets, banks, serial) is loaded with the rise and
 //                      held until syn is idle again, because ctrl accepts
 //                      nothing before that.
 //   engaged, landed,   syn to ctrl, levels through two flops each. The result
@@ -61,6 +61,7 @@ module tone_commit_control #(
   logic        request_host;
   logic        request_offsets;
   logic [1:0]  request_offset_bank;
+  logic        request_serial;
 
   logic        syn_engaged, syn_landed, syn_done;
   logic        active_bank;
@@ -87,6 +88,7 @@ module tone_commit_control #(
   initial begin
     active_bank = 1'b0;
     active_generation = '0;
+    request_serial = 1'b0;
   end
 
   // ctrl side
@@ -124,6 +126,7 @@ module tone_commit_control #(
       request_host <= commit_host;
       request_offsets <= commit_offsets;
       request_offset_bank <= commit_offset_bank;
+      request_serial <= !request_serial;
     end
 
   // landed and done rise together for a request without a host table, and the
@@ -251,15 +254,19 @@ module tone_commit_control #(
 
   // A host request whose switch became permanent just before a syn reset, and
   // which ctrl still holds because it has not yet seen done, must not land a
-  // second time. This flag has no reset either, and such a request is answered
-  // from the result bus at once.
-  logic request_finished;
+  // second time. It is answered from the result bus at once. The flag and the
+  // serial of that request have no reset either. The serial, which flips with
+  // every request, keeps the next request from being taken for it if the syn
+  // clock stood still while ctrl finished one request and issued another.
+  logic request_finished, finished_serial;
 
   always_ff @(posedge syn_clk)
-    if (!request_seen)
+    if (!request_seen) begin
       request_finished <= 1'b0;
-    else if (!syn_rst && last_tone && commit_state == LANDING && pending_host)
+    end else if (!syn_rst && last_tone && commit_state == LANDING && pending_host) begin
       request_finished <= 1'b1;
+      finished_serial <= request_serial;
+    end
 
   assign decided = commit_state == WAITING && request_seen && decision_age == 2'd3;
   assign discards = decided && !pending_host && (stale_request || beyond_reach);
@@ -342,7 +349,7 @@ module tone_commit_control #(
     end else begin
       unique case (commit_state)
         IDLE:
-          if (request_seen && request_finished) begin
+          if (request_seen && request_finished && finished_serial == request_serial) begin
             syn_engaged <= 1'b1;
             syn_landed <= 1'b1;
             syn_done <= 1'b1;
