@@ -206,6 +206,24 @@ tb-top-snapshots:
 	  TB_TOP_SYSTEM_OPTIONS="--snapshot tone@50000 --snapshot bin@56000 --snapshot dac@59000" \
 	  TB_TOP_SYSTEM_PLUSARGS="+snap_entries=256 +snap_tone_count=100"
 
+# A DAC snapshot while the pins carry offset binary
+tb-top-snapshot-offset:
+	$(MAKE) --no-print-directory tb-top-system CASE=tests/cases/snapshot_offset.scn \
+	  TB_TOP_SYSTEM_OPTIONS="--snapshot dac@50000"
+
+# A second COMMIT that meets the first one's wait or its copy, with the sync
+# on. Each request goes out at its model clock, closer to the one before than
+# the commit spacing of the vectors allows.
+REPLACE_CASES := tests/cases/commit_replace_wait.scn tests/cases/commit_replace_copy.scn
+
+tb-top-commit-replace:
+	status=0; \
+	for case in $(REPLACE_CASES); do \
+	  $(MAKE) --no-print-directory tb-top-system CASE=$$case TB_TOP_SYSTEM_OPTIONS=--exact-requests \
+	    TB_TOP_VECTORS="$(TB_TOP_VECTORS) --no-spacing-check" || status=1; \
+	done; \
+	exit $$status
+
 # CI runs every check, records each result and fails if any failed. The
 # groups run side by side and the checks of one group in order, because the
 # checks of a group share a build folder or a stage. The top-level simulator
@@ -213,10 +231,11 @@ tb-top-snapshots:
 CI_GROUP_quick := pinplan tb-ecp5 lint model-test flow-test tb-clocks
 CI_GROUP_units := tb-units
 CI_GROUP_top := tb-top-regs tb-top-ci tb-top-link tb-top-tracking
-CI_GROUP_systema := $(addprefix tb-top-case-,link_errors link_down far_retune window_phase)
+CI_GROUP_systema := $(addprefix tb-top-case-,link_errors link_down far_retune window_phase) tb-top-snapshot-offset
 CI_GROUP_systemb := $(addprefix tb-top-case-,refloss single_tone top_link_line two_frames) tb-top-snapshots
-CI_GROUP_resetsa := $(addprefix tb-top-reset-,syn dac_slow ctrl eth)
-CI_GROUP_resetsb := $(addprefix tb-top-reset-,rgmii_rx link_rx link_tx osc)
+CI_GROUP_resetsa := $(addprefix tb-top-reset-,syn dac_slow ctrl eth) tb-top-restart-generation
+CI_GROUP_resetsb := $(addprefix tb-top-reset-,rgmii_rx link_rx link_tx osc) tb-top-commit-replace \
+                    tb-top-loss-settings
 CI_GROUP_implement := synth pack
 CI_GROUP_faults := mutation
 CI_GROUPS := quick units top systema systemb resetsa resetsb implement faults

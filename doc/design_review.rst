@@ -314,6 +314,13 @@ are listed in the README.
      - A COMMIT written just before a cutoff lets the event take the old
        request while the copier rewrites its bank.
      - moderate
-     - Open. The COMMIT write must cancel the waiting request in its own
-       clock.
-     - Open.
+     - With the sync enabled the copier restarts on a COMMIT only through a
+       withdrawal, which drops the waiting request also against a cutoff in
+       the same clock, and it copies only if commit_ready is still high a
+       clock later. Otherwise the event took the request, and the new
+       COMMIT waits for that landing (Tracking unit, port rules).
+     - ``make tb-top-commit-replace`` (a COMMIT in the copy and in the wait
+       of the one before, each matched with the model word for word). The
+       tracking unit's assertion that no host bank is written while its
+       commit lands runs in every top-level simulation. No test aims a
+       COMMIT at the clock of a cutoff.

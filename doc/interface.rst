@@ -146,7 +146,9 @@ reach the tones only through a commit, which also copies the loop settings
 (TONE_LOOP, TONE_LIMIT and the loop enable) to the tracking loops. Output
 settings, the single-tone settings included, take effect in the DAC slow
 clock domain within 1 us of the write, at a sample boundary, and both words
-of a sample always use one setting.
+of a sample always use one setting. A write made during a dac_slow reset or
+a reference loss is in force from the first word that the DAC latches after
+it.
 
 The minimum window of 354 control clocks is one frame plus twice the settling
 guard of 161 clocks (see Sync window and commit events in the specification).

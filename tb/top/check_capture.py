@@ -291,6 +291,14 @@ def check(args):
         if header["commit_frame"] != landings[-1]:
             failures.append(f"COMMIT_FRAME {header['commit_frame']}, the model's last landing is {landings[-1]}")
 
+    # One generation per landing of a host table, kept across a restart
+    if "first_generation" in header and after_reset is None:
+        generation = (header["commit_status"] >> 8) & 0xFF
+        expected_generation = (header["first_generation"] + table.shape[0] // comb.TONES) & 0xFF
+        if generation != expected_generation:
+            failures.append(f"COMMIT_STATUS generation {generation}, expected {expected_generation} after "
+                            f"{table.shape[0] // comb.TONES} landings from generation {header['first_generation']}")
+
     if any(fields[:1] == ["reset"] and fields[1] == "ctrl" for fields in comments):
         print("link counters not compared, because a ctrl reset clears them")
     else:
@@ -360,6 +368,20 @@ def check_snapshots(args, failures):
     return len(paths)
 
 
+def dac_entries_at_pins(args, low_words, offset_binary):
+    """True when the entries of a DAC capture follow one another somewhere in the captured pin words."""
+    _, _, rows = read_table(os.path.join(args.work, "captured.txt"))
+    i_pins = comb.pin_word(rows[:, 1], offset_binary)
+    q_pins = comb.pin_word(rows[:, 2], offset_binary)
+    i_entries = np.array([(word >> 18) & 0x3FFF for word in low_words], dtype=np.int64)
+    q_entries = np.array([word & 0x3FFF for word in low_words], dtype=np.int64)
+    for first in np.flatnonzero((i_pins == i_entries[0]) & (q_pins == q_entries[0])):
+        stop = first + i_entries.size
+        if stop <= i_pins.size and (i_pins[first:stop] == i_entries).all() and (q_pins[first:stop] == q_entries).all():
+            return True
+    return False
+
+
 def compare_snapshot(args, name, card, failures):
     """One snapshot's SNAP_DATA words against model/snapshot.py."""
     from model import snapshot  # noqa: E402
@@ -386,7 +408,11 @@ def compare_snapshot(args, name, card, failures):
                 model_words = trial
                 break
         if model_words is None:
-            failures.append(f"{name}: its DAC entries appear nowhere in the model's words")
+            failures.append(f"{name}: its DAC entries appear nowhere in the model's words (entry 0 reads "
+                            f"I {(words[0] >> 18) & 0x3FFF:#06x} Q {words[0] & 0x3FFF:#06x})")
+            return
+        if not dac_entries_at_pins(args, words[:2 * entries:2], offset_binary):
+            failures.append(f"{name}: its DAC entries appear nowhere in the captured pin words")
             return
     wrong = [index for index in range(2 * entries)
              if model_words[index] is not None and model_words[index] != words[index]]

@@ -23,6 +23,9 @@ PIN_EVENTS = ("sync", "linkloss", "linkup", "refloss", "relock", "restart")
 # within about a microsecond of its aim.
 LINK_MARGIN = 6
 HOST_MARGIN = 100
+# A request written at its model clock rather than mid-way between cutoffs
+# lands as in the model only if its offer keeps clear of them.
+EXACT_MARGIN = 64
 OFFSET_BINARY_BIT = 1 << 2
 SAMPLE_NS = 4
 DAC_LIMIT = 8192
@@ -177,6 +180,21 @@ def place_request(time, cutoffs, previous):
     return (low + high) // 2
 
 
+def check_request(time, cutoffs, following):
+    """A request written at the model's own clock must be offered well clear of every cutoff.
+
+    A request that the next one replaces within its copy is never offered.
+    """
+    offered = time + control.HOST_COPY_CLOCKS
+    if following is not None and following < offered:
+        return time
+    near = [cutoff for cutoff in cutoffs if abs(offered - cutoff) < EXACT_MARGIN]
+    if near:
+        raise VectorError(f"a commit requested at clock {time} is offered {offered - near[0]} clocks from the "
+                          f"cutoff at {near[0]}")
+    return time
+
+
 def check_margins(vectors, writes, pins):
     """Every inbound CRC must keep clear of the commit cutoffs, and every timed write of the sync edges."""
     cutoffs = window_cutoffs(vectors)
@@ -219,6 +237,8 @@ def prepare_system(args, operations, offset_binary, first, words):
 
     # Untimed writes follow the timed operation before them
     cutoffs = window_cutoffs(args.vectors)
+    requests = [operation[1] * FRAME_CLOCKS for operation in operations
+                if operation[0] == "commit" and enabled_at(operation[1] * FRAME_CLOCKS)]
     lines = []
     time = 0
     placed = None
@@ -228,7 +248,11 @@ def prepare_system(args, operations, offset_binary, first, words):
             lines.append((time, f"write {operation[1]:08x} {len(operation[2])} {data}"))
         elif enabled_at(operation[1] * FRAME_CLOCKS):
             time = operation[1] * FRAME_CLOCKS
-            placed = place_request(time, cutoffs, placed)
+            if args.exact_requests:
+                later = [request for request in requests if request > time]
+                placed = check_request(time, cutoffs, later[0] if later else None)
+            else:
+                placed = place_request(time, cutoffs, placed)
             lines.append((time, f"request {placed}"))
         else:
             lines.append((time, f"commit {operation[1]}"))
@@ -261,7 +285,8 @@ def prepare_system(args, operations, offset_binary, first, words):
     with open(os.path.join(args.work, "plusargs"), "w") as handle:
         handle.write(f"+ops={args.work}/ops.txt +pins={args.work}/pins.txt +link_in={vectors}/link_in.txt "
                      f"+link_out={vectors}/link_out.txt +work={args.work} +offset_binary={int(offset_binary)} "
-                     f"+copy_clocks={control.HOST_COPY_CLOCKS} +timeout_us={limit_us}\n")
+                     f"+copy_clocks={control.HOST_COPY_CLOCKS} +exact_requests={int(args.exact_requests)} "
+                     f"+timeout_us={limit_us}\n")
     print(f"prepare_vectors: {len(lines)} host operations, {len(pin_lines)} pin events, run to clock {end}, "
           f"time limit {limit_us} us")
 
@@ -276,6 +301,9 @@ def main(argv=None):
                         help="arm a snapshot at tone, bin or dac at this model clock (system test)")
     parser.add_argument("--reset", action="append", default=[], metavar="DOMAIN@CLOCK[:LENGTH]",
                         help="hold one domain in reset from this model clock for LENGTH ctrl clocks (system test)")
+    parser.add_argument("--exact-requests", action="store_true",
+                        help="write each commit request with the sync on at the model's clock, so that a "
+                             "request can meet a copy or a waiting request (system test)")
     args = parser.parse_args(argv)
 
     try:

@@ -23,11 +23,16 @@ always @(posedge dut.ctrl_clk)
   if (dut.ctrl_rst && dut.commit_valid && dut.commit_ready)
     reset_violation("commit request taken while ctrl is in reset");
 
-// The DAC pins carry mid-scale from the fourth dac_slow clock of its reset
+// The DAC pins carry mid-scale from the fourth dac_slow clock of its reset.
+// The count starts again when the clock comes back from a stop, because the
+// gearing then sends the cells' cleared words first.
 int dac_reset_clocks;
+realtime dac_slow_edge;
 
 always @(posedge dut.dac_slow_clk) begin
-  dac_reset_clocks <= dut.dac_slow_rst ? dac_reset_clocks + 1 : 0;
+  if ($realtime - dac_slow_edge > 20ns) dac_reset_clocks = 0;
+  dac_slow_edge = $realtime;
   if (dac_reset_clocks >= 4 && dut.dac_slow_rst && dac_data !== (capture.offset_binary ? 14'h2000 : 14'h0000))
     reset_violation($sformatf("DAC pins carry %04h in a dac_slow reset", dac_data));
+  dac_reset_clocks = dut.dac_slow_rst ? dac_reset_clocks + 1 : 0;
 end

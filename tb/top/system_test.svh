@@ -244,6 +244,35 @@ realtime host_lead = 1us;
 // them or not depending on their timing.
 int copy_clocks = 256;
 
+// With exact requests each COMMIT is sent to reach the register file at its
+// model clock, which a single write to an idle card does 1.3 us after it
+// leaves. We wait neither for its reply nor for its copy, so that a later
+// one can meet that copy or the wait after it. A request that the model makes
+// within the copy of the one before goes right behind it.
+bit exact_requests;
+longint last_request = -1;
+realtime request_lead = 1.3us;
+
+task automatic exact_request(input longint clocks);
+  if (last_request < 0 || clocks - last_request >= copy_clocks) begin
+    host.drain();
+    if (model_time(clocks) - request_lead > $realtime) #(model_time(clocks) - request_lead - $realtime);
+    else void'(host.check(0, $sformatf("COMMIT due at clock %0d comes late", clocks)));
+  end
+  $display("%t COMMIT for model clock %0d sent at clock %0d", $realtime, clocks,
+           longint'(($realtime - frame_origin) / CONTROL_PERIOD));
+  host.post_write(REG_COMMIT, {32'd0});
+  last_request = clocks;
+endtask
+
+`ifdef TB_COMMIT_PROBE
+// Arrival of each COMMIT write on the model's axis, for a look at the host latency
+always @(posedge dut.ctrl_clk)
+  if (`TB_COMMIT_PROBE && frame_origin >= 0)
+    $display("%t COMMIT reaches the register file at model clock %0d", $realtime,
+             longint'(($realtime - frame_origin) / CONTROL_PERIOD));
+`endif
+
 task automatic timed_write(input longint clocks, input logic [31:0] address, input logic [31:0] value);
   realtime sent;
   host.drain();
@@ -358,6 +387,7 @@ task automatic system_test();
   LinkFrame inbound[$];
   longint end_clocks = -1;
   logic [7:0] generation;
+  logic [7:0] first_generation;
   logic [31:0] status;
   logic [31:0] frame_count;
   realtime asked;
@@ -365,10 +395,12 @@ task automatic system_test();
   words_t link_words;
   int snapshots = 0;
   int file;
+  bit offset_binary;
 
-  void'($value$plusargs("offset_binary=%d", capture.offset_binary));
+  void'($value$plusargs("offset_binary=%d", offset_binary));
   void'($value$plusargs("frame0_ctrl_offset=%d", frame0_ctrl_offset));
   void'($value$plusargs("copy_clocks=%d", copy_clocks));
+  void'($value$plusargs("exact_requests=%d", exact_requests));
   void'($value$plusargs("sync_width_ns=%d", sync_width_ns));
   void'($value$plusargs("snap_entries=%d", snap_entries));
   void'($value$plusargs("snap_first_tone=%d", snap_first_tone));
@@ -394,7 +426,6 @@ task automatic system_test();
   wait (frame_origin >= 0);
   demod.origin = frame_origin;
   demod.origin_known = 1'b1;
-  capture.stamped = 1'b1;
 
   foreach (pins[i]) begin
     automatic operation_t pin = pins[i];
@@ -448,18 +479,34 @@ task automatic system_test();
 
   host.read_word(REG_COMMIT_STATUS, status);
   generation = status[15:8];
+  first_generation = generation;
   foreach (operations[i]) begin
     operation_t operation = operations[i];
     case (operation.kind)
-      "write": host.post_write(operation.address, operation.words);
+      "write": begin
+        host.post_write(operation.address, operation.words);
+
+        // The card sends two's complement until OUT_CONTROL has taken
+        // effect, so the capture starts only then, in the format written.
+        // The comb is zero until the first commit.
+        if (!capture.stamped && operation.address <= REG_OUT_CONTROL
+            && operation.address + operation.words.size() > REG_OUT_CONTROL) begin
+          host.drain();
+          #1us;
+          capture.offset_binary = offset_binary;
+          capture.stamped = 1'b1;
+        end
+      end
       "commit": begin
         host.drain();
         timed_commit(int'(operation.clocks), generation);
       end
-      "request": begin
-        timed_write(operation.clocks, REG_COMMIT, 32'd0);
-        #(copy_clocks * CONTROL_PERIOD);
-      end
+      "request":
+        if (exact_requests) exact_request(operation.clocks);
+        else begin
+          timed_write(operation.clocks, REG_COMMIT, 32'd0);
+          #(copy_clocks * CONTROL_PERIOD);
+        end
       "at": timed_write(operation.clocks, operation.address, operation.words[0]);
       "snapshot": begin
         snapshot(int'(operation.address), operation.clocks, $sformatf("%s/snapshot_%0d.txt", work, snapshots));
@@ -505,7 +552,8 @@ task automatic system_test();
   foreach (origins[i]) $fdisplay(file, "# run %0d origin_ps %0d", i, longint'(origins[i] / 1ps));
   foreach (reset_log[i]) $fdisplay(file, "# %s", reset_log[i]);
   if (commit_words.size() == 2)
-    $fdisplay(file, "# commit_status %0d commit_frame %0d", commit_words[0], commit_words[1]);
+    $fdisplay(file, "# commit_status %0d commit_frame %0d first_generation %0d", commit_words[0], commit_words[1],
+              first_generation);
   if (link_words.size() == 4)
     $fdisplay(file, "# link_status %0d link_crc_errors %0d link_align_lost %0d link_frames %0d", link_words[0],
               link_words[1], link_words[2], link_words[3]);

@@ -83,6 +83,7 @@ module tb_top;
   `include "register_test.svh"
   `include "scenario_test.svh"
   `include "system_test.svh"
+  `include "loss_test.svh"
   `include "reset_monitor.svh"
 
   task automatic wait_for_link();
@@ -105,7 +106,11 @@ module tb_top;
       "regs": register_test();
       "scenario": scenario_test();
       "system": system_test();
-      default: void'(host.check(0, $sformatf("unknown test '%s' (+test=regs, scenario or system)", test_name)));
+      "restart-generation": restart_generation_test();
+      "loss-settings": loss_settings_test();
+      default:
+        void'(host.check(0, $sformatf({"unknown test '%s' (+test=regs, scenario, system, restart-generation or ",
+                                       "loss-settings)"}, test_name)));
     endcase
 
     $display("RGMII frames: %0d sent to the card, %0d received, %0d rejected", phy.rx_frames, phy.tx_frames,

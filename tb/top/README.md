@@ -23,6 +23,7 @@ on the model's time axis.
 | register_test.svh | register, ARP and ICMP echo test |
 | scenario_test.svh | scenario test against the model's vectors |
 | system_test.svh | system test: link, sync, reference loss, resets and snapshots on the model's clock |
+| loss_test.svh | directed tests around a reference loss: the commit generation across a restart, output settings written during the loss |
 | prepare_vectors.py | turns the model's vector files into the testbench's input files |
 | check_capture.py | compares the system test's DAC capture and snapshots with the model |
 | tb_link.sv, link_line.py | the demodulator model on its own, against the model's link frames |
@@ -35,7 +36,11 @@ on the model's time axis.
 | `make tb-top-scenario CASE=tests/cases/basic.scn` | model vectors for the case, then the scenario test |
 | `make tb-top-link` | the demodulator model against the model's line files, with its fault checks |
 | `make tb-top-system CASE=tests/cases/tracking.scn` | model vectors with moved events, the system test, then check_capture.py |
-| `make tb-top-release` | every system case at P=2 and P=3, a reset of each domain, and the three snapshot points |
+| `make tb-top-release` | every system case at P=2 and P=3, a reset of each domain, the three snapshot points and the four targets below |
+| `make tb-top-restart-generation` | directed test: timed commits around a reference loss, with the sync off |
+| `make tb-top-loss-settings` | directed test: OUT_CONTROL written while the reference is away |
+| `make tb-top-commit-replace` | system test of commit_replace_wait.scn and commit_replace_copy.scn with exact requests |
+| `make tb-top-snapshot-offset` | system test of snapshot_offset.scn with a DAC snapshot in offset binary |
 
 `TB_TOP_P=3` selects the grade-7 build. `TB_TOP_REGS_PPM` and
 `TB_TOP_SCENARIO_PPM` set the receive clock offset (150 and -150 by default),
@@ -43,7 +48,8 @@ on the model's time axis.
 the half-clock offset of its data. `TB_TOP_VECTORS` names the model command.
 Everything goes to `build/tb_top/p<P>/` (`TB_TOP_BUILD` moves it), with one
 folder per case that holds the vectors, the prepared files and the log. The
-simulator is rebuilt only when the hash of its sources changes. Every target
+simulator is rebuilt only when the hash of its sources changes. It is built
+with `--assert`, so an assertion in the RTL that fails stops the run. Every target
 ends with one line such as
 
     PASS tb-top-regs P=2: 388 checks passed, 0 failed
@@ -74,7 +80,7 @@ test and does not reach the host.
 |---|---|
 | ARP | a request for 192.0.2.10 gets a reply with the card's MAC and the right target fields, a request for 192.0.2.11 gets none |
 | ICMP | echo requests of 32 and 57 bytes get replies with the same identifier, sequence and data and correct IP and ICMP checksums |
-| Reset values | ID, BUILD (P and map version 1), OUT_CONTROL, OUT_GAIN, TEST_WORD, CLIP_COUNT, COMMIT_STATUS, COMMIT_FRAME, SCRATCH |
+| Reset values | ID, BUILD (P and map version 2), OUT_CONTROL, OUT_GAIN, TEST_WORD, CLIP_COUNT, COMMIT_STATUS, COMMIT_FRAME, SCRATCH |
 | SCRATCH | four patterns written and read back singly |
 | Tone table | 256-word block writes and reads at tones 0 to 31 and 96 to 127, single writes to tone 64 read back by block and singly, an 18-word block across tones, reserved words read as 0 |
 | Status 3 | reads at 0x000C, 0x0FFF and 0x1400, blocks that run into them, a write block over SCRATCH into 0x000C that must leave SCRATCH alone |
@@ -200,18 +206,39 @@ the new edges.
 | sync edge at clock t | flux_sync rises 4 ns before ctrl edge t and stays high for 1 us |
 | inbound frame at clock t | last symbol leaves 112 ns before ctrl edge t |
 | refloss t, relock t | ref_clk stops at edge t, restarts 700 ns before t (the PLL model locks in 64 periods) |
-| timed register write at t | sent 1 us before edge t, with its send and reply times logged |
-| commit request with the sync on | sent mid-way between the cutoffs that give the model's landing, then 256 ctrl clocks for the copy |
+| timed register write at t | sent 1 us before edge t, with its send and reply times logged; a single write reaches the register file about 1.3 us after it is sent |
+| commit request with the sync on | sent mid-way between the cutoffs that give the model's landing, then 256 ctrl clocks for the copy, or at its own clock with `--exact-requests` |
 | timed commit with the sync off | as in the scenario test, with no shift |
 
 `prepare_vectors.py --system` rejects a scenario whose validated inbound frame
 lies within 6 ctrl clocks of a cutoff, whose timed write lies within 100 clocks
 of a sync edge, or whose commit request has no room of 200 clocks between the
-cutoffs. After the run `check_capture.py` aligns the time-stamped DAC words on
-the model's first 1024 non-zero words and compares every word from there to
-the end of dac.txt. A new stretch of DAC clock after a stop may realign by up
-to 64 samples. A mode or single-tone switch is searched between the send of
-its write and 1 us after its reply, using dac_comb.txt (the model's comb
+cutoffs.
+
+With `--exact-requests` a commit request is not moved. Its COMMIT is sent
+1.3 us ahead of the model's clock, which is when a single write to an idle
+card reaches the register file, and the testbench does not wait for the
+reply or for the copy. A request that the model makes within 256 clocks of
+the one before goes out right behind it, with the shadow writes between
+them, so that it meets that one's copy on the card. The script rejects a
+request that is offered within 64 clocks of a cutoff, unless a later one
+replaces it during its copy. The model's vectors for such a scenario are made
+with `--no-spacing-check`, because its commits are closer than the commit
+spacing allows. commit_replace_wait.scn sends a second COMMIT while the first
+one's request waits for the next cutoff, and commit_replace_copy.scn sends one
+during the first one's copy. In both the second must land alone at the event
+that the model gives, with its own table. With
+`+define+TB_COMMIT_PROBE=dut.control.registers.commit_request` added to
+`TB_TOP_DEFINES` the log shows the model clock at which each COMMIT reaches
+the register file.
+
+After the run `check_capture.py` aligns the time-stamped DAC words on the
+model's first 1024 non-zero words and compares every word from there to the
+end of dac.txt. The capture starts 1 us after the reply to the first
+OUT_CONTROL write, so that every word is taken in the format written. A new
+stretch of DAC clock after a stop may realign by up to 64 samples. A mode or
+single-tone switch is searched between the send of its write and 1 us after
+its reply, using dac_comb.txt (the model's comb
 without the switches) and the model's single-tone arithmetic, and every word
 around it must then match. From 10 us after a reference loss until the relock
 the pins must carry the mute code, and every captured word from the model's
@@ -222,7 +249,9 @@ the model's last clock are not compared. At the end LINK_CRC_ERRORS and
 LINK_FRAMES must equal the bad and good inbound frames that went out whole,
 and LINK_ALIGN_LOST must be at least the number of misaligned ones, unless a
 ctrl reset has cleared them. COMMIT_FRAME must be the model's last landing
-when the run had no restart.
+when the run had no restart. Unless a syn, ctrl or osc reset was forced, the
+generation in COMMIT_STATUS must have advanced by the model's number of
+landings since the first read, restarts included.
 
 ## Latency
 
@@ -261,7 +290,9 @@ outbound frame may start while link_tx is held, and the receiver then hunts
 for idle again. In every test, reset_monitor.svh checks that the tone path
 and the filter send nothing from the second clock of a syn reset, that the
 commit port takes no request while ctrl is in reset, and that the DAC pins
-carry mid-scale from the fourth dac_slow clock of its reset. The monitor was
+carry mid-scale from the fourth dac_slow clock of its reset, counted again
+from a restart of the clock, because the gearing then sends the cells'
+cleared words first. The monitor was
 seen to fail on an output stage that sends 0x0155 in reset. The DAC check leaves out everything
 after a syn or ctrl reset, which the model does not follow, and the stretch of
 a dac_slow reset, after which the words must match again. After an osc reset
@@ -276,11 +307,40 @@ compared after the restart, as after a syn reset.
 software trigger, polls SNAP_STATUS until done, reads SNAP_FRAME and the first
 `+snap_entries` (512) entries, and `check_capture.py` compares them with
 model/snapshot.py. The tone and bin captures start at SNAP_FRAME, and a DAC
-capture is placed by searching the model's words for its entries. A read of
-256 entries takes about 110 us on the register protocol, so the release run
+capture is placed by searching the model's words for its entries, in the
+format of the run. Its entries must also follow one another in the captured
+pin words. snapshot_offset.scn takes a DAC capture while the pins carry
+offset binary. A read of 256 entries takes about 110 us on the register protocol, so the release run
 (top_snapshots.scn) reads 256 entries of each capture and takes the tone
 point with 100 tones, which fills the buffer in 162 frames. The model must
 still hold every frame of the whole capture.
+
+## Directed tests
+
+Two tests in loss_test.svh cover what the model does not follow, which is a
+timed commit after a reference loss with the sync off and an output setting
+written while the DAC clock is stopped. Each reference stop is made by holding
+ref_clk, and the comb restarts at a flux_sync pulse that the test sends.
+
+`+test=restart-generation` runs nine placements with the sync off. In each,
+commit A is timed 30 frames ahead, commit B for frame fb = FRAME_COUNT + 60,
+and the reference stops for 8 us at fb - 4 to fb + 4 frames. A sync edge
+30 us after its return restarts the comb, and once the new run has passed fb,
+commit C is timed 40 frames ahead. From the generation g read before A, the
+test requires g + 1 after A, g + 2 and COMMIT_FRAME fb once B is no longer
+busy, and g + 3 after C, with COMMIT_FRAME at the target and the late bit
+clear each time. The rise of syn_rst is placed against the superframe that
+holds fb (before it, inside it, or after it), and every class must occur at
+least once.
+
+`+test=loss-settings` runs a loud comb of four tones in offset binary and
+stops the reference four times. OUT_CONTROL is written 2 to 4 us into the
+stop, and the reference comes back 3 or 8 us after the reply. Every word that
+dac_capture takes on the DAC clock edges in the 6 us after the return must be
+mid-scale in the format just written, and there must be at least 500 of them.
+The writes are the format to two's complement and back, and mute over the
+alternating pattern in each format. Before each stop the pins must show
+words other than mid-scale, so that the check can fail.
 
 ## Status
 
@@ -300,8 +360,14 @@ The reset runs check the ports and the words that the model can follow, so
 nothing is compared after a syn, ctrl or osc reset. An access in the first
 cycle after a reset is the first Ethernet request after the release, not
 one aimed at a given clock. Commit requests are placed between the cutoffs
-that give the model's landing, so their timing is checked to the window
-only. Mode switches are found within the write's round trip plus 1 us. The
-release run reads 256 snapshot entries per capture, not the whole buffer.
+that give the model's landing, except in the two exact-request cases, so
+their timing is checked to the window only. Mode switches are found within
+the write's round trip plus 1 us. The release run reads 256 snapshot entries per capture, not the whole buffer.
 The CRC-to-commit delay is not measured here (the specification derives it
-from the model). CLIP_COUNT is not compared with the model.
+from the model). CLIP_COUNT is not compared with the model. The PLL model
+drops its lock as soon as ref_clk stops, so the synthesis reset follows a
+reference stop within about 30 ns, and the reference monitor's detection
+after 64 osc clocks is never the first cause of a restart at the top level.
+The scenario test sets the capture's format from time 0, so a scenario that
+writes offset binary (fixed_word.scn, not in CI) trips the reset monitor at
+power-up.
