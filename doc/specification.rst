@@ -1535,7 +1535,9 @@ syn           Frame counter to 0 and every tone restarts from the active host
               from that table's. A commit whose landing superframe was not yet
               fully read is undone, lands again, and COMMIT_FRAME and the
               generation report that second landing, so its generation is the
-              same as at the first. Output muted until
+              same as at the first. A commit whose landing superframe was read
+              just before the reset, but whose done ctrl had not yet seen, is
+              answered at once and does not land again. Output muted until
               output frame 11. A commit request that arrives during the reset
               waits and is handled after it, a timed one that has become late
               as immediate. A snapshot capture in progress or done starts

@@ -17,6 +17,9 @@ const
   ACK_AT_LANDING : 1;
   SWITCH_AT_SUPERFRAME : 2;
   READY_WITHOUT_DONE : 3;
+  RESET_CLEARS_GENERATION : 4;
+  FINISHED_LANDS_AGAIN : 5;
+  ANSWER_WITHOUT_SERIAL : 6;
   FAULT : NO_FAULT;
 
 type
@@ -57,6 +60,7 @@ var
   request_target : frame_t;
   request_bank : bank_t;
   request_commit : commit_t;
+  request_serial : boolean;
   request_pulse : boolean;
   engaged_seen : boolean;
   done_seen : boolean;
@@ -75,9 +79,14 @@ var
   engaged : boolean;
   done : boolean;
   active_bank : bank_t;
+  active_generation : generation_t;
   current_bank : bank_t;
   generation : generation_t;
+  request_finished : boolean;
+  finished_serial : boolean;
+  answered_at_once : boolean;
   result_commit : commit_t;
+  result_generation : generation_t;
 
   -- syn: superframe sequencing and the tones
   superframe : superframe_t;
@@ -97,6 +106,12 @@ var
   frame_table : array [engine_t] of commit_t;
   orphan : boolean;
   syn_dropped : boolean;
+
+  -- Reference: host commits made permanent so far, and the latest commit that
+  -- ctrl issued, with the generation of its first landing
+  permanent_count : generation_t;
+  first_generation : generation_t;
+  commit_permanent : boolean;
 
 -- Helpers
 
@@ -168,15 +183,27 @@ end;
 
 -- syn accepts a request
 
+-- A request whose switch became permanent just before a syn reset is still
+-- held by ctrl. syn answers it at once from the result bus, with engaged and
+-- done rising on one clock. The serial keeps the next request from being
+-- taken for it when syn never saw this one fall.
 procedure accept();
 begin
-  pending_timed := request_timed;
-  if request_timed then pending_target := request_target; else undefine pending_target; end;
-  pending_bank := request_bank;
-  pending_commit := request_commit;
   engaged := true;
-  settled := false;
-  syn_state := WAITING;
+  if request_finished
+     & (finished_serial = request_serial | FAULT = ANSWER_WITHOUT_SERIAL)
+     & FAULT != FINISHED_LANDS_AGAIN then
+    done := true;
+    answered_at_once := true;
+    syn_state := DONE;
+  else
+    pending_timed := request_timed;
+    if request_timed then pending_target := request_target; else undefine pending_target; end;
+    pending_bank := request_bank;
+    pending_commit := request_commit;
+    settled := false;
+    syn_state := WAITING;
+  end;
 end;
 
 -- The landing decision settles three syn clocks after a capture, so a request
@@ -206,6 +233,7 @@ begin
   syn_state := IDLE;
   engaged := false;
   done := false;
+  answered_at_once := false;
   undefine settled;
   undefine pending_timed;
   undefine pending_target;
@@ -213,6 +241,22 @@ begin
   undefine pending_commit;
   undefine due_frame;
   undefine due_late;
+end;
+
+-- The switch becomes permanent, and visible to ctrl, with the acknowledgement
+procedure make_permanent();
+begin
+  done := true;
+  syn_state := DONE;
+  active_bank := pending_bank;
+  active_generation := generation;
+  if request_seen then
+    request_finished := true;
+    finished_serial := request_serial;
+  end;
+  active_table := pending_commit;
+  permanent_count := (permanent_count + 1) % GENERATIONS;
+  commit_permanent := true;
 end;
 
 -- Superframe end: acknowledgement, landing and the next superframe's frames
@@ -244,13 +288,7 @@ begin
   if must_land then must_land := forward(next_frame, due_frame) < P; end;
   assert lands = must_land "order: a commit lands in the wrong superframe";
 
-  -- The switch becomes permanent, and visible to ctrl, with the acknowledgement
-  if syn_state = LANDING then
-    done := true;
-    syn_state := DONE;
-    active_bank := pending_bank;
-    active_table := pending_commit;
-  end;
+  if syn_state = LANDING then make_permanent(); end;
 
   for engine : engine_t do
     if lands & (engine >= offset | FAULT = SWITCH_AT_SUPERFRAME) then
@@ -272,17 +310,19 @@ begin
       "order: a commit lands at the wrong frame or with the wrong late flag";
     assert ctrl_reset | (request & pending_commit = request_commit)
       "order: syn lands a commit that ctrl is not waiting for";
+    assert !commit_permanent "order: a commit lands again after its switch became permanent";
     current_bank := pending_bank;
     generation := (generation + 1) % GENERATIONS;
+    if isundefined(first_generation) then first_generation := generation; end;
+    assert generation = first_generation
+      "order: a commit lands again with another generation";
+    assert generation = (permanent_count + 1) % GENERATIONS
+      "order: the generation does not count the permanent commits";
     result_commit := pending_commit;
+    result_generation := generation;
     live_table := pending_commit;
     syn_state := LANDING;
-    if FAULT = ACK_AT_LANDING then
-      done := true;
-      syn_state := DONE;
-      active_bank := pending_bank;
-      active_table := pending_commit;
-    end;
+    if FAULT = ACK_AT_LANDING then make_permanent(); end;
   end;
 
   superframe := (superframe + 1) % SUPERFRAMES;
@@ -346,12 +386,15 @@ rule "ctrl issues the request"
 ==>
 begin
   request := true;
+  request_serial := !request_serial;
   request_timed := copy_timed;
   if copy_timed then request_target := copy_target; else undefine request_target; end;
   request_bank := 1 - bank_seen;
   request_commit := next_commit;
   assert request_bank = copy_bank "ownership: the request names a bank other than the copy";
   next_commit := (next_commit + 1) % COMMITS;
+  undefine first_generation;
+  commit_permanent := false;
   syn_dropped := false;
   drop_copy();
   shadow_state := WAIT_DONE;
@@ -363,6 +406,8 @@ rule "ctrl takes the acknowledgement"
 begin
   assert shadow_state = WAIT_DONE "message: acknowledgement while the copier waits for none";
   assert result_commit = request_commit "order: the acknowledgement belongs to another commit";
+  assert result_generation = permanent_count
+    "order: the acknowledged generation does not count the permanent commits";
   request := false;
   drop_request_bus();
   shadow_state := SHADOW_IDLE;
@@ -406,6 +451,10 @@ rule "request level reaches syn"
 ==>
 begin
   request_seen := request;
+  if !request then
+    request_finished := false;
+    undefine finished_serial;
+  end;
   if !syn_reset then
     if request then
       assert syn_state = IDLE "message: request rises while syn is busy";
@@ -444,6 +493,8 @@ end;
 -- engaged and done fall at least one syn clock after active_bank switches,
 -- so with the crossings' routed skew under one syn period ctrl sees the bank
 -- first. After a ctrl reset in mid-commit that clock is the only margin.
+-- When syn answers a finished request at once, ctrl may see done and drop the
+-- request before it sees engaged.
 rule "engaged level reaches ctrl"
   engaged_seen != engaged & (engaged | bank_seen = active_bank)
 ==>
@@ -451,7 +502,8 @@ begin
   engaged_seen := engaged;
   if !ctrl_reset then
     if engaged then
-      assert request "message: syn engages while ctrl has no request";
+      assert request | (answered_at_once & done_seen)
+        "message: syn engages while ctrl has no request";
       syn_dropped := false;
     else
       assert !request | syn_dropped "message: syn disengages from a live request";
@@ -460,10 +512,11 @@ begin
   end;
 end;
 
--- done rises a superframe or more after engaged, so ctrl sees engaged first.
+-- done rises a superframe or more after engaged, so ctrl sees engaged first,
+-- except for a request answered at once.
 rule "done level reaches ctrl"
   done_seen != done & (done | bank_seen = active_bank)
-  & (!done | engaged_seen = engaged)
+  & (!done | engaged_seen = engaged | answered_at_once)
 ==>
 begin
   done_seen := done;
@@ -555,14 +608,18 @@ begin
   syn_resets := syn_resets + 1;
   syn_dropped := syn_dropped | request;
   go_idle();
-  generation := 0;
+  if FAULT = RESET_CLEARS_GENERATION then
+    generation := 0;
+  else
+    generation := active_generation;
+  end;
   superframe := 0;
   tone_index := 0;
   current_bank := active_bank;
   live_table := active_table;
   for engine : engine_t do
     frame_bank[engine] := active_bank;
-    frame_generation[engine] := 0;
+    frame_generation[engine] := generation;
     frame_table[engine] := active_table;
   end;
   for tone : tone_t do
@@ -603,6 +660,7 @@ begin
 
   request := false;
   drop_request_bus();
+  request_serial := false;
   request_pulse := false;
   engaged_seen := false;
   done_seen := false;
@@ -612,9 +670,13 @@ begin
   syn_resets := 0;
   request_seen := false;
   active_bank := 0;
+  active_generation := 0;
   current_bank := 0;
   generation := 0;
+  request_finished := false;
+  undefine finished_serial;
   undefine result_commit;
+  undefine result_generation;
   go_idle();
 
   superframe := 0;
@@ -634,6 +696,9 @@ begin
   end;
   orphan := false;
   syn_dropped := false;
+  permanent_count := 0;
+  undefine first_generation;
+  commit_permanent := false;
 end;
 
 -- Properties

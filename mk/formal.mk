@@ -8,7 +8,10 @@ FORMAL_TIMEOUT := 300
 # the class given, and make model fails if it passes or fails otherwise.
 FORMAL_FAULTS := commit:ACK_AT_LANDING:ownership \
                  commit:SWITCH_AT_SUPERFRAME:data \
-                 commit:READY_WITHOUT_DONE:order,message \
+                 commit:READY_WITHOUT_DONE:ownership \
+                 commit:RESET_CLEARS_GENERATION:order \
+                 commit:FINISHED_LANDS_AGAIN:order \
+                 commit:ANSWER_WITHOUT_SERIAL:order \
                  bins:FORWARD_PREVIOUS_ONLY:data \
                  bins:READOUT_FROM_RAM:data \
                  bins:TOUCHED_NOT_CLEARED:data \
