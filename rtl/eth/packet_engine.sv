@@ -236,7 +236,7 @@ module packet_engine #(
   end
 
   // frame checks, with the end-around carries spread over two clocks
-  logic ethernet_arp, ethernet_ip, ip_sum_ok, icmp_sum_ok, ip_length_ok, udp_length_ok;
+  logic ethernet_arp, ethernet_ip, ip_sum_ok, icmp_sum_ok, ip_length_ok, icmp_length_ok, udp_length_ok;
   logic [16:0] ip_partial, icmp_partial, icmp_reply_partial;
   logic [15:0] reply_icmp_checksum;
 
@@ -245,6 +245,7 @@ module packet_engine #(
                     && byte_index >= 11'd42;
     ethernet_ip <= ethertype == ETHERTYPE_IPV4 && destination_own && byte_index >= 11'd34;
     ip_length_ok <= ip_total_length >= 16'd20 && ip_end <= 17'(byte_index);
+    icmp_length_ok <= ip_total_length >= 16'd28;
     udp_length_ok <= udp_length >= 16'd20 && udp_length <= ip_total_length - 16'd20;
     ip_partial <= 17'(ip_header_sum[15:0]) + 17'(ip_header_sum[19:16]);
     icmp_partial <= 17'(icmp_sum[15:0]) + 17'(icmp_sum[25:16]);
@@ -257,7 +258,7 @@ module packet_engine #(
 
   wire ip_ok = ethernet_ip && ip_version_ok && ip_sum_ok && ip_unfragmented && ip_target_ok && ip_length_ok;
   wire arp_ok = ethernet_arp && arp_fields_ok && arp_target_ok;
-  wire icmp_ok = ip_ok && ip_protocol == PROTOCOL_ICMP && ip_total_length >= 16'd28
+  wire icmp_ok = ip_ok && ip_protocol == PROTOCOL_ICMP && icmp_length_ok
                  && icmp_type == 8'd8 && icmp_code == 8'd0 && icmp_sum_ok;
   wire udp_ok = ip_ok && ip_protocol == PROTOCOL_UDP && udp_port == REGISTER_PORT && udp_length_ok;
 
@@ -266,6 +267,7 @@ module packet_engine #(
   logic [15:0] payload_length;
   logic [7:0]  status;
   logic        control_lost;
+  logic [2:0]  ready_wait;
   logic [8:0]  word_index, reply_words;
 
   logic opcode_ok, writing, last_word, count_ok, mapped;
@@ -433,9 +435,14 @@ module packet_engine #(
         CHECK_FRAME:
           state <= CHECK_SUMS;
 
-        CHECK_SUMS:
+        CHECK_SUMS: begin
+          ready_wait <= '0;
           state <= CLASSIFY;
+        end
 
+        // A register request waits up to four clocks for ctrl's ready, which
+        // reaches eth three clocks after ctrl leaves its reset, so that an
+        // access in ctrl's first clock out of reset is served.
         CLASSIFY: begin
           control_lost <= !ready_sync;
           if (arp_ok) begin
@@ -444,6 +451,8 @@ module packet_engine #(
           end else if (icmp_ok) begin
             reply_kind <= REPLY_ICMP;
             state <= REPLY_LENGTH;
+          end else if (udp_ok && !ready_sync && ready_wait != 3'd4) begin
+            ready_wait <= ready_wait + 3'd1;
           end else if (udp_ok) begin
             reply_kind <= REPLY_UDP;
             state <= COMMAND_CHECK;
