@@ -233,9 +233,10 @@ CI_GROUP_units := tb-units
 CI_GROUP_top := tb-top-regs tb-top-ci tb-top-link tb-top-tracking
 CI_GROUP_systema := $(addprefix tb-top-case-,link_errors link_down far_retune window_phase) tb-top-snapshot-offset
 CI_GROUP_systemb := $(addprefix tb-top-case-,refloss single_tone top_link_line two_frames) tb-top-snapshots
-CI_GROUP_resetsa := $(addprefix tb-top-reset-,syn dac_slow ctrl eth) tb-top-restart-generation
+CI_GROUP_resetsa := $(addprefix tb-top-reset-,syn dac_slow ctrl eth) tb-top-restart-generation \
+                    tb-top-first-clock tb-top-first-clock-ctrl tb-top-link-cut
 CI_GROUP_resetsb := $(addprefix tb-top-reset-,rgmii_rx link_rx link_tx osc) tb-top-commit-replace \
-                    tb-top-loss-settings
+                    tb-top-loss-settings tb-top-ctrl-block tb-top-syn-landing tb-top-osc-restart
 CI_GROUP_implement := synth pack
 CI_GROUP_faults := mutation
 CI_GROUPS := quick units top systema systemb resetsa resetsb implement faults

@@ -85,6 +85,7 @@ module tb_top;
   `include "system_test.svh"
   `include "loss_test.svh"
   `include "reset_monitor.svh"
+  `include "reset_test.svh"
 
   task automatic wait_for_link();
     realtime deadline = $realtime + 5ms;
@@ -108,9 +109,16 @@ module tb_top;
       "system": system_test();
       "restart-generation": restart_generation_test();
       "loss-settings": loss_settings_test();
+      "first-clock": first_clock_test();
+      "first-clock-ctrl": first_clock_ctrl_test();
+      "link-cut": link_cut_test();
+      "ctrl-block": ctrl_block_test();
+      "syn-landing": syn_landing_test();
+      "osc-restart": osc_restart_test();
       default:
-        void'(host.check(0, $sformatf({"unknown test '%s' (+test=regs, scenario, system, restart-generation or ",
-                                       "loss-settings)"}, test_name)));
+        void'(host.check(0, $sformatf({"unknown test '%s' (+test=regs, scenario, system, restart-generation, ",
+                                       "loss-settings, first-clock, first-clock-ctrl, link-cut, ctrl-block, ",
+                                       "syn-landing or osc-restart)"}, test_name)));
     endcase
 
     $display("RGMII frames: %0d sent to the card, %0d received, %0d rejected", phy.rx_frames, phy.tx_frames,

@@ -24,6 +24,7 @@ on the model's time axis.
 | scenario_test.svh | scenario test against the model's vectors |
 | system_test.svh | system test: link, sync, reference loss, resets and snapshots on the model's clock |
 | loss_test.svh | directed tests around a reference loss: the commit generation across a restart, output settings written during the loss |
+| reset_test.svh | directed tests of each domain's reset alone, with timed releases |
 | prepare_vectors.py | turns the model's vector files into the testbench's input files |
 | check_capture.py | compares the system test's DAC capture and snapshots with the model |
 | tb_link.sv, link_line.py | the demodulator model on its own, against the model's link frames |
@@ -41,6 +42,12 @@ on the model's time axis.
 | `make tb-top-loss-settings` | directed test: OUT_CONTROL written while the reference is away |
 | `make tb-top-commit-replace` | system test of commit_replace_wait.scn and commit_replace_copy.scn with exact requests |
 | `make tb-top-snapshot-offset` | system test of snapshot_offset.scn with a DAC snapshot in offset binary |
+| `make tb-top-first-clock` | directed test: a transfer at each domain's crossing port around its release, ctrl apart |
+| `make tb-top-first-clock-ctrl` | the same for the ctrl register port |
+| `make tb-top-link-cut` | directed test: link_tx and link_rx resets that cut a frame |
+| `make tb-top-ctrl-block` | directed test: a ctrl reset during a 256-word register block |
+| `make tb-top-syn-landing` | directed test: a syn reset around a commit's landing superframe |
+| `make tb-top-osc-restart` | directed test: the restarts after an osc reset and a syn reset |
 
 `TB_TOP_P=3` selects the grade-7 build. `TB_TOP_REGS_PPM` and
 `TB_TOP_SCENARIO_PPM` set the receive clock offset (150 and -150 by default),
@@ -342,6 +349,81 @@ The writes are the format to two's complement and back, and mute over the
 alternating pattern in each format. Before each stop the pins must show
 words other than mid-scale, so that the check can fail.
 
+## Domain reset tests
+
+The tests in reset_test.svh reset one domain alone inside traffic that the
+reset cuts and judge the result at the pins and registers, with the
+specification's Resets table as the rule. Probes of internal signals are used
+only to place a reset and to measure where it fell. Every test runs with the
+sync off.
+
+A timed release lets the synchronizer's first stages go while its output
+register stays forced, so that its hold count runs out, and then lets the
+register go right after a clock edge. The reset falls at the next edge, and
+the first clock out of reset is the edge after that. Each placement is
+measured in the domain's clocks, from that first clock to the clock at which
+the logic first sees the transfer at its port, so 0 means that both come in
+the same clock. A sweep of placements must hit 0 at least once.
+
+| Domain | Transfer at the port | Rule checked |
+|---|---|---|
+| rgmii_rx, eth | an ID read at the receive MAC, 17 placements from 2 clocks after the first clock to 14 before it | a frame that starts in the first clock or later gets status 0 and the ID, one that starts 10 clocks or more inside the reset (its start delimiter 3 or more) gets no reply, and one in between gets one of the two |
+| eth | a SCRATCH write whose request has reached ctrl | the write takes effect and its reply is lost |
+| ctrl (`tb-top-first-clock-ctrl`) | an ID read classified by the packet engine, 15 placements from 8 eth clocks before the first ctrl clock to 6 after it | from the first ctrl clock on the reply has status 0 and the ID, before it status 4 with no data or that normal answer |
+| syn | an immediate COMMIT whose request the synthesis side sees, 13 placements from about 40 clocks inside the reset to 1 (P=3) or 4 (P=2) clocks after it | it lands once, with the generation one up, at COMMIT_FRAME 2P or below (P in every run), and not late |
+| link_tx | a free-running send whose toggle is seen, 7 placements from 4 clocks inside the reset to 2 after it | a send seen from the first clock on gives one whole frame with the reference contents, one seen in the reset gives none |
+| dac_slow | a TEST_WORD write over the fixed-word pattern, 21 placements landing from 16 dac_slow clocks before the first dac_slow clock to 6 after it | after the release the pins carry mid-scale, then the old word only if the first settings transfer was loaded before the write landed, then the new word, and nothing else |
+| link_rx | an inbound frame after 59 to 67 idle symbols counted from the first clock, 9 placements | it counts in LINK_FRAMES exactly when 64 or more idle symbols came, and no CRC error or alignment loss is counted |
+
+The other targets cut traffic with a reset of fixed length (32 or 64 clocks).
+
+| Target | Reset and traffic | Checks |
+|---|---|---|
+| `tb-top-link-cut` | link_tx after 1, 40, 350 and 690 symbols of a 699-symbol frame | the frame stops there, the pins are idle from the fourth clock of the reset, and the next three sends give one whole frame each with the reference contents |
+| `tb-top-link-cut` | link_rx after 10, 30, 180 and 350 symbols of an inbound frame | LINK_FRAMES, LINK_CRC_ERRORS and LINK_ALIGN_LOST stay as they were, and the next frame counts |
+| `tb-top-ctrl-block` | ctrl after 100 words of a 256-word read block and of a write block | status 4 with no data, ten registers at their reset values, COMMIT_STATUS, COMMIT_FRAME and the link counters at 0, tones 0 to 31 of the shadow table at 0, FRAME_COUNT running on, and the comb at the pins within 3% of its RMS at gain 4096 in two's complement (it measures half that at gain 2048 in offset binary before the reset) |
+| `tb-top-syn-landing` | syn at -2, 0.5, P - 0.25 and P + 1 frames from the start of a timed commit's landing superframe fb | the generation is two up from before commit A and COMMIT_FRAME is fb. A reset before the superframe has been read leaves busy set until frame fb of the new run and the DAC silent until then, and a later one gives the loud table from the restart on |
+| `tb-top-osc-restart` | osc for 2 us, then syn for 64 clocks | during and after the osc reset ctrl answers and keeps SCRATCH, the synthesis waits for a sync edge and the pins stay mid-scale. Frame 0 comes 66 ctrl clocks after the sync edge, as after a reference loss, and after each restart 4000 DAC words from the first loud one equal those after a reference loss, starting within 256 ns of the same point |
+
+Each target was seen to fail once on a broken expectation: the link_rx
+threshold moved to 63 symbols, one reference frequency word flipped, the
+WINDOW_LENGTH reset value set to 355, the generation of commit B set one
+higher, and one word of the reference restart changed.
+
+### Results
+
+Runs on commit 362654e, simulation times without the build.
+
+| Target | P=2 | P=3 |
+|---|---|---|
+| `tb-top-first-clock` | PASS, 6 s | PASS, 7 s |
+| `tb-top-first-clock-ctrl` | PASS, 2 s | PASS, 2 s |
+| `tb-top-link-cut` | PASS, 2 s | PASS, 2 s |
+| `tb-top-ctrl-block` | PASS, 2 s | PASS, 3 s |
+| `tb-top-syn-landing` | PASS, 5 s | PASS, 5 s |
+| `tb-top-osc-restart` | PASS, 2 s | PASS, 2 s |
+
+On the RTL before 362654e the ctrl placements failed (3 of 62 checks at P=2,
+4 at P=3): a read that the packet engine classified 1 or 2 eth clocks after
+the first ctrl clock out of reset got status 4, because ctrl's ready reaches
+eth through two flops about three eth clocks late. The engine now waits up to
+four clocks for it.
+
+### Not checked
+
+The tracking loops are not run in these tests, so two rules have no check at
+the top level: that the loops take nothing from an inbound frame closed by a
+link_rx reset, and that a ctrl reset clears every loop and its run flags. A
+ctrl reset is not placed inside a snapshot capture. The eth, ctrl and
+dac_slow ports cannot carry a transfer in the first clock out of reset,
+because the sender holds it while it sees the reset (the receive FIFO is
+emptied and the receive MAC is held with eth, and the dac_slow settings
+transfer waits for ctrl to see the release, the first one being taken in
+dac_slow clock 6). For these the first clock is aimed at the MAC input and at
+the register write instead. The osc reset has no port transfer of its own
+placed at its first clock, and the reference monitor's detection after 64 osc
+clocks is not timed.
+
 ## Status
 
 The runs below used commit 5602fd2, with every unit in comb_top.
@@ -356,10 +438,10 @@ The runs below used commit 5602fd2, with every unit in comb_top.
 
 ## Not covered
 
-The reset runs check the ports and the words that the model can follow, so
-nothing is compared after a syn, ctrl or osc reset. An access in the first
-cycle after a reset is the first Ethernet request after the release, not
-one aimed at a given clock. Commit requests are placed between the cutoffs
+The reset runs of tracking.scn check the ports and the words that the model
+can follow, so nothing is compared with the model after a syn, ctrl or osc
+reset there. The domain reset tests above check those resets against the
+specification's rules instead, within the limits listed there. Commit requests are placed between the cutoffs
 that give the model's landing, except in the two exact-request cases, so
 their timing is checked to the window only. Mode switches are found within
 the write's round trip plus 1 us. The release run reads 256 snapshot entries per capture, not the whole buffer.
