@@ -4,6 +4,10 @@ module fft_butterfly #(
 ) (
   input  logic        clk, rst,
   input  logic        in_valid, in_first,
+  // Only a turned butterfly uses these.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        next_valid, next_first, // in_valid and in_first a clock ahead
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [71:0] in_data,            // upper re, upper im, lower re, lower im
   output logic        out_valid, out_first,
   output logic [71:0] out_data
@@ -20,14 +24,17 @@ module fft_butterfly #(
   // j*(re, im) = (-im, re) folded into the adders
   // The turn picks the lower operands ahead of four adders, and the negated
   // operand enters inverted with a carry in, so each output keeps one carry
-  // chain instead of a sum and a difference behind a multiplexer.
+  // chain instead of a sum and a difference behind a multiplexer. The turn is
+  // registered from the markers a clock ahead, because the commutator that
+  // sends the markers may be placed far from the adders.
   if (TURN_BIT >= 0) begin : turned
-    logic [6:0]  phase;
+    logic [6:0]  next_phase;
     logic        turn;
     logic [17:0] cross_re, cross_im;
 
-    fft_phase position (.clk, .rst, .in_valid, .in_first, .phase);
-    assign turn = phase[TURN_BIT];
+    fft_phase position (.clk, .rst, .in_valid(next_valid), .in_first(next_first), .phase(next_phase));
+
+    always_ff @(posedge clk) turn <= next_phase[TURN_BIT];
 
     assign cross_re = turn ? ~in_lower_im : in_lower_re;
     assign cross_im = turn ? in_lower_re : in_lower_im;

@@ -17,6 +17,7 @@ module fft_commutator #(
   input  logic [71:0] in_data,            // upper re, upper im, lower re, lower im
   output logic        out_valid, out_first,
   output logic        early_valid, early_first, // markers LEAD clocks ahead of the outputs
+  output logic        next_valid, next_first,   // markers a clock ahead of the outputs
   output logic [71:0] out_data
 );
 
@@ -90,7 +91,10 @@ module fft_commutator #(
   fft_markers #(.LATENCY(DELAY + EXTRA + 1 - LEAD)) markers (
     .clk, .rst, .in_valid, .in_first, .out_valid(early_valid), .out_first(early_first));
 
-  fft_markers #(.LATENCY(LEAD)) last_markers (
-    .clk, .rst, .in_valid(early_valid), .in_first(early_first), .out_valid, .out_first);
+  fft_markers #(.LATENCY(LEAD - 1)) lead_markers (
+    .clk, .rst, .in_valid(early_valid), .in_first(early_first), .out_valid(next_valid), .out_first(next_first));
+
+  fft_markers #(.LATENCY(1)) last_markers (
+    .clk, .rst, .in_valid(next_valid), .in_first(next_first), .out_valid, .out_first);
 
 endmodule

@@ -36,23 +36,27 @@ module ifft256 (
   for (genvar stage = 1; stage <= 4; stage++) begin : radix4
     localparam int BASE = 5 * (stage - 1);
 
-    // Only the rotations after stages 1 and 2 use the early markers.
+    // Only the rotations after stages 1 and 2 use the early markers, and
+    // only the turned butterflies the markers a clock ahead.
     /* verilator lint_off UNUSEDSIGNAL */
     logic half_early_valid, half_early_first, quarter_early_valid, quarter_early_first;
+    logic half_next_valid, half_next_first, quarter_next_valid, quarter_next_first;
     /* verilator lint_on UNUSEDSIGNAL */
 
     fft_butterfly #(.TURN_BIT(-1)) first_butterfly (
-      .clk, .rst, .in_valid(valid[BASE]), .in_first(first[BASE]), .in_data(data[BASE]),
-      .out_valid(valid[BASE+1]), .out_first(first[BASE+1]), .out_data(data[BASE+1]));
+      .clk, .rst, .in_valid(valid[BASE]), .in_first(first[BASE]), .next_valid(1'b0), .next_first(1'b0),
+      .in_data(data[BASE]), .out_valid(valid[BASE+1]), .out_first(first[BASE+1]), .out_data(data[BASE+1]));
 
     fft_commutator #(.DELAY(128 >> (2 * stage - 1)), .BLOCK(stage == 1), .LEAD(stage < 3 ? 3 : 2))
       half_commutator (
       .clk, .rst, .in_valid(valid[BASE+1]), .in_first(first[BASE+1]), .in_data(data[BASE+1]),
       .out_valid(valid[BASE+2]), .out_first(first[BASE+2]),
-      .early_valid(half_early_valid), .early_first(half_early_first), .out_data(data[BASE+2]));
+      .early_valid(half_early_valid), .early_first(half_early_first),
+      .next_valid(half_next_valid), .next_first(half_next_first), .out_data(data[BASE+2]));
 
     fft_butterfly #(.TURN_BIT(8 - 2 * stage)) second_butterfly (
-      .clk, .rst, .in_valid(valid[BASE+2]), .in_first(first[BASE+2]), .in_data(data[BASE+2]),
+      .clk, .rst, .in_valid(valid[BASE+2]), .in_first(first[BASE+2]),
+      .next_valid(half_next_valid), .next_first(half_next_first), .in_data(data[BASE+2]),
       .out_valid(valid[BASE+3]), .out_first(first[BASE+3]), .out_data(data[BASE+3]));
 
     if (stage < 3) begin : rotation
@@ -71,9 +75,10 @@ module ifft256 (
         quarter_commutator (
         .clk, .rst, .in_valid(valid[BASE+4]), .in_first(first[BASE+4]), .in_data(data[BASE+4]),
         .out_valid(valid[BASE+5]), .out_first(first[BASE+5]),
-        .early_valid(quarter_early_valid), .early_first(quarter_early_first), .out_data(data[BASE+5]));
+        .early_valid(quarter_early_valid), .early_first(quarter_early_first),
+        .next_valid(quarter_next_valid), .next_first(quarter_next_first), .out_data(data[BASE+5]));
     end else begin : no_quarter
-      assign {quarter_early_valid, quarter_early_first} = '0;
+      assign {quarter_early_valid, quarter_early_first, quarter_next_valid, quarter_next_first} = '0;
     end
   end
 
