@@ -329,14 +329,26 @@ module tone_commit_control #(
     if (last_tone && lands)
       offsets_bank <= pending_offset_bank;
 
-  // Result bus, loaded at the landing or void and never reset. A void
-  // reports the first frame of the next superframe.
-  always_ff @(posedge syn_clk)
-    if (!syn_rst && ((last_tone && lands) || discards)) begin
-      result_late <= late || discards;
-      result_frame <= discards ? next_frame : landing_frame;
-      result_generation <= pending_host ? generation + 8'd1 : generation;
+  // Result bus, never reset. Its values are taken every clock and loaded a
+  // clock after the landing or void, so that the landing decision drives one
+  // flop and not the enables of the whole bus. A void reports the first frame
+  // of the next superframe.
+  logic        result_load, result_settled;
+  logic        candidate_late;
+  logic [31:0] candidate_frame;
+  logic [7:0]  candidate_generation;
+
+  always_ff @(posedge syn_clk) begin
+    candidate_late <= late || discards;
+    candidate_frame <= discards ? next_frame : landing_frame;
+    candidate_generation <= pending_host ? generation + 8'd1 : generation;
+    result_load <= !syn_rst && ((last_tone && lands) || discards);
+    if (!syn_rst && result_load) begin
+      result_late <= candidate_late;
+      result_frame <= candidate_frame;
+      result_generation <= candidate_generation;
     end
+  end
 
   // syn side: handshake
 
@@ -346,7 +358,9 @@ module tone_commit_control #(
       syn_engaged <= 1'b0;
       syn_landed <= 1'b0;
       syn_done <= 1'b0;
+      result_settled <= 1'b0;
     end else begin
+      result_settled <= result_load || (result_settled && commit_state == LANDING);
       unique case (commit_state)
         IDLE:
           if (request_seen && request_finished && finished_serial == request_serial) begin
@@ -379,13 +393,14 @@ module tone_commit_control #(
         // it before a later request has landed. A host request is done on the
         // clock that samples the last host-table read of the landing
         // superframe, which ctrl sees two ctrl clocks later at the earliest.
-        LANDING: begin
-          syn_landed <= 1'b1;
-          if (!pending_host || last_tone) begin
-            syn_done <= 1'b1;
-            commit_state <= DONE;
+        LANDING:
+          if (result_settled) begin
+            syn_landed <= 1'b1;
+            if (!pending_host || last_tone) begin
+              syn_done <= 1'b1;
+              commit_state <= DONE;
+            end
           end
-        end
         DONE:
           if (!request_seen) begin
             syn_engaged <= 1'b0;
