@@ -16,9 +16,9 @@ module bin_bank (
   localparam int SLOT_WIDTH = 26;
   localparam int WORD_WIDTH = 4 * SLOT_WIDTH;
 
-  // Touched flags, looked up in two steps of eight to keep S0 short
+  // Touched flags. An untouched word reads as zero at S1.
   logic [63:0] touched;
-  logic [7:0]  touched_group;
+  logic        untouched;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -28,8 +28,8 @@ module bin_bank (
       if (op_write) touched[op_address] <= 1'b1;
     end
 
-    for (int group = 0; group < 8; group++)
-      touched_group[group] <= !op_clear && touched[{3'(group), op_address[2:0]}];
+    // one lookup of 64 into a single flop, which then clears the read data
+    untouched <= op_clear || !touched[op_address];
   end
 
   // Accumulator RAM. A read in the clock of a write to the same word is taken
@@ -71,7 +71,7 @@ module bin_bank (
 
     // Read data and the older forward are held at zero unless they carry the
     // newest value, which lets S2 merge them with an OR.
-    if (!touched_group[s1_address[5:3]] || hit_second) read_data <= '0;
+    if (untouched || hit_second) read_data <= '0;
     else read_data <= read_raw;
     if (!hit_second) older <= '0;
     else older <= result;
