@@ -184,6 +184,10 @@ module snapshot #(
   logic [P-1:0][4:0]  bin_exponent;
   logic               tone_start, bin_start;
 
+  // The capture sequencing takes its own copy of the start flags, because it
+  // is placed apart from the taps and the frame counters.
+  (* local_copy *) logic sequence_tone_start, sequence_bin_start;
+
   always_ff @(posedge syn_clk) begin
     if (syn_rst) begin
       tone_beat <= 1'b0;
@@ -192,11 +196,15 @@ module snapshot #(
       bin_index <= '0;
       tone_start <= 1'b0;
       bin_start <= 1'b0;
+      sequence_tone_start <= 1'b0;
+      sequence_bin_start <= 1'b0;
     end else begin
       tone_beat <= tone_valid[0];
       bin_beat <= bins_valid[0];
       tone_start <= tone_valid[0] && tone_first[0];
       bin_start <= bins_valid[0] && bins_first[0];
+      sequence_tone_start <= tone_valid[0] && tone_first[0];
+      sequence_bin_start <= bins_valid[0] && bins_first[0];
       if (tone_valid[0])
         tone_index <= tone_first[0] ? 7'd0 : tone_index + 1'b1;
       if (bins_valid[0])
@@ -326,7 +334,7 @@ module snapshot #(
     end
   end
 
-  wire frame_start = capture_point == POINT_TONE ? tone_start : bin_start;
+  wire frame_start = capture_point == POINT_TONE ? sequence_tone_start : sequence_bin_start;
   wire capture_begin = capture_state == CAPTURE_WAIT
                        && (capture_point == POINT_DAC ? dac_word_valid : frame_start);
   wire [14:0] dac_base_now = capture_begin ? 15'd0 : dac_base;
