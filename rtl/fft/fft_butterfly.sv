@@ -26,23 +26,27 @@ module fft_butterfly #(
   // operand enters inverted with a carry in, so each output keeps one carry
   // chain instead of a sum and a difference behind a multiplexer. The turn is
   // registered from the markers a clock ahead, because the commutator that
-  // sends the markers may be placed far from the adders.
+  // sends the markers may be placed far from the adders, and the real and
+  // imaginary halves each get their own copy to halve its fan-out.
   if (TURN_BIT >= 0) begin : turned
     logic [6:0]  next_phase;
-    logic        turn;
+    (* local_copy *) logic turn_re, turn_im;
     logic [17:0] cross_re, cross_im;
 
     fft_phase position (.clk, .rst, .in_valid(next_valid), .in_first(next_first), .phase(next_phase));
 
-    always_ff @(posedge clk) turn <= next_phase[TURN_BIT];
+    always_ff @(posedge clk) begin
+      turn_re <= next_phase[TURN_BIT];
+      turn_im <= next_phase[TURN_BIT];
+    end
 
-    assign cross_re = turn ? ~in_lower_im : in_lower_re;
-    assign cross_im = turn ? in_lower_re : in_lower_im;
+    assign cross_re = turn_re ? ~in_lower_im : in_lower_re;
+    assign cross_im = turn_im ? in_lower_re : in_lower_im;
 
     always_ff @(posedge clk) begin
-      out_upper_re <= in_upper_re + cross_re + 18'(turn);
+      out_upper_re <= in_upper_re + cross_re + 18'(turn_re);
       out_upper_im <= in_upper_im + cross_im;
-      out_lower_re <= in_upper_re + ~cross_re + 18'(!turn);
+      out_lower_re <= in_upper_re + ~cross_re + 18'(!turn_re);
       out_lower_im <= in_upper_im - cross_im;
     end
 
