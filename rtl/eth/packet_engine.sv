@@ -440,9 +440,6 @@ module packet_engine #(
           state <= CLASSIFY;
         end
 
-        // A register request waits up to four clocks for ctrl's ready, which
-        // reaches eth three clocks after ctrl leaves its reset, so that an
-        // access in ctrl's first clock out of reset is served.
         CLASSIFY: begin
           control_lost <= !ready_sync;
           if (arp_ok) begin
@@ -451,8 +448,6 @@ module packet_engine #(
           end else if (icmp_ok) begin
             reply_kind <= REPLY_ICMP;
             state <= REPLY_LENGTH;
-          end else if (udp_ok && !ready_sync && ready_wait != 3'd4) begin
-            ready_wait <= ready_wait + 3'd1;
           end else if (udp_ok) begin
             reply_kind <= REPLY_UDP;
             state <= COMMAND_CHECK;
@@ -460,20 +455,27 @@ module packet_engine #(
             state <= RECEIVE_REQUEST;
         end
 
+        // A valid request waits up to four clocks for ctrl's ready, which
+        // reaches eth three clocks after ctrl leaves its reset, so that an
+        // access in ctrl's first clock out of reset is served.
         COMMAND_CHECK: begin
           word_index <= '0;
           reply_words <= '0;
+          state <= COMMAND_DISPATCH;
           if (!opcode_ok)
             status <= STATUS_OPCODE;
           else if (!count_ok)
             status <= STATUS_COUNT;
           else if (!mapped)
             status <= STATUS_UNMAPPED;
-          else if (control_lost)
+          else if (control_lost && ready_wait != 3'd4) begin
+            ready_wait <= ready_wait + 3'd1;
+            control_lost <= !ready_sync;
+            state <= COMMAND_CHECK;
+          end else if (control_lost)
             status <= STATUS_RESET;
           else
             status <= STATUS_DONE;
-          state <= COMMAND_DISPATCH;
         end
 
         COMMAND_DISPATCH: begin
