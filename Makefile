@@ -8,8 +8,8 @@ SHELL := /bin/bash
 MAKEFLAGS += --no-builtin-rules
 
 BUILD := build/top
-# Committed placement seed (runs/pnr-grade8-run12.md)
-SEED := 2
+# Committed placement seed (runs/pnr-grade8-run15-24.md)
+SEED := 1
 RELEASE_SEEDS := 1 2 3 4
 DEVICE := --85k --package CABGA554 --speed 8
 LPF := constraints/comb_top.lpf

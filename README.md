@@ -33,8 +33,11 @@ generator); the top-level register test over UDP, the scenario test on
 `tests/cases/basic.scn` and the demodulator model against `model/link.py`;
 the system test at P=2 (link, sync and every DAC and outbound word) on
 tracking, link_errors, link_down, far_retune, window_phase, refloss,
-single_tone, top_link_line and two_frames, the three snapshot points, and tracking.scn
-with each domain's reset alone; synthesis with `synth_ecp5`, the check that
+single_tone, top_link_line and two_frames, the three snapshot points, a DAC
+snapshot in offset binary, a second COMMIT in the copy and in the wait of
+the one before, and tracking.scn with each domain's reset; two directed
+tests around a reference loss (the generation across a restart, output
+settings written during the loss); synthesis with `synth_ecp5`, the check that
 each engine keeps its own frame markers, and the pack with nextpnr; and
 the planted-fault check of `mutations/table.tsv`. It needs yosys (with
 `read_slang`), nextpnr-ecp5, ecppack, Verilator 5, Icarus Verilog and Python
@@ -59,23 +62,23 @@ Outside CI:
 
 Each figure below names the record in `runs/` or the run that made it, and
 each record names the commit it was run on. The RTL of this tree is that of
-commit a55b3d2. Two later RTL changes were taken out again by commit
-525e228, which also makes seed 2 the committed seed. The top-level release results (every system scenario, every
-domain's reset, the snapshot points and the Ethernet scenarios, at P=2 and
-P=3) were run on this tree (runs/tb-top-release-3.md). CI passed on a clean
-clone of commit 525e228 with an empty HOME (32 checks, no failure, about 15
-minutes on a loaded machine); later commits change the README and run
+commit 80d2a5d. The top-level release results (every system scenario, every
+domain's reset, the snapshot points, the Ethernet scenarios and the directed
+tests, at P=2 and P=3) were run on this RTL (runs/tb-top-release-4.md), and
+the full place-and-route runs are recorded in runs/pnr-grade8-run15-24.md.
+CI passed on a clean clone of commit CICOMMIT with an empty HOME (CICHECKS
+checks, no failure, CIMIN minutes); later commits change the README and run
 records only.
 
 ### Met
 
-- Timing at grade 8 for the whole design: full run 12 on a55b3d2 met every
-  clock on seeds 2 and 4 (synthesis clock 126.86 and 127.53 MHz against 125,
-  dac_slow 144.28 and 154.15, ctrl 64.44 and 82.97 against 62.5, rgmii_rx,
-  link_rx and osc with more margin), with no hold violation in nextpnr's
-  report (runs/pnr-grade8-run12.md). Seed 2 is the Makefile's committed
-  seed. Seed 1 missed (115.71 MHz) and seed 3 did not finish routing, as
-  listed under Open.
+- Timing at grade 8 for the whole design: full run 24 on 80d2a5d met every
+  clock on all four seeds (synthesis clock 132.77, 125.17, 128.21 and
+  126.04 MHz against 125, dac_slow 136.63 to 158.38, ctrl 71.18 to 78.16
+  against 62.5, rgmii_rx, link_rx and osc with more margin), with no hold
+  violation in nextpnr's report (runs/pnr-grade8-run15-24.md, placement in
+  runs/placement-grade8.png). Seed 1, with the largest margin, is the
+  Makefile's committed seed.
 - Every unit of the specification is built and in the top level: tone path
   with loop offsets, bin assemblers, inverse FFTs, polyphase filter, output
   stage with the single-tone generator and mute, demodulator link in both
@@ -93,10 +96,25 @@ records only.
   link_errors.scn, link_down.scn, far_retune.scn, window_phase.scn,
   refloss.scn, refloss_cutoff.scn, single_tone.scn, top_link_line.scn and
   two_frames.scn, at P=2 and P=3 (`make tb-top-release` items,
-  runs/tb-top-release-3.md).
-- Each domain's reset alone in mid-traffic (syn, dac_slow, ctrl, eth,
-  rgmii_rx, link_rx, link_tx, osc) with port checks and an access right after
-  the release, at P=2 and P=3.
+  runs/tb-top-release-4.md).
+- Each domain's reset alone inside traffic that it cuts, judged by the
+  specification's Resets table at the pins and registers, at P=2 and P=3
+  (tb/top/README.md, Domain reset tests): a link_tx reset cutting an
+  outbound frame, a link_rx reset closing an open inbound frame, a ctrl
+  reset during a register block (status 4, registers, shadow table and the
+  output's gain and format back to their reset values), a syn reset around
+  a commit's landing superframe (undone or kept, generation and COMMIT_FRAME)
+  and an osc reset (restart at the next sync). A transfer is placed at the
+  first clock out of reset at the ports of rgmii_rx, eth, ctrl, syn,
+  link_tx, dac_slow and link_rx. What these tests leave out is listed under
+  Open.
+- A second COMMIT with the sync enabled replaces the first (in its copy and
+  in its wait), the generation counts every commit across a restart, a DAC
+  snapshot equals the pin words in offset binary, and output settings
+  written during a reference loss hold from the first word the DAC latches
+  (`tb-top-commit-replace`, `tb-top-restart-generation`,
+  `tb-top-snapshot-offset`, `tb-top-loss-settings`, at P=2 and P=3,
+  runs/tb-top-release-4.md).
 - Snapshots at the tone, bin and DAC points read over UDP equal the model's
   values at P=2 and P=3.
 - Commit-to-DAC latency measured on the top-level testbench: 7.74 us at
@@ -128,36 +146,29 @@ records only.
   seed 1 then met every clock at grade 8 (clk_125 146.7 MHz,
   runs/pnr-grade8-run4.md).
 - Murphi models of the commit protocol and the bin pipeline find no error and
-  catch seven planted faults.
+  catch eleven planted faults, among them a generation cleared by a syn
+  reset, a finished request landing again and an answer without the
+  request serial (doc/formal.rst).
 
 ### Open
 
 Known issues, each with its reason:
 
-1. Timing at grade 8 is met on two of four seeds, with little margin and
-   unreliable routing (runs/pnr-grade8-run10.md to
-   runs/pnr-grade8-run13-14.md). On a55b3d2 seeds 2 and 4 met every clock,
-   seed 1 missed the synthesis clock at 115.71 MHz on the snapshot unit's
-   tone start flag, which crosses the die into its capture sequencing, and
-   seed 3 was stopped with 40,659 arcs unrouted. The synthesis clock passes
-   by 1.5 to 2%, and its worst paths on passing seeds are the synthesis
-   reset, one register fanning out across the die (0.12 ns of slack into
-   the filter on run 12 seed 2), and the stage 3 rotation of an inverse FFT.
-   Two further fixes met every clock on one seed each and are not in this
-   tree, because neither had a second passing seed in time: the turned
-   butterflies of the inverse FFT registering their turn (cfef02c, run 13
-   seed 2 at 129.97 MHz) and own copies of the snapshot start flags for the
-   capture sequencing (abc100d, run 14 seed 1 at 126.94 MHz; run 14 seed 2
-   missed at 121.65 MHz on the snapshot exponent table's enable). A reset
-   register per unit and registered enables in the snapshot capture are
-   the next changes.
-   About half of the placements of runs 10 to 14 did not finish routing in
-   the one to two hours they were given: router1 slows down on congested
-   regions with a few hundred to 150,000 arcs left, and router2 on one placement kept 3,500 to 8,100 overused wires
-   from iteration 16 to 29 (run 9). HeAP with a lower density target routed
-   no better (run 10), and a bin assembler with live bits in LUT RAM and
-   1,400 fewer flip-flops, built with its bin pipeline model updated, did
-   not route faster either (run 11), so it is not in this tree.
+1. Timing at grade 8 is met with little margin: 0.1 to 6% on the
+   synthesis clock across the four seeds of run 24, and over runs 15 to 23
+   about half of the routed seeds missed (runs/pnr-grade8-run15-24.md).
+   Each missed seed failed on a different path of the synthesis clock, a
+   route of 2.5 to 5 ns across the die into several logic levels or into
+   the enables of a wide register (commit control result bus, packet
+   engine classification, bin bank read clear, turned butterflies of the
+   inverse FFT, snapshot capture sequencing), and each was moved onto a
+   register by the commit named in the record. The worst paths of run 24
+   are the synthesis reset, one register fanning out across the die into
+   block RAM addresses, and the snapshot capture sequencing's six LUT levels
+   into the enable of capture_entries, so a reset register per unit and a
+   registered enable there are the next changes. Some placements stall:
+   the static placer's annealing refinement logged nothing for 56 and 36
+   minutes on seed 3 of run 19 and seed 4 of run 21, and both were stopped.
    Hold is read only from nextpnr's own report, which names a hold violation
    only when it finds one (flow-test shows that such a line fails the
    check).
@@ -174,10 +185,15 @@ Known issues, each with its reason:
    wirelength of a P=2 placement, with placement estimates of 64.2 MHz for
    the 83.33 MHz synthesis clock and 41.8 MHz for ctrl
    (runs/pnr-grade7-run3.md). Its routing of 299,270 arcs was far from done
-   when it was stopped, so the grade-7 timing is still unknown. The next
-   steps are a floorplan that HeAP accepts at this fill, fewer logic cells
-   (the tone path's interpolation products on CCU2C, about 1,300 LUT sites)
-   and more routing time than a working session gives.
+   when it was stopped. On the current build machine the same HeAP run
+   placed the netlist of bcfd8d9 in 1,700 s with estimates of 79.9 MHz for
+   the synthesis clock and 48.4 MHz for ctrl, but neither router1 (260,176
+   of 299,679 arcs left after 6,333 s) nor router2 (overuse rising again
+   after its fourth iteration) came near the end (runs/pnr-grade7-run4.md),
+   so the grade-7 timing is still unknown. The next steps are a floorplan
+   that HeAP accepts at this fill and fewer logic cells (the tone path's
+   interpolation products on CCU2C, about 1,300 LUT sites), so that the
+   placement becomes routable.
 3. Phase error of tones in a loud, repeating comb misses the 0.01 degree bar:
    0.030 degree for a 128-tone comb on bin centres, up to 0.025 degree for a
    quiet tone among loud ones, and 0.0175 degree after a commit of a 128-tone
@@ -199,14 +215,13 @@ Known issues, each with its reason:
    measured guard are built; what remains is set by the filter's settling
    and its latency.
 5. Faults from the third review that are open (doc/design_review.rst, rows
-   18 to 29): a host step and an offset step in one frame can add to 1/16
+   18 to 28): a host step and an offset step in one frame can add to 1/16
    bin; a window shorter than 354 clocks is raised to it; the two ECLKSYNCB
    cells can start one edge-clock period apart after a restart; a ctrl reset
    returns the output to full gain in comb mode; a stopped PLL output leaves
    the last DAC word on the pins; a far retune learned just after a
-   validation drops that validated table; a COMMIT just before a cutoff can
-   let the event take a bank the copier is rewriting; resets of one side of
-   some crossings; and an event that carries a host table is not voided by a
+   validation drops that validated table; resets of one side of some
+   crossings; and an event that carries a host table is not voided by a
    restart.
 6. The commit-to-DAC latency differs between the grades (7.74 us at P=2,
    10.29 us at P=3, measured on the top-level testbench), so SYNC_DELAY must
@@ -223,3 +238,19 @@ Known issues, each with its reason:
    flip-flops (runs/resources-p2-p3.md). The tracking unit takes 3,972 LUT
    sites against 2,400 LUTs, and Ethernet, registers and snapshots 7,213
    against 5,800.
+9. Parts of the reset requirement without a check. The domain reset tests
+   run with the sync off and without the tracking loops, so nothing checks
+   that the loops take nothing from an inbound frame that a link_rx reset
+   closes, or that a ctrl reset clears every loop and its run flags. No
+   ctrl or syn reset is placed inside a snapshot capture. The forced
+   dac_slow reset of the tests does not run the gearing start-up, which
+   only the reference-loss runs and the clocking test run, and the clip
+   counter's clear by that reset has no check. The eth, ctrl and dac_slow
+   ports cannot carry a transfer in their first clock out of reset, because
+   the sender holds it while it sees the reset, so the first clock is aimed
+   at the MAC input and at the register write there. An osc reset has no
+   transfer placed at its first clock, and the PLL model drops its lock as
+   soon as the reference stops, so the reference monitor's detection after
+   64 osc clocks never starts a restart at the top level. The reset runs of
+   tracking.scn compare DAC and outbound words with the model only where
+   the model follows the reset, that is not after a syn, ctrl or osc reset.

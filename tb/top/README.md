@@ -392,7 +392,8 @@ higher, and one word of the reference restart changed.
 
 ### Results
 
-Runs on commit 362654e, simulation times without the build.
+Runs on commit 80d2a5d (release run 4), simulation times measured on 362654e
+without the build.
 
 | Target | P=2 | P=3 |
 |---|---|---|
@@ -426,15 +427,18 @@ clocks is not timed.
 
 ## Status
 
-The runs below used commit 5602fd2, with every unit in comb_top.
+The runs below used commit 80d2a5d (runs/tb-top-release-4.md), except the
+demodulator model's own check, which CI runs on every commit.
 
 | Run | Result |
 |---|---|
 | `make tb-top-link` | PASS, 4 runs of top_link_line.scn and link_errors.scn, each failing on its two faults |
 | `make tb-top-regs`, `make tb-top-scenario` on basic, bins and comb | PASS at P=2 and P=3 (comb: 210,431 words) |
-| `make tb-top-system` on tracking, link_errors, link_down, refloss, single_tone, window_phase, far_retune, top_link_line | PASS at P=2 and P=3, every DAC word and every outbound frame |
-| the same on tracking.scn with each domain's reset alone (syn, dac_slow, ctrl, eth, rgmii_rx, link_rx, link_tx, osc) | PASS at P=2 and P=3 |
+| `make tb-top-system` on tracking, tracking_comb, link_errors, link_down, refloss, refloss_cutoff, single_tone, window_phase, far_retune, top_link_line, two_frames | PASS at P=2 and P=3, every DAC word and every outbound frame |
+| the same on tracking.scn with a reset of each domain (syn, dac_slow, ctrl, eth, rgmii_rx, link_rx, link_tx, osc) | PASS at P=2 and P=3 |
 | the same on top_snapshots.scn with a capture at the tone, bin and DAC point | PASS at P=2 and P=3 |
+| `make tb-top-commit-replace`, `tb-top-snapshot-offset`, `tb-top-restart-generation`, `tb-top-loss-settings` | PASS at P=2 and P=3 |
+| the six domain reset tests above | PASS at P=2 and P=3 |
 
 ## Not covered
 
