@@ -66,9 +66,8 @@ commit 80d2a5d. The top-level release results (every system scenario, every
 domain's reset, the snapshot points, the Ethernet scenarios and the directed
 tests, at P=2 and P=3) were run on this RTL (runs/tb-top-release-4.md), and
 the full place-and-route runs are recorded in runs/pnr-grade8-run15-24.md.
-CI passed on a clean clone of commit CICOMMIT with an empty HOME (CICHECKS
-checks, no failure, CIMIN minutes); later commits change the README and run
-records only.
+CI passed on a clean clone of commit e6ab620 with an empty HOME (42
+checks, no failure, 7.8 minutes); later commits change the README only.
 
 ### Met
 
@@ -254,3 +253,8 @@ Known issues, each with its reason:
    64 osc clocks never starts a restart at the top level. The reset runs of
    tracking.scn compare DAC and outbound words with the model only where
    the model follows the reset, that is not after a syn, ctrl or osc reset.
+10. The commit request carries a one-bit serial that tells a request which
+   syn has already made permanent from the next one. A sequence of two syn
+   resets and a ctrl reset, each with the syn clock stopped until ctrl has
+   moved on, would let a request be answered with an older result. No run
+   of the commit model covers it (doc/formal.rst, point 6).
